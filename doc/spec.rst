@@ -113,14 +113,14 @@ Power grid
 
 The grid is in the tile's R0 coordinates. Straps come in pairs, VDD first.
 
-=========  ==========  =========  ===================================  ==============
-layer      direction   width      pitch of a pair, first strap         role
-=========  ==========  =========  ===================================  ==============
-M1, M2     horizontal  0.018 um   every row boundary                   rails
-M5         vertical    0.12 um    5.4 um, 0.3 um from the core edge    straps
-M6         horizontal  0.288 um   5.4 um, 0.513 um from the core edge  straps, supply pins
-M7 (top)   vertical    0.544 um   18.432 um, 8.400 um from the die     feed
-=========  ==========  =========  ===================================  ==============
+=========  ==========  =========  ==========  ==========================================  ==============
+layer      direction   width      pair pitch  centre of the first VDD strap               role
+=========  ==========  =========  ==========  ==========================================  ==============
+M1, M2     horizontal  0.018 um               every row boundary                          rails
+M5         vertical    0.12 um    5.4 um      0.3 um east of the core's west edge         straps
+M6         horizontal  0.288 um   5.4 um      0.513 um above the core's south edge        straps, supply pins
+M7 (top)   vertical    0.544 um   18.432 um   8.672 um east of the tile's west edge       feed
+=========  ==========  =========  ==========  ==========================================  ==============
 
 The VSS strap of a pair lies 0.192 um (M5), 0.384 um (M6) and 1.088 um (M7) east of or above its VDD strap. The M7 pairs are laid by the top over every tile at the same positions from the tile's lower left corner, in R0 and MX alike, so that the tile's pins are fed only where they cross. Their VDD straps are centred at x = 8.672, 27.104, 45.536, 63.968 and 82.400 um and the VSS straps 1.088 um further east. The tile's IR analysis is fed at the centre of each such crossing of an M6 strap of the same net, 55 points per net, which the grid stage writes in the form of a ``[power]`` table of the sign-off configuration.
 
