@@ -1,0 +1,142 @@
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc tile_instances {} {
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tile_master} { lappend tiles $inst }
+  }
+  if {[llength $tiles] != 8} { error "found [llength $tiles] instances of $::tile_master, not 8" }
+  return $tiles
+}
+
+# the other end of a net, seen through at most one buffer
+proc far_ends {net} {
+  set ends [$net getITerms]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend ends {*}[[$output getNet] getITerms]
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+proc port_nets {net} {
+  set ports [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] && [$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend ports {*}[[$input getNet] getBTerms]
+        }
+      }
+    }
+  }
+  return $ports
+}
+
+# tile t drives global bank t, so its bank_req_sel[0] reaches port bank_req_sel[t]
+proc tile_index {inst} {
+  set net [[$inst findITerm {bank_req_sel[0]}] getNet]
+  foreach port [port_nets $net] {
+    if {[regexp {^bank_req_sel\[(\d+)\]$} [$port getName] -> bank]} { return $bank }
+  }
+  error "[$inst getName] drives no bank_req_sel port"
+}
+
+proc port_tile_pin {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [far_ends $net] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} { return $iterm }
+  }
+  return ""
+}
+
+proc pin_layer {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] { return [[$box getTechLayer] getName] }
+  }
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# the clock gate whose output is the tile's clock
+proc root_gate {tile} {
+  set net [[$tile findITerm clk] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock of [$tile getName] comes from no clock gate"
+  }
+  return [$driver getInst]
+}
+
+# the register behind a pin, through inverters and buffers
+proc register_driving {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc registers_loading {net} {
+  set registers {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} { continue }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    } elseif {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[registers_loading [$output getNet]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# registers that drive the tile's insertion ports and reset, capture its counts and busy, or enable its root gate
+proc slice_registers {tile} {
+  set registers {}
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set name [[$iterm getMTerm] getName]
+    if {[regexp {^(ins_valid|ins_bank|ins_addr|rst_n)} $name]} {
+      lappend registers [register_driving $net]
+    } elseif {[regexp {^(cnt_retired|busy)} $name]} {
+      lappend registers {*}[registers_loading $net]
+    }
+  }
+  lappend registers [register_driving [[[root_gate $tile] findITerm ENA] getNet]]
+  set result {}
+  foreach inst [lsort -unique $registers] {
+    if {$inst ne "" && [[$inst getMaster] getName] ne $::tile_master} { lappend result $inst }
+  }
+  return $result
+}

@@ -1,0 +1,85 @@
+proc setting {name default} {
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return $default
+}
+
+# inputs and results
+set top_netlist [setting TOP_NETLIST build/synth/vlsu_top/synth.v]
+set top_sdc [setting TOP_SDC constraints/vlsu_top.flow.sdc]
+set tile_lef [setting TILE_LEF build/pnr/vlsu_tile/vlsu_tile.lef]
+set tile_lib [setting TILE_LIB build/pnr/vlsu_tile/vlsu_tile_slow.lib]
+set result_dir [setting TOP_RESULTS build/pnr/vlsu_top]
+set max_routing_layer M7
+set threads [setting THREADS 4]
+
+# floorplan
+set tile_master vlsu_tile
+set channel_width 4.608
+set side_margin 4.608
+set spine_height 30.0
+set strip_rows 6
+# the outer rails stay clear of the bank pins at the die edge, or their vias are blocked
+set core_inset_rows 2
+# no rows in the channels and beside the outer tiles: the top's logic lives in the spine and strips
+set tile_halo_x 4.608
+set tile_halo_y 0.54
+set row_height 0.27
+set site_width 0.054
+
+# M1 to M7 tracks all meet every 0.576 um in x, and the rows repeat every 0.27 um in y
+set tile_grid_x 0.576
+set tile_grid_y 0.27
+
+set spine_pin_layers {M4 M6}
+set edge_pin_depth 0.4
+set sequencer_ports {cmd_* ret_* cfg_* scan_* clk rst_n}
+
+# scan
+set scan_enable scan_en
+set scan_chains {0 1 2 3}
+set sync_first_stages {*stage1_q*}
+
+# slices
+set slice_depth 4.32
+set gate_reach 2.16
+
+# power
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 20.0
+set m9_width 3.6
+set m9_pairs 2
+set m9_spacing 1.2
+set m8_width 1.6
+set m8_pairs 4
+set m8_spacing 1.2
+# a single pair halfway between bump rows keeps the M7 runs over the tiles short
+set m8_mid_width 1.6
+# the spine's rails reach M7 through M5 and M6 straps at the tile's own pitch,
+# since a strong cell on a bare rail 10 um from a strap drops over 10 mV
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spine_pitch 21.6
+set m7_spine_offset 2.0
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set strip_m8_width 0.48
+set strip_m8_spacing 0.1
+
+# drop estimate at the typical corner, until the tile's own full-load power is known
+set ir_supply 0.7
+set ir_tile_mw 10.0
+set ir_activity 0.15
+
+# placement
+set port_buffer BUFx2_ASAP7_75t_R
+set place_density 0.55
+set place_seed 1
