@@ -28,9 +28,9 @@ module vlsu_control_core (
     .data_out (request_seen)
   );
 
-  // requests wait while either domain is in reset; the acknowledge and read
-  // data answer only to the configuration reset, so that a transfer already
-  // acknowledged completes through a core reset
+  // requests wait while either domain is in reset. The acknowledge answers
+  // only to the configuration reset, so that a transfer already acknowledged
+  // completes through a core reset.
   wire access = request_seen & ~ack_q & rst_n & cfg_rst_n;
 
   always @(posedge clk) begin
@@ -41,21 +41,20 @@ module vlsu_control_core (
     end
   end
 
+  // The read data has no reset. This side sees the configuration reset some
+  // cfg_clk cycles before the other, which can still complete an acknowledged
+  // transfer meanwhile and must then take its data unchanged.
   wire rdata_clk;
 
   vlsu_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (access | ~cfg_rst_n),
+    .enable      (access),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always @(posedge rdata_clk) begin
-    if (!cfg_rst_n) begin
-      rdata_q <= 32'd0;
-    end else begin
-      rdata_q <= request_we ? 32'd0 : read_data;
-    end
+    rdata_q <= request_we ? 32'd0 : read_data;
   end
 
   assign core_ack = ack_q;
