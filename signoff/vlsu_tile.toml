@@ -19,3 +19,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets of the tile, derived from the top's (Specification, Tile port budgets)
+[[timing.port]]
+name = ["bank_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "ins_valid", "ins_bank", "ins_addr"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["ins_ready", "cnt_retired", "busy"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["bank_req_*"]
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["bank_cpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
