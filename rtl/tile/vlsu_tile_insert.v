@@ -1,0 +1,147 @@
+module vlsu_tile_insert #(
+  parameter WINDOW_DEPTH = 32
+) (
+  input  wire                      clk,
+  input  wire                      rst_n,
+  input  wire [3:0]                ins_valid,
+  input  wire [WINDOW_DEPTH-1:0]   valid_q,
+  input  wire [3:0]                slot_available,
+  output reg  [3:0]                ins_ready,
+  output wire [3:0]                admit,
+  output wire [4*WINDOW_DEPTH-1:0] write_select,
+  output wire [WINDOW_DEPTH-1:0]   write_enable,
+  output wire [(WINDOW_DEPTH+3)/4-1:0] group_write
+);
+
+  localparam GROUPS = (WINDOW_DEPTH + 3) / 4;
+
+  // six prefix levels cover every legal depth up to 64
+  localparam LEVELS = 6;
+
+  function [3:0] saturating_sum;
+    input [3:0] low;
+    input [3:0] high;
+    begin
+      saturating_sum[0] = low[0] | high[0];
+      saturating_sum[1] = low[1] | high[1] | (low[0] & high[0]);
+      saturating_sum[2] = low[2] | high[2] | (low[0] & high[1]) | (low[1] & high[0]);
+      saturating_sum[3] = low[3] | high[3] | (low[0] & high[2]) | (low[1] & high[1]) | (low[2] & high[0]);
+    end
+  endfunction
+
+  wire [WINDOW_DEPTH-1:0] free = ~valid_q;
+
+  assign admit = ins_valid & ins_ready & {4{rst_n}};
+
+  // free entries below each entry, as a thermometer saturating at 4
+  wire [4*WINDOW_DEPTH*(LEVELS+1)-1:0] prefix;
+
+  genvar level;
+  genvar entry;
+  generate
+    for (entry = 0; entry < WINDOW_DEPTH; entry = entry + 1) begin : g_leaf
+      assign prefix[4*entry +: 4] = {3'b000, free[entry]};
+    end
+
+    for (level = 0; level < LEVELS; level = level + 1) begin : g_level
+      for (entry = 0; entry < WINDOW_DEPTH; entry = entry + 1) begin : g_node
+        localparam integer HERE = 4*(WINDOW_DEPTH*level + entry);
+        localparam integer NEXT = 4*(WINDOW_DEPTH*(level+1) + entry);
+        localparam integer LEFT = 4*(WINDOW_DEPTH*level + ((entry >> level) << level) - 1);
+        if ((entry >> level) % 2 == 1) begin : g_join
+          assign prefix[NEXT +: 4] = saturating_sum(prefix[LEFT +: 4], prefix[HERE +: 4]);
+        end else begin : g_pass
+          assign prefix[NEXT +: 4] = prefix[HERE +: 4];
+        end
+      end
+    end
+  endgenerate
+
+  // admissions of this cycle, as a thermometer
+  wire [3:0] admitted_at_least;
+  assign admitted_at_least[0] = |admit;
+  assign admitted_at_least[1] = (admit[0] & admit[1]) | (admit[0] & admit[2]) | (admit[0] & admit[3]) | (admit[1] & admit[2]) | (admit[1] & admit[3]) | (admit[2] & admit[3]);
+  assign admitted_at_least[2] = (admit[0] & admit[1] & admit[2]) | (admit[0] & admit[1] & admit[3]) | (admit[0] & admit[2] & admit[3]) | (admit[1] & admit[2] & admit[3]);
+  assign admitted_at_least[3] = &admit;
+
+  // rank of each admitted stream among this cycle's admissions
+  wire [3:0] rank_of_stream0 = 4'b0001;
+  wire [3:0] rank_of_stream1 = admit[0] ? 4'b0010 : 4'b0001;
+  wire [1:0] below_stream2 = admit[0] + admit[1];
+  wire [1:0] below_stream3 = admit[0] + admit[1] + admit[2];
+  wire [3:0] rank_of_stream2 = 4'b0001 << below_stream2;
+  wire [3:0] rank_of_stream3 = 4'b0001 << below_stream3;
+
+  // the k-th lowest free entry takes the k-th admitted stream
+  generate
+    for (entry = 0; entry < WINDOW_DEPTH; entry = entry + 1) begin : g_select
+      wire [3:0] below;
+      wire [3:0] rank;
+      if (entry == 0) begin : g_first
+        assign below = 4'b0000;
+      end else begin : g_other
+        assign below = prefix[4*(WINDOW_DEPTH*LEVELS + entry - 1) +: 4];
+      end
+      assign rank = {below[2] & ~below[3], below[1] & ~below[2], below[0] & ~below[1], ~below[0]};
+      assign write_select[4*entry + 0] = free[entry] & admit[0] & |(rank & rank_of_stream0);
+      assign write_select[4*entry + 1] = free[entry] & admit[1] & |(rank & rank_of_stream1);
+      assign write_select[4*entry + 2] = free[entry] & admit[2] & |(rank & rank_of_stream2);
+      assign write_select[4*entry + 3] = free[entry] & admit[3] & |(rank & rank_of_stream3);
+      // written when fewer free entries lie below it than are admitted
+      assign write_enable[entry] = free[entry] & |(admitted_at_least & ~below);
+    end
+  endgenerate
+
+  // a group of four entries is written when its lowest free entry is, which
+  // keeps the age-matrix gate enables off the per-stream selects
+  genvar group;
+  generate
+    for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+      localparam integer LAST = (4*group + 3 < WINDOW_DEPTH) ? 4*group + 3 : WINDOW_DEPTH - 1;
+      wire [3:0] below;
+      if (group == 0) begin : g_first
+        assign below = 4'b0000;
+      end else begin : g_other
+        assign below = prefix[4*(WINDOW_DEPTH*LEVELS + 4*group - 1) +: 4];
+      end
+      assign group_write[group] = |free[LAST:4*group] & |(admitted_at_least & ~below);
+    end
+  endgenerate
+
+  // ready for the next cycle
+  reg [5:0] free_count;
+  integer index;
+  always @* begin
+    free_count = 6'd0;
+    for (index = 0; index < WINDOW_DEPTH; index = index + 1) begin
+      free_count = free_count + free[index];
+    end
+  end
+
+  reg  [1:0] pointer;
+  wire [2:0] admitted = {2'd0, admit[0]} + admit[1] + admit[2] + admit[3];
+  wire [5:0] guaranteed_free = free_count - {3'd0, admitted};
+  wire       rotate = guaranteed_free < 6'd4;
+
+  wire [1:0] offset0 = 2'd0 - pointer;
+  wire [1:0] offset1 = 2'd1 - pointer;
+  wire [1:0] offset2 = 2'd2 - pointer;
+  wire [1:0] offset3 = 2'd3 - pointer;
+
+  wire [3:0] ready_next;
+  assign ready_next[0] = slot_available[0] & (guaranteed_free > {4'd0, offset0});
+  assign ready_next[1] = slot_available[1] & (guaranteed_free > {4'd0, offset1});
+  assign ready_next[2] = slot_available[2] & (guaranteed_free > {4'd0, offset2});
+  assign ready_next[3] = slot_available[3] & (guaranteed_free > {4'd0, offset3});
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ins_ready <= 4'b1111;
+      pointer <= 2'd0;
+    end else begin
+      ins_ready <= ready_next;
+      pointer <= pointer + rotate;
+    end
+  end
+
+endmodule

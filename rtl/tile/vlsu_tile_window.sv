@@ -1,0 +1,77 @@
+module vlsu_tile_window #(
+  parameter WINDOW_DEPTH = 32
+) (
+  input  wire                       clk,
+  input  wire                       rst_n,
+  input  wire                       scan_en,
+  input  wire [4*WINDOW_DEPTH-1:0]  write_select,
+  input  wire [WINDOW_DEPTH-1:0]    write_enable,
+  input  wire [WINDOW_DEPTH-1:0]    grant,
+  input  wire [31:0]                lane_bank,
+  input  wire [55:0]                lane_word,
+  input  wire [19:0]                lane_slot,
+  output reg  [WINDOW_DEPTH-1:0]    valid_q,
+  output wire [8*WINDOW_DEPTH-1:0]  bank_q,
+  output wire [14*WINDOW_DEPTH-1:0] word_q,
+  output wire [7*WINDOW_DEPTH-1:0]  tag_q
+);
+
+  // valid bits
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= {WINDOW_DEPTH{1'b0}};
+    end else begin
+      valid_q <= write_enable | (valid_q & ~grant);
+    end
+  end
+
+  // entry fields, each entry behind its own gate
+  wire [6:0] lane_tag0 = {2'd0, lane_slot[4:0]};
+  wire [6:0] lane_tag1 = {2'd1, lane_slot[9:5]};
+  wire [6:0] lane_tag2 = {2'd2, lane_slot[14:10]};
+  wire [6:0] lane_tag3 = {2'd3, lane_slot[19:15]};
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < WINDOW_DEPTH; entry = entry + 1) begin : g_entry
+      wire [3:0] select = write_select[4*entry +: 4];
+      wire       entry_clock;
+      reg  [7:0] bank;
+      reg [13:0] word;
+      reg  [6:0] tag;
+
+      wire [7:0] bank_next = ({8{select[0]}} & lane_bank[7:0])
+                           | ({8{select[1]}} & lane_bank[15:8])
+                           | ({8{select[2]}} & lane_bank[23:16])
+                           | ({8{select[3]}} & lane_bank[31:24]);
+      wire [13:0] word_next = ({14{select[0]}} & lane_word[13:0])
+                            | ({14{select[1]}} & lane_word[27:14])
+                            | ({14{select[2]}} & lane_word[41:28])
+                            | ({14{select[3]}} & lane_word[55:42]);
+      wire [6:0] tag_next = ({7{select[0]}} & lane_tag0)
+                          | ({7{select[1]}} & lane_tag1)
+                          | ({7{select[2]}} & lane_tag2)
+                          | ({7{select[3]}} & lane_tag3);
+
+      vlsu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_enable[entry] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        bank <= bank_next;
+        word <= word_next;
+        tag <= tag_next;
+      end
+
+      assign bank_q[8*entry +: 8] = bank;
+      assign word_q[14*entry +: 14] = word;
+      assign tag_q[7*entry +: 7] = tag;
+    end
+  endgenerate
+
+  no_write_into_valid_entry: assert property (@(posedge clk) disable iff (!rst_n) (write_enable & valid_q) == '0);
+
+endmodule
