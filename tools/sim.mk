@@ -1,0 +1,66 @@
+SIM_OUT ?= build/bench
+TEST ?= workload
+SEED ?= 1
+PERIOD_NS ?= 1.25
+SIM_JOBS ?= 8
+
+design_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+
+RTL_FILES := $(call design_list,d["files"])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_R.v
+BENCH_BINARY := $(SIM_OUT)/verilator/vlsu_tb
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	--top-module vlsu_tb -j $(SIM_JOBS)
+
+.PHONY: bench bench-all bench-poppy xcheck
+
+$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS)
+	mkdir -p $(SIM_OUT)/verilator
+	verilator $(VERILATOR_FLAGS) -Mdir $(SIM_OUT)/verilator -o vlsu_tb \
+		$(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES)
+
+# one run in Verilator: make -f tools/sim.mk bench TEST=random SEED=3
+bench: $(BENCH_BINARY)
+	mkdir -p $(SIM_OUT)/logs
+	$(BENCH_BINARY) +verilator+quiet +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
+		> $(SIM_OUT)/logs/$(TEST).log; \
+		status=$$?; tail -n 5 $(SIM_OUT)/logs/$(TEST).log; \
+		test $$status -eq 0 && test "$$(tail -n 1 $(SIM_OUT)/logs/$(TEST).log)" = "BENCH PASS"
+
+# every run that design.json lists, timed as sign-off runs them
+bench-all: $(BENCH_BINARY)
+	mkdir -p $(SIM_OUT)/logs
+	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	( failed=0; total_start=$$(date +%s.%N); \
+	  while read args; do \
+		name=$$(echo $$args | tr -d '+' | tr ' =' ',='); \
+		start=$$(date +%s.%N); \
+		$(BENCH_BINARY) +verilator+quiet $$args +period_ns=$(PERIOD_NS) > $(SIM_OUT)/logs/$$name.log 2>&1; \
+		last=$$(tail -n 1 $(SIM_OUT)/logs/$$name.log); \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		grep -h "^FIGURE" $(SIM_OUT)/logs/$$name.log | sed "s/^/    /"; \
+		printf '%-28s %6.2f s  %s\n' "$$name" "$$seconds" "$$last"; \
+		test "$$last" = "BENCH PASS" || failed=1; \
+	  done; \
+	  printf 'total %6.2f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
+	  exit $$failed )
+
+# the same bench in the four-state simulator
+bench-poppy:
+	mkdir -p $(SIM_OUT)/logs
+	poppy sim $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) --top vlsu_tb --seed $(SEED) \
+		+test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(SIM_OUT)/logs/poppy_$(TEST).log; \
+		status=$$?; tail -n 5 $(SIM_OUT)/logs/poppy_$(TEST).log; \
+		test $$status -eq 0 && grep -q "^BENCH PASS" $(SIM_OUT)/logs/poppy_$(TEST).log \
+		&& ! grep -q "^BENCH FAIL" $(SIM_OUT)/logs/poppy_$(TEST).log
+
+# no control output unknown once the resets have acted, from an unknown start
+XCHECK_ARGS ?=
+xcheck:
+	mkdir -p $(SIM_OUT)/logs
+	poppy sim $(CELL_MODELS) $(RTL_FILES) tests/vlsu_xcheck_tb.sv --top vlsu_xcheck_tb \
+		$(XCHECK_ARGS) > $(SIM_OUT)/logs/xcheck.log; \
+		status=$$?; tail -n 5 $(SIM_OUT)/logs/xcheck.log; \
+		test $$status -eq 0 && grep -q "^XCHECK PASS" $(SIM_OUT)/logs/xcheck.log
