@@ -22,12 +22,13 @@ $(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS)
 		$(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES)
 
 # one run in Verilator: make -f tools/sim.mk bench TEST=random SEED=3
+# (Verilator's own closing lines start with a dash and are skipped)
 bench: $(BENCH_BINARY)
 	mkdir -p $(SIM_OUT)/logs
 	$(BENCH_BINARY) +verilator+quiet +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
 		> $(SIM_OUT)/logs/$(TEST).log; \
 		status=$$?; tail -n 5 $(SIM_OUT)/logs/$(TEST).log; \
-		test $$status -eq 0 && test "$$(tail -n 1 $(SIM_OUT)/logs/$(TEST).log)" = "BENCH PASS"
+		test $$status -eq 0 && test "$$(grep -v '^- ' $(SIM_OUT)/logs/$(TEST).log | tail -n 1)" = "BENCH PASS"
 
 # every run that design.json lists, timed as sign-off runs them
 bench-all: $(BENCH_BINARY)
@@ -38,7 +39,7 @@ bench-all: $(BENCH_BINARY)
 		name=$$(echo $$args | tr -d '+' | tr ' =' ',='); \
 		start=$$(date +%s.%N); \
 		$(BENCH_BINARY) +verilator+quiet $$args +period_ns=$(PERIOD_NS) > $(SIM_OUT)/logs/$$name.log 2>&1; \
-		last=$$(tail -n 1 $(SIM_OUT)/logs/$$name.log); \
+		last=$$(grep -v '^- ' $(SIM_OUT)/logs/$$name.log | tail -n 1); \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		grep -h "^FIGURE" $(SIM_OUT)/logs/$$name.log | sed "s/^/    /"; \
 		printf '%-28s %6.2f s  %s\n' "$$name" "$$seconds" "$$last"; \
