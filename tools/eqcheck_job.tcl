@@ -22,7 +22,9 @@ file delete -force $dir/in/hints $dir/in/stages
 file copy $synth_dir/hints $dir/in/hints
 file copy $synth_dir/stages $dir/in/stages
 
-set channel [open $synth_dir/libraries.txt]
+# a layout netlist can hold flavours that synthesis left out
+set library_list [expr {[info exists env(LIBRARIES)] ? $env(LIBRARIES) : "$synth_dir/libraries.txt"}]
+set channel [open $library_list]
 set libraries [split [string trim [read $channel]] \n]
 close $channel
 

@@ -9,7 +9,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.v rtl/top/*.sv)
 SYNTH_TILE := build/synth/vlsu_tile
 SYNTH_TOP := build/synth/vlsu_top
 
-.PHONY: synth synth-tile synth-top synth-check eq-tile eq-top timing-tile timing-top
+.PHONY: synth synth-tile synth-top synth-check eq-tile eq-tile-placed eq-top timing-tile timing-top
 
 synth: synth-tile synth-top
 synth-tile: $(SYNTH_TILE)/figures.txt
@@ -48,19 +48,26 @@ synth-check: $(SYNTH_TILE)/synth.v $(SYNTH_TOP)/synth.v
 
 # The checker refuses inputs beside its job and paths through links, and build
 # is a link, so it runs in the real folder with its inputs one level down.
-# level, top, sources, clocks, blackbox
+# level, top, sources, clocks, blackbox, netlist (default: the synthesized one)
 define prove
 	rm -rf $(1)/eq
 	mkdir -p $(1)/eq/in
 	gatesyn ref --top $(2) $$(sed 's/^/--lib /' $(1)/libraries.txt) $(if $(5),--blackbox $(5)) \
 	  --remove-port scan_out -o $(1)/eq/in/ref.v --findings $(1)/eq/in/ref.found $(3)
-	THREADS=$(THREADS) tclsh tools/eqcheck_job.tcl $(1)/eq $(2) $(1)/synth.v $(1) "$(4)"
+	THREADS=$(THREADS) tclsh tools/eqcheck_job.tcl $(1)/eq $(2) $(or $(6),$(1)/synth.v) $(1) "$(4)"
 	cd $$(realpath $(1)/eq) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
 endef
 
 eq-tile: $(SYNTH_TILE)/synth.v
 	$(call prove,$(SYNTH_TILE),vlsu_tile,$(TILE_RTL),clk,)
+
+# the last netlist of the tile's layout flow, scan flops and repair buffers in
+eq-tile-placed: export LIBRARIES = $(abspath build/pnr/vlsu_tile/libraries.txt)
+eq-tile-placed: $(SYNTH_TILE)/synth.v build/pnr/vlsu_tile/6_place.v
+	sed 's/_[RL]VT_SS_/_RVT_SS_/' $(SYNTH_TILE)/libraries.txt | sort -u > build/pnr/vlsu_tile/libraries.rvt
+	for vt in RVT LVT SLVT; do sed "s/_RVT_SS_/_$${vt}_SS_/" build/pnr/vlsu_tile/libraries.rvt; done > build/pnr/vlsu_tile/libraries.txt
+	$(call prove,$(SYNTH_TILE),vlsu_tile,$(TILE_RTL),clk,,build/pnr/vlsu_tile/6_place.v)
 
 eq-top: $(SYNTH_TOP)/synth.v
 	$(call prove,$(SYNTH_TOP),vlsu_top,$(TOP_RTL),clk cfg_clk,vlsu_tile)
