@@ -1,5 +1,5 @@
 module vlsu_tile_matcher #(
-  parameter WINDOW_DEPTH = 32
+  parameter WINDOW_DEPTH = 40
 ) (
   input  wire                                 clk,
   input  wire                                 rst_n,
