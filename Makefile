@@ -1,0 +1,59 @@
+SHELL := /bin/bash
+
+.PHONY: help ci function function-top function-tile early early-tile early-top \
+  floorplan-check signoff signoff-tile signoff-top
+
+help:
+	@echo "make ci           the checks that run on every landing"
+	@echo "make synth        synthesis of both levels (tools/synth.mk)"
+	@echo "make tile-placed  tile layout through detailed placement (tools/tile.mk)"
+	@echo "make top-placed   top layout through detailed placement (tools/top.mk)"
+	@echo "make bench-all    every bench run outside sign-off (tools/sim.mk)"
+	@echo "make model        the protocol models (model/model.mk)"
+	@echo "make signoff      the whole sign-off of both levels"
+
+include tools/synth.mk
+include tools/tile.mk
+include tools/top.mk
+include tools/sim.mk
+include tools/ci.mk
+
+# function checks of each level
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
+
+function: function-tile function-top
+
+function-top:
+	signoff run signoff/vlsu_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/ci/vlsu_top.function
+
+function-tile:
+	signoff run signoff/vlsu_tile.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/ci/vlsu_tile.function
+
+# the placed tile: floorplan targets, constraints, placement, supplies
+floorplan-check: tile-check
+
+# constraints and taps before routing
+early: early-tile early-top
+
+early-tile: $(TILE_PNR)/6_place.def
+	signoff run signoff/vlsu_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_PNR)/6_place.def --out build/ci/vlsu_tile.early
+
+early-top: $(SYNTH_TOP)/synth.v
+	signoff run signoff/vlsu_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_TOP)/synth.v --out build/ci/vlsu_top.early
+
+# every step runs, so that one failure does not hide the others
+CI_STEPS := function-tile function-top synth-check tile-check tile-ci-check eq-tile-placed early-tile early-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
