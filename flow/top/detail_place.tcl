@@ -13,6 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
 detailed_placement
 improve_placement
 check_placement
@@ -22,6 +23,16 @@ set reports $result_dir/reports
 file mkdir $reports
 estimate_parasitics -placement
 report_design_area
+set flavours {}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} { continue }
+  incr cells
+  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
+  dict incr flavours $flavour
+}
+puts "cells $cells, by flavour $flavours"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $reports/4_setup.rpt

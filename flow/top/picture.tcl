@@ -8,8 +8,9 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $tile_lef
 read_def $result_dir/$stage.def
 
-# cells and the upper grid, without the rails that would hide them
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M7 M8 M9} { gui::set_display_controls "Layers/$layer" visible true }
-gui::set_display_controls "Nets/Signal" visible false
-save_image -resolution 0.2 $result_dir/$stage.png
+# cells, tiles and the M9 bump columns; rails and signal wires would hide the cells
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.2 {*}$options -display_option {Nets/Signal false} $result_dir/$stage.png

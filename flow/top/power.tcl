@@ -27,26 +27,26 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_spine_pitch / 2 - $m7_width}] \
   -pitch $m7_spine_pitch -offset $m7_spine_offset
 
-# bump rows on M8 and bump columns on M9, a band of strap pairs under each
+# bump rows on M8 and bump columns on M9, a band of strap pairs under each;
+# offsets count to the centre of the first VDD strap
 proc strap_band {layer width spacing pairs start end} {
   set band [expr {$pairs * 2 * ($width + $spacing) - $spacing}]
   for {set center $::bump_offset} {$center < $end} {set center [expr {$center + $::bump_pitch}]} {
     add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing \
-      -pitch [expr {2 * ($width + $spacing)}] -offset [expr {$center - $band / 2 - $start}] \
-      -number_of_straps $pairs
+      -pitch [expr {2 * ($width + $spacing)}] -offset [expr {$center - ($band - $width) / 2 - $start}] \
+      -number_of_straps $pairs -extend_to_boundary
   }
 }
 strap_band M8 $m8_width $m8_spacing $m8_pairs $core_y0 $core_y1
 strap_band M9 $m9_width $m9_spacing $m9_pairs $core_x0 $core_x1
 add_pdn_stripe -grid top -layer M8 -width $m8_mid_width -spacing $m8_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_pitch - $m8_mid_width - $m8_spacing / 2 - $core_y0}]
+  -offset [expr {$bump_pitch - ($m8_mid_width + $m8_spacing) / 2 - $core_y0}]
 
 # the port strips lie between bump rows, so each gets an M8 pair of its own
-set strip_pair [expr {2 * $strip_m8_width + $strip_m8_spacing}]
 set strip_south [expr {$core_y0 + $strip_rows * $row_height / 2}]
 set strip_north [expr {$core_y1 - $strip_rows * $row_height / 2}]
 add_pdn_stripe -grid top -layer M8 -width $strip_m8_width -spacing $strip_m8_spacing \
-  -pitch [expr {$strip_north - $strip_south}] -offset [expr {$strip_south - $strip_pair / 2 - $core_y0}]
+  -pitch [expr {$strip_north - $strip_south}] -offset [expr {$strip_south - ($strip_m8_width + $strip_m8_spacing) / 2 - $core_y0}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

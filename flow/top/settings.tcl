@@ -16,7 +16,9 @@ set threads [setting THREADS 4]
 set tile_master vlsu_tile
 set channel_width 4.608
 set side_margin 4.608
-set spine_height 30.0
+# The sequencer's 424 pins need 22 um of west edge; global routing of the placed
+# spine stays without overflow from 23.8 um up, and 27 um leaves room for the tree.
+set spine_height 27.0
 set strip_rows 6
 # the outer rails stay clear of the bank pins at the die edge, or their vias are blocked
 set core_inset_rows 2
@@ -74,9 +76,9 @@ set m8_m9_cut_pitch 0.114
 set strip_m8_width 0.48
 set strip_m8_spacing 0.1
 
-# drop estimate at the typical corner, until the tile's own full-load power is known
+# drop estimate at the typical corner: each tile at the load its own grid is sized on, above full load
 set ir_supply 0.7
-set ir_tile_mw 10.0
+set ir_tile_mw 7.5
 set ir_activity 0.15
 
 # placement
