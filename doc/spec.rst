@@ -223,16 +223,16 @@ vias into the tile's M6 straps    55 crossings a net, 28 cuts each              
 sum                                                                               5.2 mV
 ================================  ==============================================  ======
 
-The static analysis of the placed top, with each bump's feed points as its sources and the tiles drawing their load at their pins, gives 7.5 mV (1.07%) on VDD at tile 3 and 7.1 mV (1.01%) on VSS at tile 0. The spine's worst cells, the strong clock gates at its west end, see 7.1 mV on VDD. The drop is above the sum because the bumps at the die's east and north edges feed more floor than those inside. Each stage was thinned in turn to see what sets the drop.
+The static analysis of the placed top, with the routed tile's abstract, each bump's feed points as its sources and the tiles drawing their load at their pins, gives 7.5 mV (1.07%) on VDD at tile 3 and 7.1 mV (1.01%) on VSS at tile 0. The spine's worst cells, the strong clock gates at its west end, see 6.3 mV (0.90%) on VDD. The drop is above the sum because the bumps at the die's east and north edges feed more floor than those inside. Each stage was thinned in turn to see what sets the drop, with the worse of the two nets given.
 
 ======================  =====  =====
 grid                    tiles  spine
 ======================  =====  =====
-as built                1.07%  1.02%
-M8 bands of two pairs   1.42%  1.19%
-M9 bands of one pair    1.35%  1.19%
-M7 spine pitch 43.2 um  1.08%  1.29%
-M5 spine pitch 10.8 um  1.07%  1.36%
+as built                1.07%  0.90%
+M8 bands of two pairs   1.43%  1.00%
+M9 bands of one pair    1.35%  1.07%
+M7 spine pitch 43.2 um  1.08%  1.35%
+M5 spine pitch 10.8 um  1.07%  1.17%
 ======================  =====  =====
 
 The grid as built keeps about 40% of the budget in reserve for the routed tiles' real power and the clock tree. M8 and M9 carry no signals, so their bands cost no tracks. Over the spine the grid takes about 6% of the M5 tracks, 13% of the M6 tracks and 6% of the M7 tracks from signals.

@@ -49,15 +49,18 @@ spine     busiest area's demand  over 115%       setup WNS
 Figures
 -------
 
-==========================  ====================  ====================
-figure                      first run (30.24 um)  as taken (27.0 um)
-==========================  ====================  ====================
-die                         391.68 x 158.76 um    391.68 x 155.52 um
-placed cells (no taps)                            35,191 (5.8% SLVT)
-row utilization                                   45.3%
-setup WNS, TNS              -399 ps, -1838 ps     +62 ps, 0
-drop VDD, tiles and spine   0.80%, 0.89%          1.07%, 1.02%
-drop VSS, tiles and spine   0.92%, 0.80%          1.01%, 0.79%
-==========================  ====================  ====================
+The last column is the same flow on the abstract and views of the routed tile, which replaced the placed tile's.
 
-The first run's drop was taken with the bump bands off centre by half a strap, which fed the tiles more evenly by chance. Not run yet: the clock tree, hold repair, routing, the tiles' final abstract and views, and sign-off's own drop check with ``bumps.toml``. The placed cells exceed the top's sign-off ceiling of 32,000 by 3,191, mostly through the 1,920 bank-port buffers and the repair buffers.
+==========================  ====================  ====================  ====================
+figure                      first run (30.24 um)  as taken (27.0 um)    routed tile's views
+==========================  ====================  ====================  ====================
+die                         391.68 x 158.76 um    391.68 x 155.52 um    391.68 x 155.52 um
+placed cells (no taps)                            35,191 (5.8% SLVT)    34,972 (6.0% SLVT)
+row utilization                                   45.3%                 45.4%
+setup WNS, TNS              -399 ps, -1838 ps     +62 ps, 0             +35 ps, 0
+busiest routing area                              112%                  103%
+drop VDD, tiles and spine   0.80%, 0.89%          1.07%, 1.02%          1.07%, 0.90%
+drop VSS, tiles and spine   0.92%, 0.80%          1.01%, 0.79%          1.01%, 0.84%
+==========================  ====================  ====================  ====================
+
+The first run's drop was taken with the bump bands off centre by half a strap, which fed the tiles more evenly by chance. Not run yet: the clock tree, hold repair, routing and sign-off's own drop check with ``bumps.toml``. The placed cells exceed the top's sign-off ceiling of 32,000 by about 3,000, mostly through the 1,920 bank-port buffers and the repair buffers.
