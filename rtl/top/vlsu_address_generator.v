@@ -35,7 +35,7 @@ module vlsu_address_generator (
   wire produce = valid_q & group_accept;
   wire done = produce & last_group;
 
-  // group: element 0 and element 4 are held, the others are one add away
+  // elements 0 and 4 are held, the others are one add away
   assign group_valid = valid_q;
   assign group_address[19:0] = base_q;
   assign group_address[39:20] = base_q + stride_q;

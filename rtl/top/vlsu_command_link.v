@@ -96,8 +96,8 @@ module vlsu_command_link (
     end
   endgenerate
 
-  // read ports; the retire unit's descriptor is read a cycle ahead, so a
-  // command counts for it from the second cycle after it was taken
+  // The retire unit's descriptor is read a cycle ahead, so a command counts
+  // for it from the second cycle after it was taken.
   wire [46:0] generator_entry = entry_q[generator_pointer_q];
   wire [2:0]  retire_pointer_next = retire_pointer_q + {2'd0, retire_take};
   wire [46:0] retire_entry = entry_q[retire_pointer_next];

@@ -14,10 +14,10 @@ module vlsu_pending_buffer (
   output wire [135:0] lane_data
 );
 
-  // one lane of two elements per tile, in element order; the elements of a
-  // group fall on distinct tiles, so a group adds at most one to each lane.
-  // A group enters only where its lanes hold at most one element at the
-  // start of the cycle, which keeps the tiles' ins_ready off this path.
+  // One lane of two elements per tile holds them in element order. The
+  // elements of a group fall on distinct tiles, so a group adds at most one
+  // to each lane. A group enters only where its lanes hold at most one
+  // element at the start of the cycle, which keeps ins_ready off this path.
   wire [7:0] room;
   wire [7:0] targeted;
   wire [7:0] fits;

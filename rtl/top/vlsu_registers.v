@@ -40,7 +40,7 @@ module vlsu_registers (
 
   assign clock_override = override_q;
 
-  // element counters; a write in the cycle of a transfer wins
+  // element counters, where a write wins over a transfer
   wire [31:0] elements [0:3];
 
   genvar s;

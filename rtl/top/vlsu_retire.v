@@ -43,8 +43,8 @@ module vlsu_retire (
   genvar j;
   genvar t;
 
-  // tiles of the next eight elements; they repeat with a period of 8, 4, 2
-  // or 1 elements, set by the trailing zeros of the stride
+  // The tiles of the next eight elements repeat with a period of 8, 4, 2 or
+  // 1 elements, set by the trailing zeros of the stride.
   wire [23:0] position_tile;
   wire [2:0]  shift;
   assign shift = stride_q[0] ? 3'd3 : stride_q[1] ? 3'd2 : stride_q[2] ? 3'd1 : 3'd0;
@@ -59,8 +59,8 @@ module vlsu_retire (
     end
   endgenerate
 
-  // completion of the elements up to 15 ahead: element q is complete when its
-  // tile has more unmerged completions than elements of that tile before it
+  // Element q ahead of the pointer is complete when its tile has more
+  // unmerged completions than elements of that tile before it.
   wire [63:0] position_onehot;
   wire [15:0] ahead;
   generate
@@ -82,9 +82,9 @@ module vlsu_retire (
     end
   endgenerate
 
-  // the run: retirement pauses while a completed command waits behind a
-  // waiting ret_last transfer, and may not complete a command while both
-  // the accumulator for completed commands and the output register are full
+  // Retirement pauses while a completed command waits behind a waiting
+  // ret_last transfer. It may not complete a command while both the
+  // accumulator for completed commands and the output register are full.
   wire blocked = done_q & out_valid_q;
   wire paused = blocked & out_last_q;
   wire beyond = remaining_q[6:3] != 4'd0;
@@ -136,8 +136,8 @@ module vlsu_retire (
     end
   endgenerate
 
-  // elements of the next command per tile: the element count divided by the
-  // period, plus one where the tile's first element is within the remainder
+  // A tile holds the next command's element count divided by the period, plus
+  // one where its first element falls within the remainder.
   wire [6:0] quotient_wide = next_last >> next_shift;
   wire [5:0] quotient = quotient_wide[5:0];
   wire [6:0] remainder_mask = ~(7'h7f << next_shift);

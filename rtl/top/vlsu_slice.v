@@ -67,9 +67,7 @@ module vlsu_slice (
 
   assign ins_valid = port_valid_q;
 
-  // root clock gate: open for an offer in the next cycle, for three cycles
-  // after a valid port, while the tile is busy or overridden, and from the
-  // tile's reset until two cycles after it
+  // root clock gate and its enable
   always @(posedge clk) begin
     tile_reset_q <= rst_n;
     reset_tail_q <= ~tile_reset_q;
@@ -92,8 +90,8 @@ module vlsu_slice (
 
   assign tile_rst_n = tile_reset_q;
 
-  // capture of the tile's counts and busy; they can change only after an
-  // edge of the tile's clock, so the capture follows the root enable by one
+  // The tile's counts and busy change only after an edge of its clock, so
+  // their capture follows the root enable by one cycle.
   wire capture_clk;
 
   vlsu_clock_gate u_capture_gate (
