@@ -56,7 +56,7 @@ Every element becomes exactly one bank request. When a command is taken in cycle
 Bank requests and completions
 -----------------------------
 
-A request on global bank ``b`` is a cycle with ``bank_req_sel[b]`` high. ``bank_req_addr`` and ``bank_req_tag`` of that bank are valid in that cycle and hold their last value otherwise. A bank receives at most one request per cycle.
+A request on global bank ``b`` is a cycle with ``bank_req_sel[b]`` high. ``bank_req_addr`` and ``bank_req_tag`` of that bank are valid in that cycle and hold their last value otherwise. After a core reset they read 0 until the bank's first request. A bank receives at most one request per cycle.
 
 The scratchpad returns each request's tag on the same bank, with ``bank_cpl_valid[b]`` high for one cycle, a fixed number of cycles ``L`` after the request. ``L`` is between 1 and 8 and is the same for every request. Each tag that the block sends is returned exactly once. The tag is ``{stream, slot}`` with the stream in bits 6 to 5. The slot is the tile's own and is unique among the stream's outstanding requests on that tile. The scratchpad must not interpret it.
 
@@ -103,14 +103,14 @@ reset            minimum length                          reason
 
 A core reset alone (``rst_n``) clears the command queues, address generators, pending buffers, steering, credits, retire unit, tiles, ``CLOCK_OVERRIDE`` and ``ELEMENTS_s``. Commands taken in the two cycles after ``rst_n`` falls are discarded. From the third cycle until the end of the reset ``cmd_ready`` and ``ret_valid`` are low. Requests already in a tile's pipeline can still leave on their banks in the first six cycles of the reset, and completions that arrive during the reset are ignored. The scratchpad must not return a completion after the reset ends for a request made before it, which the minimum length guarantees for ``L`` up to 8. A control request waits, unacknowledged, until the core domain leaves reset. A transfer that the core domain had already acknowledged when ``rst_n`` fell completes with its read data, and a write that it made is then cleared by the reset.
 
-A configuration reset alone (``cfg_rst_n``) clears the request, acknowledge and read-data flops of both sides of the control port. ``cfg_ack`` and ``cfg_rdata`` are 0 during the reset. The ``clk`` domain ignores requests while it sees the reset. Commands, bank traffic, the retire links and the registers continue unchanged. A request held on ``cfg_req`` through the reset is taken after it ends. The configuration side raises a new request only after the core side's acknowledge of the previous one has cleared.
+A configuration reset alone (``cfg_rst_n``) clears the request and acknowledge flops of both sides of the control port and the configuration side's read data. A transfer that the ``clk`` side acknowledged before the reset may still complete, with its read data, in the first two ``cfg_clk`` cycles of the reset. After those, ``cfg_ack`` and ``cfg_rdata`` are 0 until the reset ends. The ``clk`` domain ignores requests while it sees the reset. Commands, bank traffic, the retire links and the registers continue unchanged. A request held on ``cfg_req`` through the reset is taken after it ends. The configuration side raises a new request only after the core side's acknowledge of the previous one has cleared.
 
 When both resets are asserted together from any state, no register is written and no acknowledge is given until ``cfg_rst_n`` has ended, whichever reset ends first. The first command, retire transfer or control request after a reset is handled normally in the first cycle in which its port is ready.
 
 Throughput
 ----------
 
-With ``ret_ready`` high, four streams of commands at unit stride produce 32 bank requests per cycle in steady state, and any odd stride at least 24. A stream at a stride whose elements collide on a few banks is limited by those banks, at one request per bank per cycle.
+With ``ret_ready`` high, four streams of commands at unit stride produce 32 bank requests per cycle in steady state, and any odd stride at least 24. A single stream issues at most one element per tile and cycle, so at most 8, 4, 2 or 1 per cycle at strides 1, 2, 4 and 8. A stream holds at most eight commands, so it reaches eight elements per cycle only with commands of at least 14 + ``L`` elements. A stream at a stride whose elements collide on a few banks is limited by those banks, at one request per bank per cycle.
 
 Tile interface
 --------------
@@ -140,11 +140,11 @@ port                   dir    width      meaning
 
 Every tile output is driven by a flip-flop.
 
-Admission. An element is admitted in a cycle in which ``ins_valid[s]`` and ``ins_ready[s]`` are high, and is written into a free entry of the request window at the end of that cycle. Up to four elements are admitted per cycle. Admission allocates the next slot of the stream's reorder buffer, which forms the tag. ``ins_ready`` is computed at the end of each cycle from the free entries at the start of the cycle less that cycle's admissions, without the entries released in the same cycle, and from the stream's free reorder-buffer slots likewise. With ``F`` such free entries, every stream with a free slot is ready if ``F`` is 4 or more. If ``F`` is below 4, only the ``F`` streams starting from a rotating pointer are ready (pointer, pointer + 1, and so on, modulo 4), and the pointer advances by one in each cycle that decides so. No stream can be kept out of the window for more than four such cycles in a row by the others. ``ins_ready`` is high for every stream during the tile's reset and in the first cycle after it, and nothing is admitted while ``rst_n`` is low.
+Admission. An element is admitted in a cycle in which ``ins_valid[s]`` and ``ins_ready[s]`` are high, and is written into a free entry of the request window at the end of that cycle. Up to four elements are admitted per cycle. Admission allocates the next slot of the stream's reorder buffer, which forms the tag. ``ins_ready`` is computed at the end of each cycle from the free entries at the start of the cycle less that cycle's admissions, without the entries released in the same cycle, and from the stream's free reorder-buffer slots likewise. With ``F`` such free entries, every stream with a free slot is ready if ``F`` is 4 or more. If ``F`` is below 4, only the ``F`` streams starting from a rotating pointer are ready (pointer, pointer + 1, and so on, modulo 4), whether or not they offer an element, and the pointer advances by one in each cycle that decides so. A turn that is not taken is lost. No stream can be kept out of the window for more than four such cycles in a row by the others. ``ins_ready`` is high for every stream during the tile's reset and in the first cycle after it, and nothing is admitted while ``rst_n`` is low.
 
 Grant and release. In each cycle every valid entry whose bank no older valid entry targets is granted, which is at most one entry per bank and up to eight per cycle. The grant is registered, and the entry is released in the same cycle. In the next cycle the granted entry's word and tag are read into the bank port register, and the released entry can already be written by a new admission, since the read sees the old contents. An element offered in cycle 1 and admitted is at its bank port in cycle 4 if no older element in the window targets its bank in cycle 2. This also holds when the tile's clock was gated in cycle 0.
 
-Completions and counts. A completion is registered at the tile's inputs and marks its slot done in the next cycle. Each stream's reorder buffer retires done slots in slot order, up to eight per cycle, and ``cnt_retired[s]`` advances by the number retired. A completion and an admission never meet on one slot, since a slot is allocated again only after it has retired.
+Completions and counts. A completion at the tile's inputs in cycle ``t`` marks its slot done at the end of cycle ``t + 1``. The slot can retire at the end of ``t + 2``, so ``cnt_retired`` shows it from cycle ``t + 3`` at the earliest. Each stream's reorder buffer retires done slots in slot order, up to eight per cycle, and ``cnt_retired[s]`` advances by the number retired. A completion and an admission never meet on one slot, since a slot is allocated again only after it has retired.
 
 ``busy`` is registered from the next state. It is high when in the next cycle the window holds an element, a reorder buffer holds an outstanding slot, a bank port or completion register holds a request, or a count changes.
 

@@ -18,19 +18,19 @@ The tile is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``. 
 Top level
 ---------
 
-Command links. Each stream has a queue of two commands. While a command waits in the queue, the multiples 1 to 7 of its stride are formed, so the address generator can start on it with no idle cycle. A descriptor of each command taken (the low three bits of base and stride and the element count) goes into a retire queue of eight per stream, which bounds the commands a stream holds.
+Command store. Each stream stores the commands it holds, up to eight, whole and in the order taken. The address generator takes the oldest command not yet started and forms four and three times its stride as the command moves in, so it starts with no idle cycle. The retire unit reads the low three bits of base and stride and the element count of its oldest open command from the same store. A command leaves the store when its last retire transfer is taken.
 
-Address generators. Each stream's generator produces a group of eight consecutive element addresses per cycle, ``group_base + k * stride`` for ``k`` from 0 to 7, from registered multiples. The group base advances by eight strides per group. A group never holds elements of two commands, so the last group of a command can be partial.
+Address generators. Each stream's generator produces one group of element addresses per cycle, ``group_base + k * stride``. A group covers one period of the stride's tile pattern, so that its elements always fall on different tiles: eight elements for an odd stride, and four, two or one for a stride with one, two, or three or more trailing zero bits. The group base then advances by that many strides. A group never holds elements of two commands, so the last group of a command can be partial. A single stream therefore issues at most 8, 4, 2 or 1 elements per cycle at strides 1, 2, 4 and 8, which is the limit of one admission per stream and tile per cycle.
 
-Pending buffer. Each stream keeps its two newest groups, sixteen elements with the tile of each. A new group is written in the cycle in which the older group's last element leaves.
+Pending buffer. Each stream keeps a lane of two elements per tile, sixteen in all, each in element order. A group enters in a cycle in which every lane that it adds to holds at most one element at the start of the cycle.
 
-Slice steering. For each tile and stream, steering selects the oldest pending element that maps to the tile and moves it into the tile's insertion-port register for that stream. The element leaves the pending buffer as it is moved, so it cannot be selected twice. The port register loads only when it is empty or when its element is taken by the tile in that cycle. A credit counter per stream and tile counts elements handed to the tile and not yet merged by the retire unit, and steering hands out an element only while it is below 32.
+Slice steering. For each tile and stream, steering moves the head of the stream's lane for that tile, its oldest pending element there, into the tile's insertion-port register for that stream. The element leaves the pending buffer as it is moved, so it cannot be selected twice. The port register loads only when it is empty or when its element is taken by the tile in that cycle. A credit counter per stream and tile counts elements handed to the tile and not yet merged by the retire unit, and steering hands out an element only while it is below 32.
 
 Tile slices. The slice in front of each tile holds the insertion-port registers, the root clock gate and its enable flop, the tile's reset flop and the capture registers of the tile's counts and busy. It is placed beside the tile's spine-facing edge.
 
-Retire unit. For each stream, the unit keeps a merged count per tile. The tile of element ``i`` of the oldest open command is ``(base + i * stride) mod 8``, recomputed from the descriptor. In each cycle the unit advances the stream's pointer over the longest run of up to eight following elements whose tiles have unmerged completions, counting repeated tiles in the run, and adds the run to the merged counts. The advance collects in an accumulator behind the retire link's output register. A completed command's count waits in its own accumulator while the next command's completions collect in a second one.
+Retire unit. For each stream, the unit keeps a merged count per tile. The tile of element ``i`` of the oldest open command is ``(base + i * stride) mod 8``, recomputed from the stored command. In each cycle the unit advances the stream's pointer over the longest run of up to eight following elements whose tiles have unmerged completions, counting repeated tiles in the run, and adds the run to the merged counts. It keeps completion flags for the next eight positions and shifts them by the advance, and it keeps per tile the merged count at which the current command will be complete, so that the next command starts with no idle cycle. The advance goes straight into the retire link's output register when that register is free, and otherwise collects in an accumulator. A completed command's count waits in its own accumulator only while the output register is full, and the next command's completions collect in a second one. The pause that the interface describes lifts in the cycle after the waiting transfer is taken, because the decision is registered.
 
-Control port. The configuration side registers a request, holds its address and data, and raises a request flag that the ``clk`` domain synchronizes. The ``clk`` domain performs the access, captures read data and raises an acknowledge flag, which the configuration side synchronizes. Both flags return to zero in the same way. The ``clk``-side acknowledge and read-data flops are reset by the ``clk`` domain's copy of ``cfg_rst_n`` and never by ``rst_n``. The held address and data are stable whenever the ``clk`` domain samples them, since they change only while the request flag is low.
+Control port. The configuration side registers a request, holds its address and data, and raises a request flag that the ``clk`` domain synchronizes. The ``clk`` domain performs the access, captures read data and raises an acknowledge flag, which the configuration side synchronizes. Both flags return to zero in the same way. The ``clk``-side acknowledge flop is reset by the ``clk`` domain's copy of ``cfg_rst_n`` and never by ``rst_n``. The ``clk``-side read data has no reset, because the configuration side can still complete an acknowledged read in the first two ``cfg_clk`` cycles of its reset, before its own synchronizer has acted. The held address and data are stable whenever the ``clk`` domain samples them, since they change only while the request flag is low.
 
 Tile
 ----
@@ -59,7 +59,7 @@ tile cycle    work
 4             ``bank_req_sel``, word and tag at the tile's port
 ============  ======================================================================
 
-At the top, a command taken in cycle 0 enters the generator in cycle 2, its first group is in the pending buffer at the end of cycle 2, steering moves its elements into the port registers at the end of cycle 3, and the tile admits them in cycle 4. The first requests are then at the bank ports in cycle 7.
+At the top, a command taken in cycle 0 enters the generator in cycle 1, its first group is in the pending lanes at the end of cycle 2, steering moves its elements into the port registers at the end of cycle 3, and the tile admits them in cycle 4. The first requests are then at the bank ports in cycle 7. A command stays in the store until about 13 + ``L`` cycles after it was taken, so with eight held a stream reaches eight elements per cycle only with commands of at least 14 + ``L`` elements.
 
 Clocks and clock gating
 -----------------------
