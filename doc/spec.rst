@@ -59,7 +59,7 @@ tile cycle    work
 4             ``bank_req_sel``, word and tag at the tile's port
 ============  ======================================================================
 
-At the top, a command taken in cycle 0 enters the generator in cycle 1, its first group is in the pending lanes at the end of cycle 2, steering moves its elements into the port registers at the end of cycle 3, and the tile admits them in cycle 4. The first requests are then at the bank ports in cycle 7. A command stays in the store until about 13 + ``L`` cycles after it was taken, so with eight held a stream reaches eight elements per cycle only with commands of at least 14 + ``L`` elements.
+At the top, a command taken in cycle 0 has its first group in the pending lanes at the end of cycle 2, steering moves its elements into the port registers at the end of cycle 3, and the tile admits them in cycle 4. The first requests are then at the bank ports in cycle 7. A command stays in the store until about 13 + ``L`` cycles after it was taken, so with eight held a stream reaches eight elements per cycle only with commands of at least 14 + ``L`` elements.
 
 Clocks and clock gating
 -----------------------
