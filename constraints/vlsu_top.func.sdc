@@ -40,10 +40,23 @@ set_output_delay {*}$cfg_outside -max 4500 [get_ports {cfg_ack cfg_rdata}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata}]
 
 # scan
-set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 500 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# Chain 3 holds the configuration side's flops alone, so its ports are timed
+# on cfg_clk, at 40% of that clock's period.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 52} {incr chain} {
+  if {$chain == 3} { continue }
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 500 [concat [get_ports scan_en] $core_scan_in]
+set_input_delay {*}$outside -min 0 [concat [get_ports scan_en] $core_scan_in]
+set_output_delay {*}$outside -max 500 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[3]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[3]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[3]}]
 
 # resets
 # Both resets are asynchronous at the pins and pass a two-flop synchronizer in

@@ -22,16 +22,22 @@ set outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # every port: 40% of the period outside
-set inputs [get_ports {cmd_valid cmd_base cmd_stride cmd_last ret_ready bank_cpl_valid bank_cpl_tag scan_en scan_in}]
-set outputs [get_ports {cmd_ready ret_valid ret_count ret_last bank_req_sel bank_req_addr bank_req_tag scan_out}]
+# chain 3 holds the configuration side's flops alone, so it is timed on cfg_clk
+set inputs [get_ports {cmd_valid cmd_base cmd_stride cmd_last ret_ready bank_cpl_valid bank_cpl_tag scan_en}]
+set outputs [get_ports {cmd_ready ret_valid ret_count ret_last bank_req_sel bank_req_addr bank_req_tag}]
+for {set chain 0} {$chain < 52} {incr chain} {
+  if {$chain == 3} { continue }
+  lappend inputs [get_ports "scan_in\[$chain\]"]
+  lappend outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
-set_input_delay {*}$cfg_outside -max 4000 [get_ports {cfg_req cfg_we cfg_addr cfg_wdata}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {cfg_req cfg_we cfg_addr cfg_wdata}]
-set_output_delay {*}$cfg_outside -max 4000 [get_ports {cfg_ack cfg_rdata}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata}]
+set_input_delay {*}$cfg_outside -max 4000 [get_ports {cfg_req cfg_we cfg_addr cfg_wdata scan_in[3]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {cfg_req cfg_we cfg_addr cfg_wdata scan_in[3]}]
+set_output_delay {*}$cfg_outside -max 4000 [get_ports {cfg_ack cfg_rdata scan_out[3]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata scan_out[3]}]
 
 # resets
 # Both resets are asynchronous at the pins and pass a two-flop synchronizer in
