@@ -27,3 +27,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# clock-domain crossings of the control port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset is an outside pin, synchronized by two flops in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_cfg.request_q", "u_control_core.ack_q"]
+reason = "the four-phase request and acknowledge flags, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_cfg.we_q", "u_control_cfg.addr_q", "u_control_cfg.wdata_q", "u_control_core.rdata_q"]
+reason = "held request words and read data, stable from before their flag is raised until the answer returns"
