@@ -35,7 +35,11 @@ proc read_views {corner} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# a filler of every threshold flavour, so that each gap can match its neighbours' implant
+set fill_cells {}
+foreach vt $vt_flavors {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 
 # routing
 set min_routing_layer M2
@@ -44,11 +48,11 @@ set min_clock_layer M4
 # tile outline
 # The core is sized so that the routed tile fills 54% of it: the synthesized
 # cells with every flop grown to its scan twin, then the clock tree, repair
-# buffers and taps as tile_growth, which a trial run through routing resets.
-set tile_cell_area 2305.9
-set tile_flop_count 2631
+# buffers and taps as tile_growth, measured on a trial run through routing.
+set tile_cell_area 3117.4
+set tile_flop_count 3503
 set scan_flop_growth 0.0729
-set tile_growth 0.15
+set tile_growth 0.147
 set tile_utilization 0.54
 set tile_aspect 1.5
 set tile_margin 1.08

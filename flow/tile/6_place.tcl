@@ -21,6 +21,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 scan_stitch $flops $inputs $outputs $sync_first_stages
 
+# A buffer on every port but the clock. The port nets are then kept as they
+# are, or setup repair rebuilds logic straight onto an input port.
+buffer_ports
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$port getName] ne $scan_clock} { $net setDoNotTouch 1 }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
