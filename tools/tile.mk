@@ -1,15 +1,23 @@
-# tile layout through detailed placement (laypnr), reports, check and picture (openroad)
+# tile layout (laypnr), reports, checks and pictures (openroad), GDS (klayout)
 
 TILE_THREADS ?= 8
 TILE_NETLIST ?= build/synth/vlsu_tile/synth.v
 TILE_SDC ?= constraints/vlsu_tile.flow.sdc
 TILE_PNR ?= build/pnr/vlsu_tile
+TILE_VIEW_STAGE ?= 10_finish
+TILE_PICTURE_RESOLUTION ?= 0.05
 
-TILE_STAGES := 1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place
+TILE_STAGES := 1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place 7_cts 8_groute 9_droute 10_finish
 TILE_SETTINGS := flow/common.tcl flow/tile/settings.tcl
+TILE_POWER_SOURCES := signoff/vlsu_tile.power.toml
+TILE_CORNERS := slow typical fast
+TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_PNR)/vlsu_tile_$(corner).lib)
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 .PHONY: tile-floorplan tile-pins tile-grid tile-taps tile-scan tile-place \
-  tile-place-report tile-grid-report tile-check tile-picture tile-placed tile-clean
+  tile-place-report tile-grid-report tile-check tile-picture tile-placed tile-power-sources \
+  tile-cts tile-groute tile-droute tile-finish tile-gds tile-views tile-route-check \
+  tile-route-picture tile-routed tile-clean
 
 tile-floorplan: $(TILE_PNR)/1_floorplan.odb
 tile-pins: $(TILE_PNR)/2_pins.odb
@@ -21,11 +29,19 @@ tile-place-report: $(TILE_PNR)/reports/place_summary.txt
 tile-grid-report: $(TILE_PNR)/reports/place_power.txt
 tile-picture: $(TILE_PNR)/6_place.png
 tile-placed: tile-place-report tile-grid-report tile-check tile-picture
+tile-cts: $(TILE_PNR)/7_cts.odb
+tile-groute: $(TILE_PNR)/8_groute.odb
+tile-droute: $(TILE_PNR)/9_droute.odb
+tile-finish: $(TILE_PNR)/10_finish.odb
+tile-gds: $(TILE_PNR)/final.gds
+tile-views: $(TILE_PNR)/vlsu_tile.lef $(TILE_LIBS)
+tile-route-picture: $(TILE_PNR)/10_finish.png
+tile-routed: tile-gds tile-views tile-route-check tile-route-picture
 
-# stage, script; each stage reads the database of the one before
+# log name, script, further settings; each stage reads the database of the one before
 define tile_stage
-	@mkdir -p $(TILE_PNR)/logs
-	NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_PNR) \
+	@mkdir -p $(TILE_PNR)/logs $(TILE_PNR)/reports
+	NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_PNR) $(3) \
 	  laypnr -threads $(TILE_THREADS) -exit $(2) > $(TILE_PNR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(TILE_PNR)/logs/$(1).log; exit 1; }
 	@grep -h "^Error\|^\[ERROR" $(TILE_PNR)/logs/$(1).log || true
@@ -38,7 +54,7 @@ $(TILE_PNR)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(TILE_SETTINGS) flow/t
 $(TILE_PNR)/2_pins.odb: $(TILE_PNR)/1_floorplan.odb flow/tile/2_pins.tcl
 	$(call tile_stage,2_pins,flow/tile/2_pins.tcl)
 
-$(TILE_PNR)/3_grid.odb: $(TILE_PNR)/2_pins.odb flow/tile/3_grid.tcl
+$(TILE_PNR)/3_grid.odb: $(TILE_PNR)/2_pins.odb flow/tile/3_grid.tcl $(wildcard $(TILE_POWER_SOURCES))
 	$(call tile_stage,3_grid,flow/tile/3_grid.tcl)
 	@grep -h "feed points" $(TILE_PNR)/logs/3_grid.log
 
@@ -53,6 +69,47 @@ $(TILE_PNR)/6_place.odb: $(TILE_PNR)/5_scan.odb flow/tile/6_place.tcl flow/scan.
 	$(call tile_stage,6_place,flow/tile/6_place.tcl)
 	@grep -h "^scan:" $(TILE_PNR)/logs/6_place.log
 
+$(TILE_PNR)/7_cts.odb: $(TILE_PNR)/6_place.odb flow/tile/7_cts.tcl
+	$(call tile_stage,7_cts,flow/tile/7_cts.tcl)
+	@grep -h "CTS-0901" $(TILE_PNR)/logs/7_cts.log
+	@cat $(TILE_PNR)/reports/7_cts_summary.txt
+
+$(TILE_PNR)/8_groute.odb: $(TILE_PNR)/7_cts.odb flow/tile/8_groute.tcl
+	$(call tile_stage,8_groute,flow/tile/8_groute.tcl)
+	@cat $(TILE_PNR)/reports/8_groute_summary.txt
+
+$(TILE_PNR)/9_droute.odb: $(TILE_PNR)/8_groute.odb flow/tile/9_droute.tcl
+	$(call tile_stage,9_droute,flow/tile/9_droute.tcl)
+	@cat $(TILE_PNR)/reports/9_droute_summary.txt
+
+$(TILE_PNR)/10_finish.odb: $(TILE_PNR)/9_droute.odb flow/tile/10_finish.tcl
+	$(call tile_stage,10_finish,flow/tile/10_finish.tcl)
+	@cat $(TILE_PNR)/reports/10_finish_summary.txt
+
+# every stage writes its netlist beside its database
+$(TILE_PNR)/%.v: $(TILE_PNR)/%.odb ;
+
+# the grid stage stops while the committed feed points differ from its own
+tile-power-sources:
+	rm -f $(TILE_PNR)/feed_points.toml
+	-$(MAKE) -f tools/tile.mk $(TILE_PNR)/3_grid.odb
+	cp $(TILE_PNR)/feed_points.toml $(TILE_POWER_SOURCES)
+
+$(TILE_PNR)/final.gds: $(TILE_PNR)/10_finish.odb scripts/def_to_gds.py
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(TILE_PNR)/final.def -rd gds_file=$@ \
+	  -r scripts/def_to_gds.py > $(TILE_PNR)/logs/gds.log 2>&1 || { tail -20 $(TILE_PNR)/logs/gds.log; exit 1; }
+	@tail -1 $(TILE_PNR)/logs/gds.log
+
+# views of the tile for the top, each corner in a session of its own
+$(TILE_PNR)/vlsu_tile.lef: $(TILE_PNR)/$(TILE_VIEW_STAGE).odb flow/tile/abstract.tcl
+	$(call tile_stage,abstract,flow/tile/abstract.tcl,STAGE=$(TILE_VIEW_STAGE))
+
+$(TILE_PNR)/vlsu_tile_%.lib: $(TILE_PNR)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl $(TILE_SDC) constraints/vlsu_tile.func.sdc
+	$(call tile_stage,views_$*,flow/tile/views.tcl,STAGE=$(TILE_VIEW_STAGE) CORNER=$*)
+
+tile-route-check: $(TILE_PNR)/10_finish.odb
+	python3 scripts/check_floorplan.py $(TILE_PNR)/final.def --stage route
+
 $(TILE_PNR)/reports/place_summary.txt: $(TILE_PNR)/6_place.odb flow/tile/report_place.tcl
 	$(call tile_stage,report_place,flow/tile/report_place.tcl)
 	@cat $@
@@ -64,10 +121,12 @@ $(TILE_PNR)/reports/place_power.txt: $(TILE_PNR)/6_place.odb flow/tile/report_gr
 tile-check: $(TILE_PNR)/6_place.odb
 	python3 scripts/check_floorplan.py $(TILE_PNR)/6_place.def --stage place
 
-$(TILE_PNR)/6_place.png: $(TILE_PNR)/6_place.odb flow/tile/picture.tcl
-	RESULTS_DIR=$(TILE_PNR) STAGE=6_place QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -threads $(TILE_THREADS) -exit flow/tile/picture.tcl > $(TILE_PNR)/logs/picture.log 2>&1 \
-	  || { tail -20 $(TILE_PNR)/logs/picture.log; exit 1; }
+$(TILE_PNR)/10_finish.png: TILE_PICTURE_RESOLUTION = 0.12
+$(TILE_PNR)/%.png: $(TILE_PNR)/%.odb flow/tile/picture.tcl
+	RESULTS_DIR=$(TILE_PNR) STAGE=$* RESOLUTION=$(TILE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(TILE_THREADS) -exit flow/tile/picture.tcl > $(TILE_PNR)/logs/picture_$*.log 2>&1 \
+	  || { tail -20 $(TILE_PNR)/logs/picture_$*.log; exit 1; }
 
 tile-clean:
-	rm -rf $(addprefix $(TILE_PNR)/,$(addsuffix .odb,$(TILE_STAGES)) $(addsuffix .def,$(TILE_STAGES)) reports logs)
+	rm -rf $(addprefix $(TILE_PNR)/,$(foreach suffix,odb def v spef,$(addsuffix .$(suffix),$(TILE_STAGES))) \
+	  reports logs views final.def final.gds final.v final.sdc final.spef vlsu_tile.lef $(notdir $(TILE_LIBS)))
