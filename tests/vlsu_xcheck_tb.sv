@@ -116,12 +116,20 @@ module vlsu_xcheck_tb;
     end
 
   task automatic cfg_read(input bit [7:0] address);
+    int wait_cycles;
     @(negedge cfg_clk);
     cfg_req = 1;
     cfg_we = 0;
     cfg_addr = address;
-    while (cfg_ack !== 1'b1)
+    wait_cycles = 0;
+    while (cfg_ack !== 1'b1 && wait_cycles < 20) begin
       @(posedge cfg_clk);
+      wait_cycles++;
+    end
+    if (cfg_ack !== 1'b1) begin
+      errors++;
+      $display("ERROR %0t: no acknowledge for a read of 0x%02h", $time, address);
+    end
     @(negedge cfg_clk);
     cfg_req = 0;
   endtask
@@ -171,8 +179,12 @@ module vlsu_xcheck_tb;
       cmd_last[7*s +: 7] = 7'd31;
     end
     @(negedge clk);
-    while (cmd_ready !== 4'hf)
+    for (int n = 0; n < 100 && cmd_ready !== 4'hf; n++)
       @(negedge clk);
+    if (cmd_ready !== 4'hf) begin
+      errors++;
+      $display("ERROR %0t: commands not taken", $time);
+    end
     cmd_valid = 0;
     cfg_read(8'h00);
     cfg_read(8'h02);
