@@ -82,17 +82,21 @@ The outline is sized so that the routed tile, with scan flip-flops, clock tree, 
 
     A_core = (A_synth + N_flop * 0.0729 um2) * (1 + g) / 0.54
 
-where ``A_synth`` is the synthesized cell area, ``N_flop`` the number of flip-flops, 0.0729 um2 the growth of a ``DFFHQNx1`` (0.2916 um2) into an ``SDFHx1`` (0.3645 um2), and ``g`` the growth through placement, clock tree and repair. ``g`` is 0.15, within the 8 to 24% that ASAP7 blocks show, until a trial run through routing measures it. The height is a whole number of row pairs (0.54 um) and the width a multiple of 0.576 um, on which the M1 to M7 track pitches all repeat, and the first such outline with at least ``A_core`` and an aspect within 1% of 1.5 is taken. The layout flow stops when the netlist's area or flop count has moved more than 3% from the figures that sized the outline.
+where ``A_synth`` is the synthesized cell area, ``N_flop`` the number of flip-flops, 0.0729 um2 the growth of a ``DFFHQNx1`` (0.2916 um2) into an ``SDFHx1`` (0.3645 um2), and ``g`` the growth through placement, clock tree and repair. ``g`` was first taken as 0.15, within the 8 to 24% that ASAP7 blocks show, and a trial run through routing measured 0.147 (``runs/tile_outline_trial.rst``). The height is a whole number of row pairs (0.54 um) and the width a multiple of 0.576 um, on which the M1 to M7 track pitches all repeat, and the first such outline with at least ``A_core`` and an aspect within 1% of 1.5 is taken. The layout flow stops when the netlist's area or flop count has moved more than 3% from the figures that sized the outline.
 
 ===========================  =====================================
 quantity                     value
 ===========================  =====================================
-synthesized area, flops      2305.9 um2, 2631 (first synthesis)
-core area needed             5319 um2
-die                          92.160 x 61.560 um (1.497:1)
-core                         89.964 x 59.400 um, 5343.9 um2
-utilization after placement  50.2%
+synthesized area, flops      3117.4 um2, 3503 (40-entry window)
+growth ``g``                 0.147 (routed trial)
+core area needed             7164 um2
+die                          107.136 x 71.280 um (1.503:1)
+core                         104.976 x 69.120 um, 7255.9 um2
+utilization after placement  50.7%
+utilization after routing    53.3%
 ===========================  =====================================
+
+The grid steps make the routed utilization land below 54% by up to a step. The next smaller outline, 105.984 x 70.740 um, would route at 54.4%.
 
 Pins
 ----
@@ -119,12 +123,12 @@ layer      direction   width      pair pitch  centre of the first VDD strap     
 M1, M2     horizontal  0.018 um               every row boundary                          rails
 M5         vertical    0.12 um    5.4 um      0.3 um east of the core's west edge         straps
 M6         horizontal  0.288 um   5.4 um      0.513 um above the core's south edge        straps, supply pins
-M7 (top)   vertical    0.544 um   18.432 um   8.672 um east of the tile's west edge       feed
+M7 (top)   vertical    0.544 um   21.376 um   10.272 um east of the tile's west edge      feed
 =========  ==========  =========  ==========  ==========================================  ==============
 
-The VSS strap of a pair lies 0.192 um (M5), 0.384 um (M6) and 1.088 um (M7) east of or above its VDD strap. The M7 pairs are laid by the top over every tile at the same positions from the tile's lower left corner, in R0 and MX alike, so that the tile's pins are fed only where they cross. Their VDD straps are centred at x = 8.672, 27.104, 45.536, 63.968 and 82.400 um and the VSS straps 1.088 um further east. The tile's IR analysis is fed at the centre of each such crossing of an M6 strap of the same net, 55 points per net, which the grid stage writes in the form of a ``[power]`` table of the sign-off configuration.
+The VSS strap of a pair lies 0.192 um (M5), 0.384 um (M6) and 1.088 um (M7) east of or above its VDD strap. The M7 pairs are laid by the top over every tile at the same positions from the tile's lower left corner, in R0 and MX alike, so that the tile's pins are fed only where they cross. Their VDD straps are centred at x = 10.272, 31.648, 53.024, 74.400 and 95.776 um and the VSS straps 1.088 um further east. The tile's IR analysis is fed at the centre of each such crossing of an M6 strap of the same net, 65 points per net. The grid stage writes them as the ``[power]`` table ``signoff/vlsu_tile.power.toml`` and stops when they differ from the committed file, which therefore changes with the outline.
 
-The tile's own static drop may be 0.6% of the supply at the full-load workload, which is 4.2 mV at the typical corner's 0.7 V. The grid is sized on a load above full load: every flip-flop clocked in every cycle and a fifth of all nets toggling in each, at 800 MHz at the typical corner. The placed tile then draws 7.5 mW, 10.7 mA over its core, or 2.0 A/mm2. On a uniform current density ``J`` each stage of the grid adds the drop of a line fed at both ends, ``J * w * R * L^2 / 8``, with ``w`` the width of floor that a strap serves, ``R`` its resistance per um and ``L`` the distance between its feeds, or the current of one crossing through its via stack. The kit's sheet resistances are 1.27, 0.83, 0.46 and 0.38 ohm per square on M1, M2, M5 and M6, and 17.2, 11.8 and 8.2 ohm per cut on V1 to V3, V4 and V5, and V6.
+The tile's own static drop may be 0.6% of the supply at the full-load workload, which is 4.2 mV at the typical corner's 0.7 V. The grid is sized on a load above full load: every flip-flop clocked in every cycle and a fifth of all nets toggling in each, at 800 MHz at the typical corner. The placed tile then draws 10.3 mW, 14.7 mA over its core, or 2.0 A/mm2. On a uniform current density ``J`` each stage of the grid adds the drop of a line fed at both ends, ``J * w * R * L^2 / 8``, with ``w`` the width of floor that a strap serves, ``R`` its resistance per um and ``L`` the distance between its feeds, or the current of one crossing through its via stack. The kit's sheet resistances are 1.27, 0.83, 0.46 and 0.38 ohm per square on M1, M2, M5 and M6, and 17.2, 11.8 and 8.2 ohm per cut on V1 to V3, V4 and V5, and V6.
 
 ================================================  ========
 part of the path                                  drop
@@ -133,11 +137,11 @@ rails (M1 and M2 together) between M5 straps      0.11 mV
 via stack from M2 to M5 (3, 2 and 2 cuts)         0.12 mV
 M5 straps between M6 straps                       0.15 mV
 vias from M5 to M6 (2 cuts)                       0.34 mV
-M6 straps between M7 crossings                    0.61 mV
-sum                                               1.33 mV
+M6 straps between M7 crossings                    0.83 mV
+sum                                               1.55 mV
 ================================================  ========
 
-Static analysis of the placed tile, with each cell's power at that load and the sources at the feed points, gives 2.12 mV on VDD (0.30%) and 1.94 mV on VSS (0.28%), higher than the sum because cell current is not uniform. Each pitch was doubled in turn to see which stage sets the drop.
+Static analysis of the placed tile, with each cell's power at that load and the sources at the feed points, gives 2.81 mV on VDD (0.40%) and 2.32 mV on VSS (0.33%), higher than the sum because cell current is not uniform. Each pitch was doubled in turn on the first outline (92.160 x 61.560 um, 32 entries, 2.12 mV as built) to see which stage sets the drop.
 
 ==================================  ============
 grid                                VDD drop
@@ -149,7 +153,7 @@ four M7 pairs (22.9 um apart)       2.30 mV
 three M7 pairs (30.7 um apart)      3.08 mV
 ==================================  ============
 
-The rails and the via stacks to M5 set most of the drop, so M5 keeps the 5.4 um pitch. The grid as built holds half the budget in reserve for the clock tree, repair buffers and the uncertainty of the estimate, and takes 6% of the M5 tracks and 12% of the M6 tracks from signals.
+The rails and the via stacks to M5 set most of the drop, so M5 keeps the 5.4 um pitch. The grid as built holds a third of the budget in reserve for the clock tree, repair buffers and the uncertainty of the estimate, and takes 6% of the M5 tracks and 12% of the M6 tracks from signals.
 
 Taps and scan
 -------------
