@@ -1,4 +1,4 @@
-include = "signoff/vlsu_tile.limits.toml"
+include = ["signoff/vlsu_tile.limits.toml", "signoff/vlsu_tile.power.toml"]
 design = "designs/vlsu_tile.json"
 
 [files]
