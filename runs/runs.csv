@@ -1,0 +1,3 @@
+run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells,utilization %,commit,note
+tile_outline_trial_32,2026-12-23,vlsu_tile,final (GDS),,,,0,0,2922.1,20503,54.68,uncommitted,"32 entries on 92.160 x 61.560 um before the outline reset; growth 0.146; routed timing not valid (SPEF not read back)"
+tile_outline_trial,2026-12-23,vlsu_tile,final (GDS),0.061,0.000,0.020,0,0,3869.0,26909,53.32,2892802,"40 entries on 107.136 x 71.280 um; growth 0.147; sign-off setup +0.081 ns, hold +0.019 ns"
