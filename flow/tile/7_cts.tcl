@@ -5,7 +5,7 @@ load_stage 6_place $repair_corners
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  {*}[tool_options clock_tree_synthesis]
 report_cts -out_file $reports_dir/cts.txt
 
 # port budgets again, now from the tree's mean arrival

@@ -3,6 +3,13 @@ proc setting {name default} {
   return $default
 }
 
+# Options that only some layout tools take come from a hook file, named in
+# FLOW_HOOKS, that may redefine this.
+proc tool_options {command} {
+  return {}
+}
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
+
 # inputs and results
 set design_name vlsu_tile
 set netlist [setting NETLIST build/synth/vlsu_tile/synth.v]
