@@ -8,7 +8,7 @@ TILE_VIEW_STAGE ?= 10_finish
 TILE_PICTURE_RESOLUTION ?= 0.05
 
 TILE_STAGES := 1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place 7_cts 8_groute 9_droute 10_finish
-TILE_SETTINGS := flow/common.tcl flow/tile/settings.tcl
+TILE_SETTINGS := flow/common.tcl flow/tile/settings.tcl tools/tile_hooks.tcl
 TILE_POWER_SOURCES := signoff/vlsu_tile.power.toml
 TILE_CORNERS := slow typical fast
 TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_PNR)/vlsu_tile_$(corner).lib)
@@ -41,7 +41,7 @@ tile-routed: tile-gds tile-views tile-route-check tile-route-picture
 # log name, script, further settings; each stage reads the database of the one before
 define tile_stage
 	@mkdir -p $(TILE_PNR)/logs $(TILE_PNR)/reports
-	NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_PNR) $(3) \
+	NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_PNR) FLOW_HOOKS=tools/tile_hooks.tcl $(3) \
 	  laypnr -threads $(TILE_THREADS) -exit $(2) > $(TILE_PNR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(TILE_PNR)/logs/$(1).log; exit 1; }
 	@grep -h "^Error\|^\[ERROR" $(TILE_PNR)/logs/$(1).log || true
