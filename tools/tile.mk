@@ -121,7 +121,7 @@ $(TILE_PNR)/reports/place_power.txt: $(TILE_PNR)/6_place.odb flow/tile/report_gr
 tile-check: $(TILE_PNR)/6_place.odb
 	python3 scripts/check_floorplan.py $(TILE_PNR)/6_place.def --stage place
 
-$(TILE_PNR)/10_finish.png: TILE_PICTURE_RESOLUTION = 0.12
+$(TILE_PNR)/10_finish.png: TILE_PICTURE_RESOLUTION = 0.2
 $(TILE_PNR)/%.png: $(TILE_PNR)/%.odb flow/tile/picture.tcl
 	RESULTS_DIR=$(TILE_PNR) STAGE=$* RESOLUTION=$(TILE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(TILE_THREADS) -exit flow/tile/picture.tcl > $(TILE_PNR)/logs/picture_$*.log 2>&1 \
