@@ -68,6 +68,35 @@ Clocks and clock gating
 
 ``cfg_clk`` clocks only the configuration side of the control port.
 
+Timing budgets
+--------------
+
+``clk`` has a period of 1.25 ns in ``func``, with 38 ps of setup and 8 ps of hold uncertainty and a 5% derate, early and late, on cells and nets. ``cfg_clk`` has 10 ns, and both clocks have 10 ns in ``shift``. The top's port budgets are the requirements'. The tile's ports connect only to the top, so their budgets follow from the top's and from the slice registers beside the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - outside delay
+     - derivation
+   * - ``rst_n``, ``ins_valid``, ``ins_bank``, ``ins_addr`` (in)
+     - 250 ps
+     - slice flop clock-to-output (about 90 ps at the slow corner), the short wire, and up to 130 ps between the slice's clock and the tile's mean clock arrival
+   * - ``ins_ready``, ``cnt_retired``, ``busy`` (out)
+     - 900 ps
+     - ``ins_ready`` drives the port-register load and the pending lanes in the same cycle across the spine, so the tile keeps 312 ps for a flop-driven output
+   * - ``bank_req_*`` (out)
+     - 800 ps
+     - the top's 680 ps plus 120 ps for the strip buffer, the port buffer, the wire and the clock offset between tile and top
+   * - ``bank_cpl_*`` (in)
+     - 750 ps
+     - the top's 625 ps plus 125 ps for the same path
+   * - scan ports in ``func``, every port in ``shift``
+     - 40% of the period
+     - the rule for other ports
+
+The resets are asynchronous at the top's pins and reach only two-flop synchronizers, so they have no input delay, a bound of 750 ps (``set_max_delay -ignore_clock_latency``) and no hold check. The control port's crossings between ``clk`` and ``cfg_clk`` are bounded at 1.25 ns in the same way. The held request words and read data are stable for two destination cycles before the synchronized flag that qualifies them arrives. Scan chain 3 holds the configuration side's flip-flops alone, so its ports are timed on ``cfg_clk``.
+
 Scan
 ----
 
