@@ -17,6 +17,7 @@ include tools/tile.mk
 include tools/top.mk
 include tools/sim.mk
 include tools/ci.mk
+include model/model.mk
 
 # function checks of each level
 FUNCTION_CHECKS ?= lock,design,bench,mutants
@@ -43,7 +44,7 @@ early-top: $(SYNTH_TOP)/synth.v
 	signoff run signoff/vlsu_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_TOP)/synth.v --out build/ci/vlsu_top.early
 
 # every step runs, so that one failure does not hide the others
-CI_STEPS := function-tile function-top synth-check tile-check tile-ci-check eq-tile-placed early-tile early-top
+CI_STEPS := function-tile function-top synth-check tile-check tile-ci-check eq-tile-placed top-ci-check early-tile early-top
 
 ci:
 	@passed=0; failed=0; \

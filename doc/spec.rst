@@ -24,6 +24,8 @@ Address generators. Each stream's generator produces one group of element addres
 
 Pending buffer. Each stream keeps a lane of two elements per tile, sixteen in all, each in element order. A group enters in a cycle in which every lane that it adds to holds at most one element at the start of the cycle.
 
+Credits. The credit of a stream on a tile counts an element from the cycle in which steering loads it into the insertion-port register until the retire unit merges it. It is needed even while ``ret_ready`` stays high, because an older element still waiting on another tile holds the merge back while this tile keeps retiring.
+
 Slice steering. For each tile and stream, steering moves the head of the stream's lane for that tile, its oldest pending element there, into the tile's insertion-port register for that stream. The element leaves the pending buffer as it is moved, so it cannot be selected twice. The port register loads only when it is empty or when its element is taken by the tile in that cycle. A credit counter per stream and tile counts elements handed to the tile and not yet merged by the retire unit, and steering hands out an element only while it is below 32.
 
 Tile slices. The slice in front of each tile holds the insertion-port registers, the root clock gate and its enable flop, the tile's reset flop and the capture registers of the tile's counts and busy. It is placed beside the tile's spine-facing edge.
@@ -39,7 +41,7 @@ Insertion. Up to four admissions per cycle go to the lowest free entries, the lo
 
 Request window. ``WINDOW_DEPTH`` entries of flip-flops, each with a valid bit, the stream, the bank within the tile (one-hot), the 14-bit word and the 5-bit slot. An entry's fields are written only through its own enable, at admission.
 
-Age matrix. Bit ``(i, j)`` is set when entry ``j`` is older than entry ``i`` and targets the same bank. At admission, row ``i`` is written with the valid entries on the same bank, including those admitted in the same cycle by lower streams, and column ``i`` is cleared. The matrix is clock-gated in blocks of four by four bits, so that an admission clocks only the blocks of its row and its column.
+Age matrix. Bit ``(i, j)`` is set when entry ``j`` is older than entry ``i`` and targets the same bank. At admission, row ``i`` is written with the valid entries on the same bank, including those admitted in the same cycle by lower streams, and column ``i`` is cleared in every row not written in that cycle. Of two elements admitted in one cycle on one bank, the lower stream's therefore stays older. The matcher masks every age bit with the other entry's valid bit, so bits that refer to free entries need no clearing. The matrix is clock-gated in blocks of four by four bits, so that an admission clocks only the blocks of its row and its column.
 
 Matcher. Entry ``i`` is granted when it is valid and no bit of its row meets a valid entry, which is one AND-OR level of ``WINDOW_DEPTH`` inputs between flip-flops. The grant is registered as a one-hot vector per bank and clears the entry's valid bit in the same cycle.
 
