@@ -3,3 +3,10 @@ source [file join [file dirname [info script]] vlsu_top.func.sdc]
 # Layout times the functional mode with scan_en free, so that repair also
 # fixes hold on the shift paths that sign-off times in the shift mode.
 unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only between shift and capture, at the 100 MHz shift rate,
+# and no sign-off mode times it as data at clk's rate. Its setup into clk
+# flops and the tiles is taken over the shift period (eight clk periods), and
+# its hold stays on the launching edge.
+set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks clk]
