@@ -89,5 +89,48 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 scan_swap_flops $scan_enable
 
+proc region {name x0 y0 x1 y1 insts {type INCLUSIVE}} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType $type
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts { $group addInst $inst }
+}
+
+# each slice in the spine beside its tile: the root gate at the clock pin,
+# the port registers along the spine-facing edge
+foreach tile [tile_instances] {
+  set index [tile_index $tile]
+  set box [$tile getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  if {$index >= 4} {
+    set edge [expr {[ord::dbu_to_microns [$box yMin]] - $tile_halo_y}]
+    set depth [expr {-$slice_depth}]
+  } else {
+    set edge [expr {[ord::dbu_to_microns [$box yMax]] + $tile_halo_y}]
+    set depth $slice_depth
+  }
+
+  set gate [root_gate $tile]
+  set clock_x [lindex [pin_center [$tile findITerm clk]] 0]
+  set rows [expr {$depth > 0 ? 2 * $row_height : -2 * $row_height}]
+  region slice${index}_gate [expr {$clock_x - $gate_reach}] [expr {min($edge, $edge + $rows)}] \
+    [expr {$clock_x + $gate_reach}] [expr {max($edge, $edge + $rows)}] [list $gate]
+
+  # the two regions must not overlap, since a site belongs to one region only
+  set registers [slice_registers $tile]
+  set inner [expr {$edge + $rows}]
+  region slice${index} $x0 [expr {min($inner, $edge + $depth)}] $x1 [expr {max($inner, $edge + $depth)}] $registers
+  puts [format "slice %d: %s, %d registers" $index [$gate getName] [llength $registers]]
+}
+
+# The strips take the bank ports' buffers and nothing else. Left open, they
+# drew spine registers and adders under the die edge, 70 um from their logic.
+set strip_height [expr {$strip_rows * $row_height}]
+region strip_south $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $strip_height}] {} EXCLUSIVE
+region strip_north $core_x0 [expr {$core_y1 - $strip_height}] $core_x1 $core_y1 {} EXCLUSIVE
+
 write_db $result_dir/1_floorplan.odb
 write_def $result_dir/1_floorplan.def

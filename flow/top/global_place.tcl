@@ -13,43 +13,16 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-proc region {name x0 y0 x1 y1 insts} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-  foreach inst $insts { $region addInst $inst }
-}
-
-# each slice in the spine beside its tile: the root gate at the clock pin,
-# the port registers along the spine-facing edge
-foreach tile [tile_instances] {
-  set index [tile_index $tile]
-  set box [$tile getBBox]
-  set x0 [ord::dbu_to_microns [$box xMin]]
-  set x1 [ord::dbu_to_microns [$box xMax]]
-  if {$index >= 4} {
-    set edge [expr {[ord::dbu_to_microns [$box yMin]] - $tile_halo_y}]
-    set depth [expr {-$slice_depth}]
-  } else {
-    set edge [expr {[ord::dbu_to_microns [$box yMax]] + $tile_halo_y}]
-    set depth $slice_depth
-  }
-
-  set gate [root_gate $tile]
-  set clock_x [lindex [pin_center [$tile findITerm clk]] 0]
-  set rows [expr {$depth > 0 ? 2 * $row_height : -2 * $row_height}]
-  region slice${index}_gate [expr {$clock_x - $gate_reach}] [expr {min($edge, $edge + $rows)}] \
-    [expr {$clock_x + $gate_reach}] [expr {max($edge, $edge + $rows)}] [list $gate]
-
-  # the two regions must not overlap, since a site belongs to one region only
-  set registers [slice_registers $tile]
-  set inner [expr {$edge + $rows}]
-  region slice${index} $x0 [expr {min($inner, $edge + $depth)}] $x1 [expr {max($inner, $edge + $depth)}] $registers
-  puts [format "slice %d: %s, %d registers" $index [$gate getName] [llength $registers]]
-}
-
 buffer_ports -buffer_cell $port_buffer
+
+# bank ports' buffers into their strips
+set block [ord::get_db_block]
+set die_h [ord::dbu_to_microns [[$block getDieArea] yMax]]
+foreach port [$block getBTerms] {
+  if {![string match bank_* [$port getName]]} { continue }
+  set edge [expr {[ord::dbu_to_microns [[$port getBBox] yMin]] > $die_h / 2 ? "north" : "south"}]
+  foreach iterm [[$port getNet] getITerms] { [$block findGroup strip_$edge] addInst [$iterm getInst] }
+}
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -16,9 +16,10 @@ set threads [setting THREADS 4]
 set tile_master vlsu_tile
 set channel_width 4.608
 set side_margin 4.608
-# The sequencer's 424 pins need 22 um of west edge; global routing of the placed
-# spine stays without overflow from 23.8 um up, and 27 um leaves room for the tree.
-set spine_height 27.0
+# The sequencer's 424 pins need 23.3 um of west edge. Global routing of the
+# placed top has no overflow from 23.76 um up, and from 25.92 um up no area
+# asks for more than its capacity.
+set spine_height 25.92
 set strip_rows 6
 # the outer rails stay clear of the bank pins at the die edge, or their vias are blocked
 set core_inset_rows 2
@@ -49,6 +50,7 @@ set gate_reach 2.16
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 20.0
+set power_sources signoff/vlsu_top.power.toml
 set m9_width 3.6
 set m9_pairs 2
 set m9_spacing 1.2
