@@ -194,41 +194,46 @@ Taps and scan
 Top floorplan
 -------------
 
-The top places tiles 4 to 7 in the north row in R0, with their bank ports on the die's north edge, and tiles 0 to 3 in the south row mirrored about the x axis (MX), with their bank ports on the south edge, tile ``t`` in column ``t mod 4`` from the west. The spine between the rows faces the tiles' insertion edges and holds all of the top's logic. A strip of six rows along the north and the south die edge holds the port buffers of the bank ports. The channels between tiles and the margins beside the outer tiles hold no rows. Signals use M2 to M7, and M8 and M9 carry only the supply.
+The top places tiles 4 to 7 in the north row in R0, with their bank ports on the die's north edge, and tiles 0 to 3 in the south row mirrored about the x axis (MX), with their bank ports on the south edge, tile ``t`` in column ``t mod 4`` from the west. The spine between the rows faces the tiles' insertion edges and holds all of the top's logic. A strip of six rows along the north and the south die edge holds the port buffers of the bank ports and nothing else. The channels between tiles and the margins beside the outer tiles hold no rows. Signals use M2 to M7, and M8 and M9 carry only the supply.
 
 Every size is derived from the tile's outline, which the tile flow sets. Tiles stand on a grid of 0.576 um in x, on which the M1 to M7 tracks all repeat, so that a tile's pins, in R0 and MX alike, are on the top's tracks. In y they stand on the 0.27 um row grid.
 
-====================  ==================  ===============================================================================
-quantity              value               derivation
-====================  ==================  ===============================================================================
-tile                  92.160 x 61.560 um  from the tile flow
-channel, side margin  4.608 um            eight grid steps, so that the tile pitch is 96.768 um
-spine                 27.000 um           between the rows' facing edges, see below
-strip                 1.62 um             six rows, behind a 0.54 um halo at the tile and a 0.54 um inset at the die edge
-die width             391.680 um          2 x 4.608 + 3 x 96.768 + 92.160
-die height            155.520 um          2 x (0.54 + 1.62 + 0.54 + 61.56) + 27.00
-====================  ==================  ===============================================================================
+====================  ===================  ================================================================================
+quantity              value                derivation
+====================  ===================  ================================================================================
+tile                  107.136 x 71.280 um  from the tile flow
+channel, side margin  4.608 um             eight grid steps, so that the tile pitch is 111.744 um
+spine                 25.920 um            between the rows' facing edges, see below
+strip                 1.62 um              six rows, behind a 0.54 um halo at the tile and a 0.54 um inset at the die edge
+die width             451.584 um           2 x 4.608 + 3 x 111.744 + 107.136
+die height            173.880 um           2 x (0.54 + 1.62 + 0.54 + 71.28) + 25.92
+====================  ===================  ================================================================================
 
-Two limits set the spine. The sequencer side has 424 ports (``cmd_``, ``ret_``, ``cfg_``, ``scan_``, both clocks and resets), all on the spine's west edge, on M4 and M6 at two tracks apart or more. That gives 18.2 pins per um of edge, so the spine must be at least 23.3 um high. The routing across and along it was judged by a trial global route of the placed top, with the tile's placed abstract.
+The channels hold no rows and carry no signals, since the tiles have pins only on their north and south edges, so they stay at eight grid steps, within the 10 um limit. A strip takes the 240 bank-port buffers of each tile in front of the tile's 107 um of edge, 17.5 um2, and is about a tenth full. It keeps six rows, which hold the strip's own M8 pair (Top power grid, 1.06 um across) with room on either side.
 
-========  ==================================  ============================
-spine     demand in the busiest area          demand over 115% of capacity
-========  ==================================  ============================
-21.6 um   the west edge cannot take the pins  not routed
-23.76 um  114%                                5 tracks
-25.92 um  108%                                none
-27.0 um   112%                                none
-30.24 um  105%                                none
-========  ==================================  ============================
+Two limits set the spine. The sequencer side has 424 ports (``cmd_``, ``ret_``, ``cfg_``, ``scan_``, both clocks and resets), all on the spine's west edge, on M4 and M6 at two tracks apart or more. That gives 18.2 pins per um of edge, so the spine must be at least 23.3 um high, and at 22.68 um the edge has 414 pin slots. The routing across and along the spine is judged by a trial global route of the placed top, with the routed tile's abstract and views. Each height was placed in full, and 23.76, 25.92 and 27.0 um were placed again with two other seeds. Ranges are over the seeds, and the wire length is the first seed's.
 
-No height from 23.76 um up overflows. 27 um is taken, which leaves room for the clock tree and the hold buffers of the shift mode.
+========  ========  ============  ==================  ================  ===========
+spine     overflow  busiest area  die over capacity   tracks over 115%  wire length
+========  ========  ============  ==================  ================  ===========
+23.76 um  none      115 to 116%   1%                  21 to 35          403 mm
+24.84 um  none      115%          1%                  20                408 mm
+25.92 um  none      113 to 115%   none                5 to 12           411 mm
+27.0 um   none      113 to 115%   none                7 to 12           405 mm
+28.08 um  none      115%          none                14                408 mm
+30.24 um  none      113%          none                3                 400 mm
+========  ========  ============  ==================  ================  ===========
 
-Each bank port's pin sits on the die edge straight in front of the tile pin that it belongs to (global bank ``b`` is bank ``b / 8`` of tile ``b mod 8``), on the same layer (M5), and its buffer stands in the strip between them. The sequencer ports are placed along the spine's west edge for short wires. In each tile's slice, the root clock gate (the ``ICG`` cell that drives the tile's ``clk`` pin) is bounded to the two rows beside that pin, within 2.16 um of it in x. The slice's registers (those that drive the tile's insertion ports and reset, capture its counts and busy, or enable its root gate) are bounded to a band 4.32 um deep along the tile's spine-facing edge, beside the gate's rows.
+No height from 23.76 um up overflows. Below 25.92 um about 1% of the die asks for more than its routing capacity in every seed, and from 25.92 um up none does, so 25.92 um is taken.
+
+Each bank port's pin sits on the die edge straight in front of the tile pin that it belongs to (global bank ``b`` is bank ``b / 8`` of tile ``b mod 8``), on the same layer (M5), and its buffer stands in the strip between them. The sequencer ports are placed along the spine's west edge for short wires. In each tile's slice, the root clock gate (the ``ICG`` cell that drives the tile's ``clk`` pin) is bounded to the two rows beside that pin, within 2.16 um of it in x. The slice's registers (those that drive the tile's insertion ports and reset, capture its counts and busy, or enable its root gate) are bounded to a band 4.32 um deep along the tile's spine-facing edge, beside the gate's rows. The strips are fences that only the bank ports' buffers may enter. Without them the placer moved about 300 spine cells into each strip, 70 um from their logic across a tile.
+
+The floorplan stage writes these bounds into the floorplan, so that ``make top-check`` can hold the floorplan DEF to its targets with only the tile's abstract. It checks the orientation, rows and order of the tiles, channels of at most 10 um, the pin of every port, that no signal pin or wire is above M7 and only the supply on M8 and M9, and that each root gate's bound lies within 3 um of its tile's clock pin. On a placed top it also checks the root gates' cells, that the strips hold only the bank ports' buffers and taps, and the scan chains (Top placement and scan).
 
 Top power grid
 --------------
 
-Supply enters from bumps on a 50 um grid, 25 um from the die's lower left corner, VDD and VSS alternating in both directions, so that a bump is VDD where the sum of its column and row index is even. On the die these are eight columns (x = 25 to 375 um) and three rows (y = 25, 75 and 125 um), twelve bumps of each net. Each bump pad is taken as 20 um square. Straps come in pairs, VDD first, and positions count from the core's lower left corner (1.08, 0.54) to the centre of the first VDD strap. The VSS strap of the M7 spine pairs lies half a pitch east of its VDD strap.
+Supply enters from bumps on a 50 um grid, 25 um from the die's lower left corner, VDD and VSS alternating in both directions, so that a bump is VDD where the sum of its column and row index is even. On the die these are nine columns (x = 25 to 425 um) and three rows (y = 25, 75 and 125 um), 14 bumps of VDD and 13 of VSS. Each bump pad is taken as 20 um square. Straps come in pairs, VDD first, and positions count from the core's lower left corner (1.08, 0.54) to the centre of the first VDD strap. The VSS strap of the M7 spine pairs lies half a pitch east of its VDD strap.
 
 ======  ==========  ========  =================================================  =====================================
 layer   direction   width     placement                                          role
@@ -246,35 +251,49 @@ M9      vertical    3.6 um    two pairs in an 18 um band under each bump column 
 
 The vias from M6 to M7 and from M7 to M8 have cuts 0.078 um apart and those from M8 to M9 0.114 um apart, since the generator's default arrays break the cut spacing rules above M6.
 
-The top's share of the static drop is 1.8% of the supply, from the bumps to the tiles' pins and to the spine's cells, at the full-load workload: 12.6 mV at the typical corner's 0.7 V. The grid is sized on each tile at the load that the tile's own grid is sized on (7.5 mW, above full load) and the top's cells at a flat activity of 0.15, 71.5 mW in all, or 1.17 W/mm2 over the die. The kit gives M7 0.401 ohm per square, and M8 and M9, for which it has none, are taken alike. On a uniform load each stage adds the drop of a line fed at both ends, ``J * w * R * L^2 / 8``.
+The top's share of the static drop is 1.8% of the supply, from the bumps to the tiles' pins and to the spine's cells, at the full-load workload: 12.6 mV at the typical corner's 0.7 V. The grid is sized on each tile at the load that the tile's own grid is sized on (7.5 mW, above full load) and the top's cells at a flat activity of 0.15, 71.3 mW in all, or 0.91 W/mm2 over the die and 0.98 W/mm2 over a tile. The kit gives M7 0.401 ohm per square, and M8 and M9, for which it has none, are taken alike. On a uniform load each stage adds the drop of a line fed at both ends, ``J * w * R * L^2 / 8``.
 
 ================================  ==============================================  ======
 part of the path                  line                                            drop
 ================================  ==============================================  ======
-M9 band between bump rows         7.2 um of metal a net, fed every 50 um          1.5 mV
-M8 band between bump columns      6.4 um of metal a net, fed every 50 um          1.6 mV
-M7 over a tile between M8 straps  one strap a net every 18.4 um, fed every 25 um  2.0 mV
-vias into the tile's M6 straps    55 crossings a net, 28 cuts each                0.1 mV
-sum                                                                               5.2 mV
+M9 band between bump rows         7.2 um of metal a net, fed every 50 um          1.1 mV
+M8 band between bump columns      6.4 um of metal a net, fed every 50 um          1.3 mV
+M7 over a tile between M8 straps  one strap a net every 21.4 um, fed every 25 um  1.7 mV
+vias into the tile's M6 straps    65 crossings a net, 28 cuts each                0.05 mV
+sum                                                                               4.2 mV
 ================================  ==============================================  ======
 
-The static analysis of the placed top, with the routed tile's abstract, each bump's feed points as its sources and the tiles drawing their load at their pins, gives 7.5 mV (1.07%) on VDD at tile 3 and 7.1 mV (1.01%) on VSS at tile 0. The spine's worst cells, the strong clock gates at its west end, see 6.3 mV (0.90%) on VDD. The drop is above the sum because the bumps at the die's east and north edges feed more floor than those inside. Each stage was thinned in turn to see what sets the drop, with the worse of the two nets given.
+The static analysis of the placed top, with the routed tile's abstract, each bump's feed points as its sources and the tiles drawing their load at their pins, gives 9.4 mV (1.35%) on VDD at tile 6 and 9.6 mV (1.36%) on VSS at tile 4. The spine's worst cells, the strong clock gates at its west end, see 6.8 mV (0.97%) on VSS. The south row's tiles see at most 5.7 mV. The north row is fed from one bump row (y = 125 um), since the die ends 49 um above it, while the south row lies between two, and this sets the drop above the sum. Each stage was thinned in turn to see what sets the drop, with the worse of the two nets given.
 
 ======================  =====  =====
 grid                    tiles  spine
 ======================  =====  =====
-as built                1.07%  0.90%
-M8 bands of two pairs   1.43%  1.00%
-M9 bands of one pair    1.35%  1.07%
-M7 spine pitch 43.2 um  1.08%  1.35%
-M5 spine pitch 10.8 um  1.07%  1.17%
+as built                1.36%  0.97%
+M8 bands of two pairs   1.51%  1.23%
+M9 bands of one pair    1.72%  1.09%
+M7 spine pitch 43.2 um  1.37%  1.37%
+M5 spine pitch 10.8 um  1.37%  1.24%
 ======================  =====  =====
 
-The grid as built keeps about 40% of the budget in reserve for the routed tiles' real power and the clock tree. M8 and M9 carry no signals, so their bands cost no tracks. Over the spine the grid takes about 6% of the M5 tracks, 13% of the M6 tracks and 6% of the M7 tracks from signals.
+The grid as built keeps about a quarter of the budget in reserve for the routed tiles' real power and the clock tree. M8 and M9 carry no signals, so their bands cost no tracks. Over the spine the grid takes about 6% of the M5 tracks, 13% of the M6 tracks and 6% of the M7 tracks from signals.
 
-Sign-off's drop check feeds each net only at its bumps. ``make top-bumps`` finds the M9 straps of each bump's net under its pad in the power-grid database and writes a feed point every 2 um along each of them (20 points a bump, 240 a net) as a ``[power]`` table in ``build/pnr/vlsu_top/bumps.toml``, which the top's sign-off configuration includes. A single point per bump would overstate the drop on the thin M9.
+Sign-off's drop check feeds each net only at its bumps. The bump stage (``make top-bumps``) finds the M9 straps of each bump's net under its pad in the power-grid database and writes a feed point every 2 um along each of them, 20 points a bump, 280 for VDD and 260 for VSS. A single point per bump would overstate the drop on the thin M9. The points are committed as the ``[power.sources]`` table ``signoff/vlsu_top.power.toml``, and the stage stops when the grid no longer gives the same points. ``make top-power-sources`` then copies the new points there. They depend on the die size and the M9 bands alone, so a new spine height or tile outline changes them only when it adds or removes a bump.
 
 Top placement and scan
 ----------------------
 
-Taps stand as in the tile. The port buffers and the spine's logic are placed for timing after the grid, with the slices bounded as above. Every flop of the top becomes its scan twin after the floorplan, and after global placement the top's flops are stitched by location into the four chains of ``scan_in[0]`` to ``scan_in[3]``: the ``clk`` flops cut into three columns of equal count, west to east, chains 0 to 2, and the ``cfg_clk`` flops alone on chain 3, so that no chain mixes the clocks and none needs a lockup latch. No chain ends on a synchronizer's first stage. The tiles' chains (4 to 51) pass from their ports straight to the tiles' pins.
+Taps stand as in the tile. The port buffers and the spine's logic are placed for timing after the grid, with the slices and strips bounded as above. Every flop of the top becomes its scan twin after the floorplan, and after global placement the top's flops are stitched by location into the four chains of ``scan_in[0]`` to ``scan_in[3]``: the ``clk`` flops cut into three columns of equal count, west to east, chains 0 to 2, and the ``cfg_clk`` flops alone on chain 3, so that no chain mixes the clocks and none needs a lockup latch. No chain ends on a synchronizer's first stage. The tiles' chains (4 to 51) pass from their ports straight to the tiles' pins.
+
+The layout constraints leave ``scan_en`` free, so that repair also sees the shift paths. ``scan_en`` changes only between shift and capture, at the shift rate, so its setup into ``clk`` flops and the tiles is taken over eight ``clk`` periods (10 ns) and its hold on the launching edge. Timed at 1.25 ns, the path from the west edge to the far tiles cannot be met, since the tile's own ``scan_en`` tree takes 392 ps of setup at its pin and the tile's clock pin is early by its 146 ps of insertion.
+
+Placement is judged at the slow corner with ideal clocks, placement parasitics and the routed tile's slow view.
+
+==============================  =============================
+figure                          placed top
+==============================  =============================
+placed cells, without taps      33,755 (4.8% SLVT)
+row utilization                 39.9%
+setup WNS, TNS                  +77.6 ps, 0
+after a trial global route      +27.9 ps, 0, no overflow
+busiest routing area            115% of capacity
+==============================  =============================
