@@ -1,4 +1,4 @@
-include = "signoff/vlsu_top.limits.toml"
+include = ["signoff/vlsu_top.limits.toml", "signoff/vlsu_top.power.toml"]
 design = "design.json"
 patience = 4
 
