@@ -2,7 +2,7 @@ SIM_OUT ?= build/bench
 TEST ?= workload
 SEED ?= 1
 PERIOD_NS ?= 1.25
-SIM_JOBS ?= 8
+SIM_JOBS ?= 3
 
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
 
@@ -30,22 +30,23 @@ bench: $(BENCH_BINARY)
 		status=$$?; tail -n 5 $(SIM_OUT)/logs/$(TEST).log; \
 		test $$status -eq 0 && test "$$(grep -v '^- ' $(SIM_OUT)/logs/$(TEST).log | tail -n 1)" = "BENCH PASS"
 
-# every run that design.json lists, timed as sign-off runs them
+# every run that design.json lists, with the processor time that sign-off adds up
 bench-all: $(BENCH_BINARY)
 	mkdir -p $(SIM_OUT)/logs
 	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
-	( failed=0; total_start=$$(date +%s.%N); \
+	( failed=0; total=0; \
 	  while read args; do \
 		name=$$(echo $$args | tr -d '+' | tr ' =' ',='); \
-		start=$$(date +%s.%N); \
-		$(BENCH_BINARY) +verilator+quiet $$args +period_ns=$(PERIOD_NS) > $(SIM_OUT)/logs/$$name.log 2>&1; \
+		/usr/bin/time -f %U -o $(SIM_OUT)/logs/$$name.seconds \
+			$(BENCH_BINARY) +verilator+quiet $$args +period_ns=$(PERIOD_NS) > $(SIM_OUT)/logs/$$name.log 2>&1; \
+		seconds=$$(cat $(SIM_OUT)/logs/$$name.seconds); \
+		total=$$(echo "$$total + $$seconds" | bc); \
 		last=$$(grep -v '^- ' $(SIM_OUT)/logs/$$name.log | tail -n 1); \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		grep -h "^FIGURE" $(SIM_OUT)/logs/$$name.log | sed "s/^/    /"; \
+		grep -h "^FIGURE" $(SIM_OUT)/logs/$$name.log | grep -v "FIGURE cycles" | sed "s/^/    /"; \
 		printf '%-28s %6.2f s  %s\n' "$$name" "$$seconds" "$$last"; \
 		test "$$last" = "BENCH PASS" || failed=1; \
 	  done; \
-	  printf 'total %6.2f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
+	  printf 'total %6.2f s of processor time\n' "$$total"; \
 	  exit $$failed )
 
 # the same bench in the four-state simulator
