@@ -163,13 +163,17 @@ proc scan_stitch {flops inputs outputs avoid_last} {
     set old [$port getNet]
     $port disconnect
     $port connect $previous
-    # the tie cell that held the port low in the netlist goes
-    if {$old ne "NULL" && [$old getBTermCount] == 0 && [$old getITermCount] == 1} {
-      set tie [[lindex [$old getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old
-      }
+    # the tie cell that held the port low goes, with any buffer that synthesis put after it
+    while {$old ne "NULL" && [$old getBTermCount] == 0 && [$old getITermCount] == 1} {
+      set driver [[lindex [$old getITerms] 0] getInst]
+      set master [[$driver getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} { break }
+      set input "NULL"
+      if {[string match BUF* $master]} { set input [[$driver findITerm A] getNet] }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      set old $input
+      if {$old ne "NULL" && [$old getITermCount] > 1} { break }
     }
     lappend lengths [llength $order]
   }
