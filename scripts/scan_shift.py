@@ -56,8 +56,12 @@ def read_def(path):
     return components, nets
 
 
-def trace_chains(components, nets, chains):
-    """Each chain as (flops, inversions up to each flop's QN, inversions up to the scan output)."""
+def trace_chains(components, nets, chains, blocks):
+    """Each chain as (flops, inversions up to each flop's QN, inversions up to the scan output).
+
+    A flop is a tuple of instance names from this level down. A chain that
+    enters a hardened block at its scan_in[k] follows the block's own chain k.
+    """
     where = {}
     for net, ends in nets.items():
         for end in ends:
@@ -76,6 +80,8 @@ def trace_chains(components, nets, chains):
                     found.append((inst, pin, parity))
                 elif pin == "SI" and SCAN_FLOP.match(master):
                     found.append((inst, pin, parity))
+                elif master in blocks and pin.startswith("scan_in["):
+                    found.append((inst, pin, parity))
                 elif pin == "A" and REPEATER.match(master) and (inst, "Y") in where:
                     queue.append((where[(inst, "Y")], parity ^ bool(INVERTER.match(master))))
         return found
@@ -90,7 +96,7 @@ def trace_chains(components, nets, chains):
         flops, parities, parity = [], [], 0
         while True:
             ends = next_ends(net, parity)
-            after = flops[-1] if flops else start
+            after = "/".join(flops[-1]) if flops else start
             if len(ends) != 1:
                 raise BadInput(f"chain {chain} forks or breaks after {after}: {len(ends)} next stages")
             inst, pin, parity = ends[0]
@@ -98,17 +104,39 @@ def trace_chains(components, nets, chains):
                 if pin != f"scan_out[{chain}]":
                     raise BadInput(f"chain {chain} ends on {pin}")
                 break
-            if inst in on_chains:
-                raise BadInput(f"chain {chain} reaches {inst} a second time")
-            on_chains.add(inst)
+            if (inst, pin) in on_chains:
+                raise BadInput(f"chain {chain} reaches {inst} {pin} a second time")
+            on_chains.add((inst, pin))
+            if components[inst] in blocks:
+                index = int(pin[len("scan_in["):-1])
+                inner_flops, inner_parities, inner_parity = blocks[components[inst]](index)
+                flops += [(inst,) + flop for flop in inner_flops]
+                parities += [parity ^ inner for inner in inner_parities]
+                parity ^= inner_parity
+                net = where.get((inst, f"scan_out[{index}]"))
+                if net is None:
+                    raise BadInput(f"chain {chain} stops at {inst}, whose scan_out[{index}] is open")
+                continue
             parity ^= 1
-            flops.append(inst)
+            flops.append((inst,))
             parities.append(parity)
             net = where.get((inst, "QN"))
             if net is None:
                 raise BadInput(f"chain {chain} stops at {inst}, whose QN is open")
         traced[chain] = (flops, parities, parity)
-    return traced
+    return traced, on_chains
+
+
+def block_chains(stem):
+    """The chains of a hardened block, traced in its own DEF as they are asked for."""
+    components, nets = read_def(f"{stem}.def")
+    traced = {}
+
+    def chain(index):
+        if index not in traced:
+            traced[index] = trace_chains(components, nets, [index], {})[0][index]
+        return traced[index]
+    return chain
 
 
 def module_ports(text, module):
@@ -191,27 +219,26 @@ def tied_clock_gates(text):
 
 
 def wrapper(top, ports, chains, traced, clocks, tie_high):
+    count = len(chains)
     width = {name: int(re.match(r"\[(\d+)", spec[1])[1]) + 1 if spec[1] else 1 for name, spec in ports.items()}
-    chain_bit = {chain: index for index, chain in enumerate(chains)}
+    spare = width["scan_in"] - count
     lines = ["module scan_dut (",
              "  input clk,",
              "  input scan_en,",
-             f"  input [{len(chains) - 1}:0] scan_in,",
-             f"  output [{len(chains) - 1}:0] scan_out,",
+             f"  input [{count - 1}:0] scan_in,",
+             f"  output [{count - 1}:0] scan_out,",
              f"  output [{sum(len(flops) for flops, _, _ in traced.values()) - 1}:0] probe",
              ");", ""]
+    if spare:
+        lines += [f"  wire [{width['scan_out'] - 1}:0] all_scan_out;",
+                  f"  assign scan_out = all_scan_out[{count - 1}:0];"]
 
     connections = []
     for name, (direction, _) in ports.items():
-        if name in ("scan_in", "scan_out"):
-            bits = [f"scan_{name[5:]}[{chain_bit[bit]}]" if bit in chain_bit
-                    else ("1'b0" if name == "scan_in" else "") for bit in range(width[name] - 1, -1, -1)]
-            if name == "scan_out":
-                lines.append(f"  wire [{width[name] - 1}:0] all_scan_out;")
-                lines += [f"  assign scan_out[{chain_bit[chain]}] = all_scan_out[{chain}];" for chain in chains]
-                connections.append(f"    .scan_out(all_scan_out)")
-            else:
-                connections.append(f"    .scan_in({{{', '.join(bits)}}})")
+        if name == "scan_in":
+            connections.append(f"    .scan_in({{{spare}'b0, scan_in}})" if spare else "    .scan_in(scan_in)")
+        elif name == "scan_out":
+            connections.append("    .scan_out(all_scan_out)" if spare else "    .scan_out(scan_out)")
         elif name == "scan_en":
             connections.append("    .scan_en(scan_en)")
         elif name in clocks:
@@ -227,18 +254,11 @@ def wrapper(top, ports, chains, traced, clocks, tie_high):
     index = 0
     for chain in chains:
         for flop in traced[chain][0]:
-            lines.append(f"  assign probe[{index}] = netlist.{verilog_name(flop)}.QN;")
+            path = ".".join(verilog_name(part) for part in flop)
+            lines.append(f"  assign probe[{index}] = netlist.{path}.QN;")
             index += 1
     lines += ["", "endmodule", ""]
     return "\n".join(lines)
-
-
-def black_box(text, module):
-    match = re.search(rf"^module {module}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
-    if not match:
-        raise BadInput(f"no module {module} for a black box")
-    declarations = re.findall(r"^\s*(?:input|output|inout)\b[^;]*;", match[2], re.M)
-    return f"module {module} ({match[1]});\n" + "\n".join(declarations) + "\nendmodule\n"
 
 
 def main():
@@ -249,8 +269,8 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="chains 0 to N-1 are checked")
     parser.add_argument("--clock", action="append", default=[], help="an input driven by the shift clock")
     parser.add_argument("--tie-high", action="append", default=[], help="an input held at 1")
-    parser.add_argument("--black-box", action="append", default=[], metavar="MODULE=NETLIST",
-                        help="a module kept as its ports alone, taken from NETLIST")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=STEM",
+                        help="a hardened block, with its layout in STEM.def and its netlist in STEM.v")
     parser.add_argument("--break-chain", type=int, help="move the SI of the middle flop of this chain onto its predecessor's SI net")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--out", required=True)
@@ -260,32 +280,42 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     chains = list(range(options.chains))
     try:
+        blocks = {}
+        for entry in options.block:
+            module, stem = entry.split("=", 1)
+            blocks[module] = block_chains(stem)
         components, nets = read_def(options.def_file)
-        traced = trace_chains(components, nets, chains)
+        traced, on_chains = trace_chains(components, nets, chains, blocks)
         scan_flops = {inst for inst, master in components.items() if SCAN_FLOP.match(master)}
-        on_chains = {flop for flops, _, _ in traced.values() for flop in flops}
+        block_pins = {(inst, pin) for ends in nets.values() for inst, pin in ends
+                      if components.get(inst) in blocks and pin.startswith("scan_in[")}
+        own_on_chains = scan_flops & {inst for inst, pin in on_chains if pin == "SI"}
+        left = sorted(scan_flops - own_on_chains)
+        left += sorted(f"{inst} {pin}" for inst, pin in block_pins - on_chains)
 
         netlist = strip_physical(read_text(options.netlist))
         if options.break_chain is not None:
-            flops = traced[options.break_chain][0]
+            flops = [flop[0] for flop in traced[options.break_chain][0] if len(flop) == 1]
+            if len(flops) < 2:
+                raise BadInput(f"chain {options.break_chain} has too few flops of its own to break")
             middle = len(flops) // 2
             netlist = rewire(netlist, flops[middle], flops[middle - 1])
         sources = [out / "netlist.v"]
-        (out / "netlist.v").write_text(netlist)
+        sources[0].write_text(netlist)
+        cells = used_cells(netlist) - set(blocks)
+        tied = tied_clock_gates(netlist)
+        for entry in options.block:
+            module, stem = entry.split("=", 1)
+            block_netlist = strip_physical(read_text(f"{stem}.v"))
+            sources.append(out / f"block_{module}.v")
+            sources[-1].write_text(block_netlist)
+            cells |= used_cells(block_netlist)
+            tied += [f"{module}/{name}" for name in tied_clock_gates(block_netlist)]
 
-        cells = used_cells(netlist)
-        for entry in options.black_box:
-            module, path = entry.split("=", 1)
-            cells.discard(module)
-            box = out / f"black_box_{module}.v"
-            box.write_text(black_box(read_text(path), module))
-            sources.append(box)
         models = cell_models(options.platform, out / "cells")
         missing = sorted(cells - modelled_cells(models))
         if missing:
             raise BadInput(f"no cell model for {' '.join(missing)}")
-
-        tied = tied_clock_gates(netlist)
         if tied:
             print(f"scan_shift: {len(tied)} clock gates have SE tied low, such as {' '.join(tied[:3])}")
         ports = module_ports(netlist, options.top)
@@ -295,7 +325,6 @@ def main():
         sys.exit(f"scan_shift: {error}")
 
     lengths = [len(traced[chain][0]) for chain in chains]
-    probes = sum(lengths)
     with open(out / "chains.mem", "w") as stream:
         for chain in chains:
             flops, _, inverted = traced[chain]
@@ -308,20 +337,22 @@ def main():
         stream.write("chain  flops  inverted  first and last flop\n")
         for chain in chains:
             flops, _, inverted = traced[chain]
-            stream.write(f"{chain:5d}  {len(flops):5d}  {'yes' if inverted else 'no':8s}  {flops[0]}  {flops[-1]}\n")
+            stream.write(f"{chain:5d}  {len(flops):5d}  {'yes' if inverted else 'no':8s}  "
+                         f"{'/'.join(flops[0])}  {'/'.join(flops[-1])}\n")
     (out / "scan_config.svh").write_text(
         f"`define SCAN_CHAINS {len(chains)}\n"
-        f"`define SCAN_PROBES {probes}\n"
+        f"`define SCAN_PROBES {sum(lengths)}\n"
         f"`define SCAN_LONGEST {max(lengths)}\n"
         f"`define SCAN_CHAIN_FILE \"{(out / 'chains.mem').resolve()}\"\n"
         f"`define SCAN_PROBE_FILE \"{(out / 'probes.mem').resolve()}\"\n")
     (out / "files.f").write_text("\n".join(str(path) for path in models + sources + [out / "scan_dut.sv"]) + "\n")
 
-    print(f"scan_shift: {len(chains)} chains of {', '.join(map(str, lengths))} flops, "
-          f"{len(on_chains)} of {len(scan_flops)} scan flops in the DEF")
-    if on_chains != scan_flops:
-        left = sorted(scan_flops - on_chains)
-        sys.exit(f"scan_shift: {len(left)} scan flops on no chain, such as {' '.join(left[:5])}")
+    summary = f"{len(own_on_chains)} of {len(scan_flops)} scan flops"
+    if block_pins:
+        summary += f" and {len(block_pins & on_chains)} of {len(block_pins)} block chains"
+    print(f"scan_shift: {len(chains)} chains of {', '.join(map(str, lengths))} flops, {summary} on them")
+    if left:
+        sys.exit(f"scan_shift: {len(left)} scan flops or block chains on no chain, such as {' '.join(left[:5])}")
 
 
 if __name__ == "__main__":
