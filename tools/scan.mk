@@ -33,13 +33,13 @@ scan-shift-tile:
 # latest database, taken with its DEF while the layout may be rerunning.
 scan-shift-top:
 	@test -n "$(SCAN_TOP_STAGE)" || { echo "scan-shift-top: no laid-out top in $(TOP_PNR)"; exit 1; }
-	@test -n "$(SCAN_TILE_STAGE)" || { echo "scan-shift-top: no tile netlist for the black box"; exit 1; }
+	@test -n "$(SCAN_TILE_STAGE)" || { echo "scan-shift-top: no laid-out netlist in $(TILE_PNR)"; exit 1; }
 	rm -rf $(SCAN_TOP_OUT) && mkdir -p $(SCAN_TOP_OUT)
 	cp $(TOP_PNR)/$(SCAN_TOP_STAGE).odb $(TOP_PNR)/$(SCAN_TOP_STAGE).def $(SCAN_TOP_OUT)/
 	TILE_LEF=$(TOP_TILE_LEF) LAYOUT_DB=$(SCAN_TOP_OUT)/$(SCAN_TOP_STAGE).odb NETLIST_OUT=$(SCAN_TOP_OUT)/layout.v \
 	  laypnr -exit scripts/scan_netlist.tcl > $(SCAN_TOP_OUT)/layout.log 2>&1 \
 	  || { tail -5 $(SCAN_TOP_OUT)/layout.log; exit 1; }
 	python3 scripts/scan_shift.py --def $(SCAN_TOP_OUT)/$(SCAN_TOP_STAGE).def --netlist $(SCAN_TOP_OUT)/layout.v \
-	  --top vlsu_top --chains 4 --clock clk --clock cfg_clk --tie-high rst_n --tie-high cfg_rst_n \
-	  --black-box vlsu_tile=$(TILE_PNR)/$(SCAN_TILE_STAGE).v --out $(SCAN_TOP_OUT)
+	  --top vlsu_top --chains 52 --clock clk --clock cfg_clk --tie-high rst_n --tie-high cfg_rst_n \
+	  --block vlsu_tile=$(TILE_PNR)/$(SCAN_TILE_STAGE) --out $(SCAN_TOP_OUT)
 	$(call scan_run,$(SCAN_TOP_OUT))
