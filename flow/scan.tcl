@@ -52,6 +52,33 @@ proc scan_swap_flops {enable} {
     error "no scan twin for [llength $refused] registers: [lrange $refused 0 9]"
   }
   puts "scan: $swapped flops swapped for SDFH"
+
+  # Clock gates that synthesis inferred come with their test enable tied low,
+  # and would stop the shift clock. Each takes the scan enable instead.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $enable_net} { continue }
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+          set tie [$iterm getInst]
+        }
+      }
+      if {$tie eq "" || [$net getBTermCount]} { error "[$inst getName]: test enable on [$net getName], neither the scan enable nor a tie" }
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    if {$net ne "NULL" && [$net getITermCount] == 1} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+    incr gates
+  }
+  puts "scan: $gates clock gates moved from a tie to the scan enable"
   return $swapped
 }
 
