@@ -15,6 +15,7 @@ help:
 include tools/synth.mk
 include tools/tile.mk
 include tools/top.mk
+include tools/scan.mk
 include tools/sim.mk
 include tools/ci.mk
 include model/model.mk
