@@ -1,14 +1,28 @@
-"""Streams a routed DEF to GDS with the kit's cell layouts in place of their LEF views (klayout -zz -rd NAME=VALUE -r)."""
+"""Streams a routed DEF to GDS with the kit's cell layouts, and those of hardened blocks, in place of their LEF views
+(klayout -zz -rd NAME=VALUE -r; blocks as -rd block_lefs=A.lef,B.lef -rd block_gds=A.gds,B.gds)."""
 
 import glob
+import os
 import sys
 
 import pya
 
 
+KIT_SUFFIXES = ("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")
+
+
 def fail(message):
     print(f"FAIL {message}")
     sys.exit(1)
+
+
+def lef_macro(lef):
+    with open(lef) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                return words[1]
+    fail(f"{lef} names no macro")
 
 
 def main():
@@ -29,12 +43,17 @@ def main():
     cell_gds = sorted(glob.glob(f"{platform}/gds/asap7sc7p5t_28_*_220121a.gds"))
     if len(tech_lefs) != 1 or not cell_lefs or not cell_gds:
         fail(f"no ASAP7 LEF or GDS under {platform}")
-    config.lef_files = tech_lefs + cell_lefs
+    # relative names would count from the DEF's folder too
+    block_lefs = [os.path.abspath(name) for name in names.get("block_lefs", "").split(",") if name]
+    block_gds = [os.path.abspath(name) for name in names.get("block_gds", "").split(",") if name]
+    if len(block_lefs) != len(block_gds):
+        fail("every block needs its LEF and its GDS")
+    config.lef_files = tech_lefs + cell_lefs + block_lefs
     config.read_lef_with_def = False
 
-    # cells from their own layouts, never from LEF
+    # cells and blocks from their own layouts, never from LEF
     config.macro_resolution_mode = 2
-    config.macro_layout_files = cell_gds
+    config.macro_layout_files = cell_gds + block_gds
 
     layout = pya.Layout()
     layout.read(def_file, options)
@@ -51,9 +70,29 @@ def main():
     if vias == 0:
         fail("the layout has no vias")
 
+    for lef in block_lefs:
+        block = lef_macro(lef)
+        cell = layout.cell(block)
+        if cell is None or cell.is_empty() or cell.child_cells() == 0:
+            fail(f"block {block} has no layout of its own")
+
+    # A block's GDS brings its own copies of the kit's cells, which the reader
+    # renames (NAME$1). They are the same layouts, so the top's are used.
+    merged = 0
+    for cell in list(layout.each_cell()):
+        base = cell.name.split("$")[0]
+        if "$" not in cell.name or not base.endswith(KIT_SUFFIXES) or layout.cell(base) is None:
+            continue
+        target = layout.cell(base).cell_index()
+        for parent in list(cell.each_parent_inst()):
+            parent.inst().cell_index = target
+        layout.delete_cell(cell.cell_index())
+        merged += 1
+
     layout.write(gds_file)
     used = sum(1 for _ in top.each_inst())
-    print(f"PASS {gds_file}: top cell {top.name}, {used} instances, {layout.cells()} cells, {vias} via cells")
+    print(f"PASS {gds_file}: top cell {top.name}, {used} instances, {layout.cells()} cells, {vias} via cells"
+          + (f", {merged} kit cells of blocks merged" if block_lefs else ""))
 
 
 main()

@@ -4,7 +4,7 @@ source flow/top/settings.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $tile_lef
-read_db $result_dir/2_power.odb
+read_db $results_dir/2_power.odb
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -59,7 +59,7 @@ foreach net {VDD VSS} {
   }
   append text "$net = \[\n  [join $lines ",\n  "],\n\]\n"
 }
-set stream [open $result_dir/feed_points.toml w]
+set stream [open $results_dir/feed_points.toml w]
 puts -nonewline $stream $text
 close $stream
 
@@ -74,7 +74,7 @@ if {$text ne $committed} {
 }
 
 foreach net {VDD VSS} {
-  set vsrc [open $result_dir/bumps.$net.vsrc w]
+  set vsrc [open $results_dir/bumps.$net.vsrc w]
   foreach point $points($net) {
     puts $vsrc [format "%.3f, %.3f, 0.5, %s" {*}$point [expr {$net eq "VDD" ? $ir_supply : 0}]]
   }

@@ -9,7 +9,7 @@ read_lef $tile_lef
 if {[file exists $tile_lib]} { read_liberty $tile_lib }
 read_verilog $top_netlist
 link_design vlsu_top
-read_sdc $top_sdc
+read_sdc $sdc_file
 set_dont_use $dont_use_cells
 
 # die from the tile outline
@@ -132,5 +132,5 @@ set strip_height [expr {$strip_rows * $row_height}]
 region strip_south $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $strip_height}] {} EXCLUSIVE
 region strip_north $core_x0 [expr {$core_y1 - $strip_height}] $core_x1 $core_y1 {} EXCLUSIVE
 
-write_db $result_dir/1_floorplan.odb
-write_def $result_dir/1_floorplan.def
+write_db $results_dir/1_floorplan.odb
+write_def $results_dir/1_floorplan.def

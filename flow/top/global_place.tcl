@@ -7,8 +7,8 @@ set_thread_count $threads
 read_views slow
 read_lef $tile_lef
 if {[file exists $tile_lib]} { read_liberty $tile_lib }
-read_db $result_dir/2_power.odb
-read_sdc $top_sdc
+read_db $results_dir/2_power.odb
+read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -34,5 +34,5 @@ scan_stitch $core_flops [lmap chain [lrange $scan_chains 0 end-1] { string cat s
 scan_stitch $config_flops [list scan_in\[[lindex $scan_chains end]\]] \
   [list scan_out\[[lindex $scan_chains end]\]] $sync_first_stages
 
-write_db $result_dir/3_global_place.odb
-write_def $result_dir/3_global_place.def
+write_db $results_dir/3_global_place.odb
+write_def $results_dir/3_global_place.def

@@ -5,8 +5,8 @@ set_thread_count $threads
 
 read_views typical
 read_lef $tile_lef
-read_db $result_dir/4_detail_place.odb
-read_sdc $top_sdc
+read_db $results_dir/4_detail_place.odb
+read_sdc $sdc_file
 source $rc_script
 
 # M8 and M9 have no resistance in the kit, so they take M7's sheet and via values
@@ -24,11 +24,11 @@ foreach tile [tile_instances] {
 set_pdnsim_net_voltage -net VDD -voltage $ir_supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-set report [open $result_dir/reports/ir.txt w]
+set report [open $results_dir/reports/ir.txt w]
 puts $report [format "tiles at %.1f mW each, spine at activity %.2f, %.2f V" $ir_tile_mw $ir_activity $ir_supply]
 foreach net {VDD VSS} {
-  set file $result_dir/reports/ir.$net.csv
-  analyze_power_grid -net $net -vsrc $result_dir/bumps.$net.vsrc -voltage_file $file
+  set file $results_dir/reports/ir.$net.csv
+  analyze_power_grid -net $net -vsrc $results_dir/bumps.$net.vsrc -voltage_file $file
   set level [expr {$net eq "VDD" ? $ir_supply : 0.0}]
   set stream [open $file]
   gets $stream header

@@ -5,7 +5,7 @@ set_thread_count $threads
 
 read_views slow
 read_lef $tile_lef
-read_db $result_dir/1_floorplan.odb
+read_db $results_dir/1_floorplan.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -67,8 +67,8 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 pdngen
 
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $result_dir/2_power.$net.rpt
+  check_power_grid -net $net -error_file $results_dir/2_power.$net.rpt
 }
 
-write_db $result_dir/2_power.odb
-write_def $result_dir/2_power.def
+write_db $results_dir/2_power.odb
+write_def $results_dir/2_power.def

@@ -140,3 +140,22 @@ proc slice_registers {tile} {
   }
   return $result
 }
+
+# each tile's clock pin against the top registers' mean arrival, by corner
+proc report_tile_clocks {file} {
+  set lines {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set mean [mean_clock_arrival clk $corner]
+    lappend lines [format "%s: top registers' mean arrival %.1f ps" $corner $mean]
+    foreach tile [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [tile_instances]] {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 1 [get_pins [$tile getName]/clk]]
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at [$tile getName]/clk" }
+      lappend lines [format "  %s clock pin %.1f to %.1f ps" [$tile getName] $early $late]
+    }
+  }
+  set stream [open $file w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts [join $lines \n]
+}

@@ -1,16 +1,21 @@
-proc setting {name default} {
-  if {[info exists ::env($name)]} { return $::env($name) }
-  return $default
-}
+source flow/stages.tcl
 
 # inputs and results
 set top_netlist [setting TOP_NETLIST build/synth/vlsu_top/synth.v]
-set top_sdc [setting TOP_SDC constraints/vlsu_top.flow.sdc]
+set sdc_file [setting TOP_SDC constraints/vlsu_top.flow.sdc]
 set tile_lef [setting TILE_LEF build/pnr/vlsu_tile/vlsu_tile.lef]
 set tile_lib [setting TILE_LIB build/pnr/vlsu_tile/vlsu_tile_slow.lib]
-set result_dir [setting TOP_RESULTS build/pnr/vlsu_top]
+set results_dir [setting TOP_RESULTS build/pnr/vlsu_top]
+set reports_dir $results_dir/reports
 set max_routing_layer M7
 set threads [setting THREADS 4]
+
+# the tile's view of each corner lies beside its slow one
+proc block_libraries {corner} {
+  set lib [string map [list _slow.lib _$corner.lib] $::tile_lib]
+  if {![file exists $lib]} { error "no $corner view of the tile: $lib" }
+  return [list $lib]
+}
 
 # floorplan
 set tile_master vlsu_tile
@@ -87,3 +92,24 @@ set ir_activity 0.15
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set place_seed 1
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 70
+
+# timing repair, at the slow corner for setup and at both for hold
+set repair_corners {slow fast}
+set setup_margin 20
+set hold_margin 25
+
+# routing
+set route_adjustment 0.25
+set route_setup_floor -25
+
+# stages
+set stages {1_floorplan 2_power 3_global_place 4_detail_place 5_cts 6_groute 7_droute 8_finish}
+set first_tree_stage 5_cts
+set first_routed_stage 7_droute

@@ -1,0 +1,25 @@
+source flow/common.tcl
+source flow/top/settings.tcl
+source flow/top/query.tcl
+set_thread_count $threads
+
+load_stage 7_droute $repair_corners
+
+set antennas [check_antennas -report_file $reports_dir/8_finish_antenna.txt]
+if {$antennas} { error "$antennas antenna violations" }
+
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+drt::check_drc -output_file $reports_dir/8_finish_drc.rpt
+
+save_stage 8_finish
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+write_sdc $results_dir/final.sdc
+
+extract_stage 8_finish
+file copy -force $results_dir/8_finish.spef $results_dir/final.spef
+report_stage 8_finish
+report_tile_clocks $reports_dir/8_finish_tiles.txt
