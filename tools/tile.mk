@@ -8,7 +8,7 @@ TILE_VIEW_STAGE ?= 10_finish
 TILE_PICTURE_RESOLUTION ?= 0.05
 
 TILE_STAGES := 1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place 7_cts 8_groute 9_droute 10_finish
-TILE_SETTINGS := flow/common.tcl flow/tile/settings.tcl tools/tile_hooks.tcl
+TILE_SETTINGS := flow/common.tcl flow/stages.tcl flow/tile/settings.tcl tools/tile_hooks.tcl
 TILE_POWER_SOURCES := signoff/vlsu_tile.power.toml
 TILE_CORNERS := slow typical fast
 TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_PNR)/vlsu_tile_$(corner).lib)
