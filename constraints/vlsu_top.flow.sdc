@@ -10,3 +10,9 @@ unset_case_analysis [get_ports scan_en]
 # its hold stays on the launching edge.
 set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks clk]
+
+# The same holds for the configuration side's flops, where the clk to cfg_clk
+# bound of one clk period would take precedence. scan_en reaches them through
+# its own buffer tree, which is balanced across the die and too slow for that
+# bound, so their setup is taken over the shift period (one cfg_clk period).
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]

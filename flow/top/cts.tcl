@@ -3,8 +3,96 @@ source flow/top/settings.tcl
 source flow/top/query.tcl
 set_thread_count $threads
 
+# groups of at most size pins, by halving the longer side at the median
+proc split_by_place {iterms size} {
+  if {[llength $iterms] <= $size} { return [list $iterms] }
+  set keyed {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set xs [lsort -integer [lmap entry $keyed { lindex $entry 0 }]]
+  set ys [lsort -integer [lmap entry $keyed { lindex $entry 1 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap entry [lsort -integer -index $axis $keyed] { lindex $entry 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 $half-1] $size] [split_by_place [lrange $sorted $half end] $size]]
+}
+
 load_stage 4_detail_place $repair_corners
 
+# scan_en tree
+# Placement left scan_en on the chains of buffers that design repair made.
+# These go, and the port buffer drives a tree of its own instead, each buffer
+# in the middle of the pins that it drives. The tree's cells are kept from
+# later repairs, which may still buffer and size around them.
+set block [ord::get_db_block]
+set port_buffer_input [lindex [[[$block findBTerm $scan_enable] getNet] getITerms] 0]
+set root ""
+foreach iterm [[$port_buffer_input getInst] getITerms] {
+  if {[$iterm isOutputSignal]} { set root [$iterm getNet] }
+}
+while 1 {
+  set buffers {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {![llength $buffers]} { break }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] eq $buffer} { continue }
+      $load disconnect
+      $load connect $root
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+set sinks {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} { lappend sinks $iterm }
+}
+set leaves [llength $sinks]
+set master [[ord::get_db] findMaster $scan_tree_buffer]
+set count 0
+set tree {}
+while {[llength $sinks] > $scan_tree_fanout} {
+  set inputs {}
+  foreach group [split_by_place $sinks $scan_tree_fanout] {
+    set x 0
+    set y 0
+    foreach sink $group {
+      set box [$sink getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set name ${scan_enable}_tree_$count
+    incr count
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    [$buffer findITerm A] connect $root
+    lappend inputs [$buffer findITerm A]
+    lappend tree $buffer
+  }
+  set sinks $inputs
+}
+foreach buffer $tree { $buffer setDoNotTouch 1 }
+puts "$scan_enable: $leaves pins, $count tree buffers"
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

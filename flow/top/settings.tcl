@@ -93,12 +93,14 @@ set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set place_seed 1
 
-# clock tree
+# clock tree, and the buffer tree of scan_en
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_slew 70
+set scan_tree_buffer BUFx4_ASAP7_75t_R
+set scan_tree_fanout 16
 
 # timing repair, at the slow corner for setup and at both for hold
 set repair_corners {slow fast}
