@@ -34,5 +34,23 @@ scan_stitch $core_flops [lmap chain [lrange $scan_chains 0 end-1] { string cat s
 scan_stitch $config_flops [list scan_in\[[lindex $scan_chains end]\]] \
   [list scan_out\[[lindex $scan_chains end]\]] $sync_first_stages
 
+# The chains took the scan outputs over from the buffers that the ports got
+# before stitching, so each scan output gets a buffer again, at its pin.
+set core_x0 [[$block getCoreArea] xMin]
+foreach chain $scan_chains {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set chain_net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_out${chain}_buffer]
+  set net [odb::dbNet_create $block scan_out${chain}_port]
+  $port disconnect
+  $port connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $chain_net
+  set box [$port getBBox]
+  $buffer setLocation [expr {max([$box xMin], $core_x0)}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 write_db $results_dir/3_global_place.odb
 write_def $results_dir/3_global_place.def

@@ -103,9 +103,12 @@ set scan_tree_buffer BUFx4_ASAP7_75t_R
 set scan_tree_fanout 16
 
 # timing repair, at the slow corner for setup and at both for hold
+# Hold repair pads nearly every scan link (QN to the next SI) up to the margin,
+# so the margin sets much of the cell count. At 15 ps the routed top kept 5 to
+# 13 ps of hold at the fast corner, and 25 ps cost 2,300 more buffers.
 set repair_corners {slow fast}
 set setup_margin 20
-set hold_margin 25
+set hold_margin 15
 
 # routing
 set route_adjustment 0.25
