@@ -3,3 +3,4 @@ tile_outline_trial_32,2026-12-23,vlsu_tile,final (GDS),,,,0,0,2922.1,20503,54.68
 tile_outline_trial,2026-12-23,vlsu_tile,final (GDS),0.061,0.000,0.020,0,0,3869.0,26909,53.32,2892802,"40 entries on 107.136 x 71.280 um; growth 0.147; sign-off setup +0.081 ns, hold +0.019 ns"
 vlsu_top_place_tile40_first,2026-12-23,vlsu_top,detailed placement,-0.100,-0.565,,0,,5003.6,34235,38.2,6af3d0e,"first run on the 107.136 x 71.280 um tile with the old settings (spine 27.0 um); scan_en into the far tiles missed at the clk period; cells without taps"
 vlsu_top_place_tile40,2026-12-23,vlsu_top,detailed placement,0.078,0.000,,0,,5029.2,33755,39.9,5b6dfaf,"spine 25.92 um, die 451.584 x 173.880 um, fenced strips, scan_en over the shift period; +0.028 ns after a trial global route; drop 1.36% tiles, 0.97% spine; cells without taps"
+tile_signoff_first,2026-12-24,vlsu_tile,whole sign-off,0.081,0.000,0.019,0,0,3839.0,25881,53.32,beb1794,"layout of 2892802; 24 checks passed; structure, gatesim and record failed (runs/tile_signoff_first.rst)"
