@@ -4,3 +4,7 @@ tile_outline_trial,2026-12-23,vlsu_tile,final (GDS),0.061,0.000,0.020,0,0,3869.0
 vlsu_top_place_tile40_first,2026-12-23,vlsu_top,detailed placement,-0.100,-0.565,,0,,5003.6,34235,38.2,6af3d0e,"first run on the 107.136 x 71.280 um tile with the old settings (spine 27.0 um); scan_en into the far tiles missed at the clk period; cells without taps"
 vlsu_top_place_tile40,2026-12-23,vlsu_top,detailed placement,0.078,0.000,,0,,5029.2,33755,39.9,5b6dfaf,"spine 25.92 um, die 451.584 x 173.880 um, fenced strips, scan_en over the shift period; +0.028 ns after a trial global route; drop 1.36% tiles, 0.97% spine; cells without taps"
 tile_signoff_first,2026-12-24,vlsu_tile,whole sign-off,0.081,0.000,0.019,0,0,3839.0,25881,53.32,beb1794,"layout of 2892802; 24 checks passed; structure, gatesim and record failed (runs/tile_signoff_first.rst)"
+vlsu_top_groute_design_repair,2026-12-24,vlsu_top,global route,0.021,0.000,0.025,0,,,49479,,uncommitted,"design repair on the global routes buffered 12,106 nets into and over the tiles that met every limit; not routed further; cells without taps"
+vlsu_top_route_first,2026-12-24,vlsu_top,final (GDS),0.056,0.000,0.013,0,0,5375.0,38634,32.46,9b6daa4,"timing repair only on the global routes, scan_en on placement's repair chains, hold margin 25 ps; sign-off slack, electrical and clocks passed, setup +0.064 ns, hold +0.015 ns; cells without taps, utilization beside the tiles"
+vlsu_top_route_scan_tree,2026-12-24,vlsu_top,final (GDS),0.125,0.000,0.017,0,0,5666.0,41962,34.21,ee862c8,"own scan_en tree (546 buffers), its setup into cfg_clk flops over the shift period; sign-off electrical failed on scan_out[3] without a buffer; cells without taps"
+vlsu_top_route,2026-12-24,vlsu_top,final (GDS),0.094,0.000,0.005,0,0,5538.7,40635,33.44,e215bd7,"own scan_en tree, scan outputs buffered after stitching, hold margin 15 ps; sign-off slack, electrical and clocks passed, setup +0.114 ns, hold +0.005 ns; cells without taps, 2,500 tracks over the adjusted global-route capacity and none over the real one"
