@@ -297,3 +297,28 @@ setup WNS, TNS                  +77.6 ps, 0
 after a trial global route      +27.9 ps, 0, no overflow
 busiest routing area            115% of capacity
 ==============================  =============================
+
+Top clock tree and routing
+--------------------------
+
+``clk`` is built into one tree from its pin on the west edge, through the root gates and the top's group gates to every register, with the skew between the top's registers bounded to 40 ps and the slew at their pins to 70 ps at the slow corner, on the tile's buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, LVT). Each root gate drives only its tile's ``clk`` pin. The tile's view states its insertion (146 to 220 ps at the slow corner), and the tree counts it as part of the tile's branch, so the tile's clock pin is reached about 190 ps before the top's registers and the tile's registers are level with them. The slice registers on the tile's ports then see the tile as their budgets assume. The root gate's clock comes early by the same amount, and its enable, straight from a slice flop, keeps about 700 ps of setup. ``cfg_clk`` has a tree of its own on its 79 flops.
+
+``scan_en`` has a buffer tree of its own, built ahead of the clock tree: its pins are halved along the longer side until no group has more than 16, and each group's ``BUFx4`` stands in the middle of its pins. Its setup into both clocks' flops is taken over the shift period.
+
+Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, first on placement parasitics and again on the global routes. Nearly all hold buffers lie on the scan links (one flop's ``QN`` straight into the next one's ``SI``), so the hold margin sets much of the top's cell count. The global routes are not repaired for slew or load, since they meet every limit as they are. Detailed routing starts only with hold met and setup no worse than -25 ps. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS.
+
+The flow's figures are from its own extraction, and sign-off's from its slack, electrical and clocks groups, which pass.
+
+==============================  =============================
+figure                          routed top
+==============================  =============================
+cells, with taps                41,833
+setup WNS at SS                 +94.4 ps, TNS 0
+hold WNS at FF                  +5.2 ps
+router violations, DRC          0, 0
+wire length                     367 mm
+sign-off setup, hold            +114.0 ps, +5.3 ps
+clock skew, port skew           53 ps, 20 ps
+==============================  =============================
+
+The cells stay above the top's ceiling of 32,000, mostly through the hold buffers on the scan links, the port buffers and the repair buffers of placement.
