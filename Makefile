@@ -8,9 +8,12 @@ help:
 	@echo "make synth        synthesis of both levels (tools/synth.mk)"
 	@echo "make tile-placed  tile layout through detailed placement (tools/tile.mk)"
 	@echo "make top-placed   top layout through detailed placement (tools/top.mk)"
+	@echo "make tile-routed  tile layout through routing, GDS and views (tools/tile.mk)"
+	@echo "make top-routed   top layout through routing and GDS (tools/top.mk)"
+	@echo "make scan-shift   scan shift through every chain of both levels (tools/scan.mk)"
 	@echo "make bench-all    every bench run outside sign-off (tools/sim.mk)"
 	@echo "make model        the protocol models (model/model.mk)"
-	@echo "make signoff      the whole sign-off of both levels"
+	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the scan shift"
 
 include tools/synth.mk
 include tools/tile.mk
@@ -59,3 +62,12 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# whole sign-off, tile first: the top reads its views and its report
+signoff-tile: tile-routed
+	signoff run signoff/vlsu_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-tile top-routed
+	signoff run signoff/vlsu_top.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top scan-shift
