@@ -7,7 +7,7 @@ The window depth sets the tile's size, and the plan asks for the legal depth (24
 depth  synthesized cells    flops  clock gates  placed cells
 =====  ===================  =====  ===========  ==============
 24     11,649               1,887  88           not placed
-32     16,190               2,631  124          18,188
+32     16,190               2,631  124          18,188 (from an earlier netlist of 15,717)
 40     21,173               3,503  168          25,303
 =====  ===================  =====  ===========  ==============
 
