@@ -12,6 +12,7 @@ help:
 	@echo "make top-routed   top layout through routing and GDS (tools/top.mk)"
 	@echo "make scan-shift   scan shift through every chain of both levels (tools/scan.mk)"
 	@echo "make bench-all    every bench run outside sign-off (tools/sim.mk)"
+	@echo "make power-placed idle and one-stream power of the placed tile (tools/power.mk)"
 	@echo "make model        the protocol models (model/model.mk)"
 	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the scan shift"
 
@@ -20,6 +21,7 @@ include tools/tile.mk
 include tools/top.mk
 include tools/scan.mk
 include tools/sim.mk
+include tools/power.mk
 include tools/ci.mk
 include model/model.mk
 
