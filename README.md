@@ -24,7 +24,7 @@ Each figure names the run that made it, and `runs/runs.csv` with the records bes
 | flops behind clock gates | at least 92% per level | tile 98.2%, top 98.1% (synthesized) | `make synth-check` |
 | SLVT share | at most 25% per level | tile 0.3% routed, top 4.8% placed | netlist figures; top placement |
 | static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.273% (sign-off, fed at the M7 crossings); top 1.36% (own estimate at placement, not yet sign-off) | tile first sign-off; top placement |
-| idle and one-stream power | at most 15% and 45% of full load | not yet measured: the estimate on the placed tile with the bench's activity is in progress | none |
+| idle and one-stream power | at most 15% and 45% of full load | placed tile, typical corner, no clock tree: idle 3.0%, one unit-stride stream 33.2% (4.246 mW at full load) | `runs/power_placed_tile.rst`, `make power-placed` |
 | coverage | 90% of lines and branches | tile 100% and 100% | tile first sign-off |
 | mutants | 85% of all, 70% of control | tile 93.3% and 90.0%; top 90.0% and 95.0% | tile first sign-off; top mutant run |
 | DRC, LVS, routing | clean | tile clean | tile first sign-off |
@@ -46,7 +46,7 @@ Open:
 
 - Whole sign-off at both levels. The tile's three misses are fixed but not yet through a second run, and the top has not had a whole run. They are listed in `signoff/pending`.
 - The top has 40,635 routed cells of its own against a ceiling of 32,000. Most of the growth is hold buffers on scan links and timing buffers behind the address generators' adders. Hold at the fast corner is +5.3 ps, thin.
-- Flat timing across both levels, the power ratios on the final netlists, and the static drop of both levels added together.
+- Flat timing across both levels, the power ratios on the final netlists (the estimate so far is on the placed tile, without clock tree or extracted wires), and the static drop of both levels added together.
 - RTL freeze has not been declared.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only.
 
