@@ -47,6 +47,7 @@ Open:
 - Whole sign-off at both levels. The tile's three misses are fixed but not yet through a second run, and the top has not had a whole run. They are listed in `signoff/pending`.
 - The top has 40,635 routed cells of its own against a ceiling of 32,000. Most of the growth is hold buffers on scan links and timing buffers behind the address generators' adders. Hold at the fast corner is +5.3 ps, thin.
 - Flat timing across both levels, the power ratios on the final netlists (the estimate so far is on the placed tile, without clock tree or extracted wires), and the static drop of both levels added together.
+- Surviving mutants, above the bars but not yet answered by a better test: at the top, an age-matrix bit of tile 1 (rows 32 and up), the free-entry prefix of tile 3, a stream's clock-gate enable held open in reset (a power-only change that no functional test can see), and the age-row write enable of entry 1 of tile 1; at the tile, a tag bit of entry 39, the rotation pointer of `ins_ready` (two mutants) and the age-row write enable of entry 28.
 - RTL freeze has not been declared.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only.
 
