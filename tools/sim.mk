@@ -52,7 +52,7 @@ bench-all: $(BENCH_BINARY)
 # the same bench in the four-state simulator
 bench-poppy:
 	mkdir -p $(SIM_OUT)/logs
-	poppy sim $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) --top vlsu_tb --seed $(SEED) \
+	poppy sim --threads $(SIM_JOBS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) --top vlsu_tb --seed $(SEED) \
 		+test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(SIM_OUT)/logs/poppy_$(TEST).log; \
 		status=$$?; tail -n 5 $(SIM_OUT)/logs/poppy_$(TEST).log; \
 		test $$status -eq 0 && grep -q "^BENCH PASS" $(SIM_OUT)/logs/poppy_$(TEST).log \
@@ -62,7 +62,7 @@ bench-poppy:
 XCHECK_ARGS ?=
 xcheck:
 	mkdir -p $(SIM_OUT)/logs
-	poppy sim $(CELL_MODELS) $(RTL_FILES) tests/vlsu_xcheck_tb.sv --top vlsu_xcheck_tb \
+	poppy sim --threads $(SIM_JOBS) $(CELL_MODELS) $(RTL_FILES) tests/vlsu_xcheck_tb.sv --top vlsu_xcheck_tb \
 		$(XCHECK_ARGS) > $(SIM_OUT)/logs/xcheck.log; \
 		status=$$?; tail -n 5 $(SIM_OUT)/logs/xcheck.log; \
 		test $$status -eq 0 && grep -q "^XCHECK PASS" $(SIM_OUT)/logs/xcheck.log
