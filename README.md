@@ -48,6 +48,8 @@ Open:
 - The top has 40,635 routed cells of its own against a ceiling of 32,000. Most of the growth is hold buffers on scan links and timing buffers behind the address generators' adders. Hold at the fast corner is +5.3 ps, thin.
 - Flat timing across both levels, the power ratios on the final netlists (the estimate so far is on the placed tile, without clock tree or extracted wires), and the static drop of both levels added together.
 - Surviving mutants, above the bars but not yet answered by a better test: at the top, an age-matrix bit of tile 1 (rows 32 and up), the free-entry prefix of tile 3, a stream's clock-gate enable held open in reset (a power-only change that no functional test can see), and the age-row write enable of entry 1 of tile 1; at the tile, a tag bit of entry 39, the rotation pointer of `ins_ready` (two mutants) and the age-row write enable of entry 28.
+- With 40 entries, entry 39 of the window is never written: `ins_ready` leaves out the entries released in the same cycle and admission takes the lowest free entries, so the highest entry stays free. Only 39 entries are usable, and one tile mutant on that entry cannot be caught.
+- The four-state reset check (`make -f tools/sim.mk xcheck`) fails on two matcher assertions, whose `disable iff (!rst_n)` does not disable while the tile's reset is still unknown; with assertions off it passes.
 - RTL freeze has not been declared.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only.
 
