@@ -50,8 +50,8 @@ module vlsu_tile_matcher #(
 
       assign grant_q[WINDOW_DEPTH*bank +: WINDOW_DEPTH] = granted;
 
-      one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n) (bank_grant & (bank_grant - 1'b1)) == '0);
-      busy_bank_grants: assert property (@(posedge clk) disable iff (!rst_n) !(|(valid_q & on_bank)) || |bank_grant);
+      one_grant_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_grant & (bank_grant - 1'b1)) == '0);
+      busy_bank_grants: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(valid_q & on_bank)) || |bank_grant);
     end
   endgenerate
 

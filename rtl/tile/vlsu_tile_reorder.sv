@@ -97,7 +97,7 @@ module vlsu_tile_reorder #(
       wire [4:0] completed_slot = completion_tag[7*check +: 5];
       wire [4:0] distance = completed_slot - head;
 
-      completion_is_outstanding: assert property (@(posedge clk) disable iff (!rst_n) !mine || ({1'b0, distance} < outstanding && !done[completed_slot]));
+      completion_is_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !mine || ({1'b0, distance} < outstanding && !done[completed_slot]));
     end
   endgenerate
 

@@ -72,6 +72,6 @@ module vlsu_tile_window #(
     end
   endgenerate
 
-  no_write_into_valid_entry: assert property (@(posedge clk) disable iff (!rst_n) (write_enable & valid_q) == '0);
+  no_write_into_valid_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_enable & valid_q) == '0);
 
 endmodule
