@@ -118,9 +118,14 @@ module vlsu_tile_insert #(
     end
   end
 
+  // Every bank that holds a valid entry grants one of them in this cycle, and
+  // the grant frees the entry for the next, so a window with any valid entry
+  // frees at least one. Counting that one keeps the highest entry in use:
+  // without it the window never admitted into its last free entry.
   reg  [1:0] pointer;
   wire [2:0] admitted = {2'd0, admit[0]} + admit[1] + admit[2] + admit[3];
-  wire [5:0] guaranteed_free = free_count - {3'd0, admitted};
+  wire       releasing = |valid_q;
+  wire [5:0] guaranteed_free = free_count - {3'd0, admitted} + {5'd0, releasing};
   wire       rotate = guaranteed_free < 6'd4;
 
   wire [1:0] offset0 = 2'd0 - pointer;
