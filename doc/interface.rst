@@ -67,7 +67,7 @@ Retire link
 
 The retire link of stream ``s`` reports completion of the stream's elements in element order, command by command. A transfer is a cycle with ``ret_valid[s]`` and ``ret_ready[s]`` both high. ``ret_count`` is the number of elements of the oldest open command that have completed, in order, since the previous transfer, and is at least 1. ``ret_last`` is high in the transfer that completes the command. The counts of a command's transfers add up to its number of elements.
 
-``ret_count`` and ``ret_last`` are stable while ``ret_valid`` is high and ``ret_ready`` is low. Elements that complete meanwhile are reported in the next transfer. A transfer with ``ret_last`` never carries elements of the next command. While the completing transfer of one command waits, the next command's completions collect behind it. If that command completes as well before the link takes the waiting transfer, retirement of the stream pauses until it does.
+Once ``ret_valid`` is high it stays high until the transfer, outside a core reset, and ``ret_count`` and ``ret_last`` are stable while ``ret_valid`` is high and ``ret_ready`` is low. Elements that complete meanwhile are reported in the next transfer. A transfer with ``ret_last`` never carries elements of the next command. While the completing transfer of one command waits, the next command's completions collect behind it. If that command completes as well before the link takes the waiting transfer, retirement of the stream pauses until it does.
 
 The link may be held off for any time. Steering hands stream ``s`` an element on tile ``t`` only while fewer than 32 of the stream's elements on that tile have been handed out and not yet merged by the retire unit, so a held link slows the stream down and never loses a completion.
 
@@ -87,7 +87,7 @@ address  name                access  reset        contents
 0x04+s   ``ELEMENTS_s``      RW      0            elements reported on stream ``s``'s retire link, modulo 2^32
 =======  ==================  ======  ===========  ==============================================================
 
-Other addresses read 0 and ignore writes. ``ELEMENTS_s`` adds the ``ret_count`` of each transfer on stream ``s``. A write to it in the same ``clk`` cycle as a transfer sets the written value, and that transfer's count is not added. Registers reset with ``rst_n`` and keep their values through a reset of the configuration domain alone.
+Writes to the read-only registers are ignored. Other addresses read 0 and ignore writes. ``ELEMENTS_s`` adds the ``ret_count`` of each transfer on stream ``s``. A write to it in the same ``clk`` cycle as a transfer sets the written value, and that transfer's count is not added. Registers reset with ``rst_n`` and keep their values through a reset of the configuration domain alone.
 
 Resets
 ------
@@ -102,6 +102,8 @@ reset            minimum length                          reason
 ===============  ======================================  ==============================================================
 
 A core reset alone (``rst_n``) clears the command queues, address generators, pending buffers, steering, credits, retire unit, tiles, ``CLOCK_OVERRIDE`` and ``ELEMENTS_s``. Commands taken in the two cycles after ``rst_n`` falls are discarded. From the third cycle until the end of the reset ``cmd_ready`` and ``ret_valid`` are low. Requests already in a tile's pipeline can still leave on their banks in the first six cycles of the reset, and completions that arrive during the reset are ignored. The scratchpad must not return a completion after the reset ends for a request made before it, which the minimum length guarantees for ``L`` up to 8. A control request waits, unacknowledged, until the core domain leaves reset. A transfer that the core domain had already acknowledged when ``rst_n`` fell completes with its read data, and a write that it made is then cleared by the reset.
+
+In edges of ``clk``, counted from the first rising edge at which ``rst_n`` is low as edge 1, a command taken at edges 1 to 3 is discarded, ``cmd_ready`` and ``ret_valid`` are low as sampled at edge 4 and at every later edge of the reset, and a bank select can be high at edges 1 to 7 and not after. In edges of ``cfg_clk``, counted likewise from ``cfg_rst_n``, ``cfg_ack`` and ``cfg_rdata`` are 0 as sampled at edge 4 and at every later edge of the reset.
 
 A configuration reset alone (``cfg_rst_n``) clears the request and acknowledge flops of both sides of the control port and the configuration side's read data. A transfer that the ``clk`` side acknowledged before the reset may still complete, with its read data, in the first two ``cfg_clk`` cycles of the reset. After those, ``cfg_ack`` and ``cfg_rdata`` are 0 until the reset ends. The ``clk`` domain ignores requests while it sees the reset. Commands, bank traffic, the retire links and the registers continue unchanged. A request held on ``cfg_req`` through the reset is taken after it ends. The configuration side raises a new request only after the core side's acknowledge of the previous one has cleared.
 
@@ -140,7 +142,7 @@ port                   dir    width      meaning
 
 Every tile output is driven by a flip-flop.
 
-Admission. An element is admitted in a cycle in which ``ins_valid[s]`` and ``ins_ready[s]`` are high, and is written into a free entry of the request window at the end of that cycle. Up to four elements are admitted per cycle. Admission allocates the next slot of the stream's reorder buffer, which forms the tag. ``ins_ready`` is computed at the end of each cycle from the free entries at the start of the cycle less that cycle's admissions, without the entries released in the same cycle, and from the stream's free reorder-buffer slots likewise. With ``F`` such free entries, every stream with a free slot is ready if ``F`` is 4 or more. If ``F`` is below 4, only the ``F`` streams starting from a rotating pointer are ready (pointer, pointer + 1, and so on, modulo 4), whether or not they offer an element, and the pointer advances by one in each cycle that decides so. A turn that is not taken is lost. ``F`` is never 0 at a depth of 9 entries or more, because a cycle's releases are free in the next, so a stream that offers an element and has a free slot is passed over in at most three such cycles in a row. ``ins_ready`` is high for every stream during the tile's reset and in the first cycle after it, and nothing is admitted while ``rst_n`` is low.
+Admission. An element is admitted in a cycle in which ``ins_valid[s]`` and ``ins_ready[s]`` are high, and is written into a free entry of the request window at the end of that cycle. Up to four elements are admitted per cycle. Admission allocates the next slot of the stream's reorder buffer, which forms the tag. ``ins_ready`` is computed at the end of each cycle from the free entries at the start of the cycle less that cycle's admissions, plus one when any entry is valid, and from the stream's free reorder-buffer slots likewise. The one added stands for the entries released in the same cycle, which are counted as one because every bank that holds a valid entry grants one, so at least one entry is released in any cycle with a valid entry. With ``F`` such free entries, every stream with a free slot is ready if ``F`` is 4 or more. If ``F`` is below 4, only the ``F`` streams starting from a rotating pointer are ready (pointer, pointer + 1, and so on, modulo 4), whether or not they offer an element, and the pointer advances by one in each cycle that decides so. A turn that is not taken is lost. Since a released entry is written no earlier than the next cycle, at most ``WINDOW_DEPTH - 1`` entries are valid at any clock edge after the first admission, and every entry, the highest included, can be written. ``F`` is never 0 at a depth of 9 entries or more, because a cycle's releases are free in the next, so a stream that offers an element and has a free slot is passed over in at most three such cycles in a row. ``ins_ready`` is high for every stream during the tile's reset and in the first cycle after it, and nothing is admitted while ``rst_n`` is low.
 
 Grant and release. In each cycle every valid entry whose bank no older valid entry targets is granted, which is at most one entry per bank and up to eight per cycle. The grant is registered, and the entry is released in the same cycle. In the next cycle the granted entry's word and tag are read into the bank port register, and the released entry can already be written by a new admission, since the read sees the old contents. An element offered in cycle 1 and admitted is at its bank port in cycle 4 if no older element in the window targets its bank in cycle 2. This also holds when the tile's clock was gated in cycle 0.
 

@@ -163,7 +163,7 @@ module vlsu_tile_tb;
     end
 
     // ready promise
-    free_after = WINDOW_DEPTH - occupied - $countones(admit);
+    free_after = WINDOW_DEPTH - occupied - $countones(admit) + (occupied > 0);
     for (int s = 0; s < 4; s++) begin
       bit slot_ok = (allocated[s] - retired[s] + admit[s]) < 32;
       ready_next[s] = slot_ok && free_after > ((s - model_pointer) & 3);
