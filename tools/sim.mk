@@ -66,3 +66,20 @@ xcheck:
 		$(XCHECK_ARGS) > $(SIM_OUT)/logs/xcheck.log; \
 		status=$$?; tail -n 5 $(SIM_OUT)/logs/xcheck.log; \
 		test $$status -eq 0 && grep -q "^XCHECK PASS" $(SIM_OUT)/logs/xcheck.log
+
+# unit tests of the tile against its cycle model and of the top with the tile RTL
+UNIT_OUT ?= $(SIM_OUT)/unit
+TILE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vlsu_tile.json"))["files"]))')
+
+.PHONY: unit
+unit:
+	mkdir -p $(UNIT_OUT)
+	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_tile_tb -GWINDOW_DEPTH=40 \
+		-Mdir $(UNIT_OUT)/tile -o vlsu_tile_tb $(CELL_MODELS) $(TILE_RTL_FILES) tests/unit/vlsu_tile_tb.sv > $(UNIT_OUT)/tile_build.log 2>&1
+	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_top_tb \
+		-Mdir $(UNIT_OUT)/top -o vlsu_top_tb $(CELL_MODELS) $(RTL_FILES) tests/unit/vlsu_top_tb.sv > $(UNIT_OUT)/top_build.log 2>&1
+	@failed=0; for test in tile top; do \
+		$(UNIT_OUT)/$$test/vlsu_$${test}_tb +verilator+quiet > $(UNIT_OUT)/$$test.log 2>&1; status=$$?; \
+		last=$$(grep -v '^- ' $(UNIT_OUT)/$$test.log | tail -n 1); echo "unit $$test: $$last"; \
+		test $$status -eq 0 && test "$$last" = "BENCH PASS" || failed=1; \
+	done; exit $$failed
