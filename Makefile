@@ -14,11 +14,14 @@ help:
 	@echo "make bench-all    every bench run outside sign-off (tools/sim.mk)"
 	@echo "make power-placed idle and one-stream power of the placed tile (tools/power.mk)"
 	@echo "make model        the protocol models (model/model.mk)"
-	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the scan shift"
+	@echo "make flat-timing  flat timing of both routed levels (tools/timing.mk)"
+	@echo "make unit         unit tests of the tile and the top (tools/sim.mk)"
+	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the project's own checks"
 
 include tools/synth.mk
 include tools/tile.mk
 include tools/top.mk
+include tools/timing.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/power.mk
@@ -69,7 +72,21 @@ ci:
 signoff-tile: tile-routed
 	signoff run signoff/vlsu_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-tile top-routed
+signoff-top: tile-routed top-routed
 	signoff run signoff/vlsu_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-top scan-shift
+# every step runs, so that one failure does not hide the others
+SIGNOFF_STEPS := signoff-tile signoff-top scan-shift xcheck flat-timing
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED after $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
