@@ -9,3 +9,5 @@ vlsu_top_route_first,2026-12-24,vlsu_top,final (GDS),0.056,0.000,0.013,0,0,5375.
 vlsu_top_route_scan_tree,2026-12-24,vlsu_top,final (GDS),0.125,0.000,0.017,0,0,5666.0,41962,34.21,ee862c8,"own scan_en tree (546 buffers), its setup into cfg_clk flops over the shift period; sign-off electrical failed on scan_out[3] without a buffer; cells without taps"
 vlsu_top_route,2026-12-24,vlsu_top,final (GDS),0.094,0.000,0.005,0,0,5538.7,40635,33.44,e215bd7,"own scan_en tree, scan outputs buffered after stitching, hold margin 15 ps; sign-off slack, electrical and clocks passed, setup +0.114 ns, hold +0.005 ns; cells without taps, 2,500 tracks over the adjusted global-route capacity and none over the real one"
 power_placed_tile,2026-12-24,vlsu_tile,placement (power),,,,,,3681.0,24263,50.7,9fb667b,"typical corner, bench activity, no clock tree: full load 4.246 mW, idle 0.127 mW (3.0%), one stream 1.411 mW (33.2%), 100% of pins annotated; the top's own logic 5.364 mW, idle 6.8%, one stream 30.2% (runs/power_placed_tile.rst)"
+tile_signoff_second,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,9ec51b1,"RTL 19cd798 (release counted in ins_ready); every design check passed; failed only on two pending rows that no longer failed, record open (runs/tile_signoff_second.rst)"
+flat_timing_19cd798,2026-12-24,vlsu_top,flat timing,0.066,0.000,0.002,,,,,,16c1235,"routed top of the unchanged flow on the tile of 19cd798; hold +1.73 ps at FF on bank_cpl_tag into u_tile7, +2.30 ps at SS; all PASS"
