@@ -52,19 +52,34 @@ early-tile: $(TILE_PNR)/6_place.def
 early-top: $(SYNTH_TOP)/synth.v
 	signoff run signoff/vlsu_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_TOP)/synth.v --out build/ci/vlsu_top.early
 
-# every step runs, so that one failure does not hide the others
-CI_STEPS := function-tile function-top synth-check tile-check tile-ci-check eq-tile-placed top-ci-check early-tile early-top
+# Three lanes run side by side, each step in turn, and every step runs so that
+# one failure does not hide the others. The function checks of the two levels
+# share no files; the layout lane builds what its own steps read.
+CI_LANE_TOP := function-top
+CI_LANE_TILE := function-tile
+CI_LANE_LAYOUT := synth-check tile-check tile-ci-check eq-tile-placed top-ci-check early-tile early-top
+CI_OUT := build/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
-	  fi; \
-	done; \
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/*.result; \
+	run_lane() { \
+	  lane=$$1; jobs=$$2; shift 2; \
+	  for step in "$$@"; do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory SIGNOFF_JOBS=$$jobs TILE_THREADS=$$jobs TOP_THREADS=$$jobs THREADS=$$jobs $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	      echo "ci: $$step passed in $$((SECONDS - start)) s" | tee $(CI_OUT)/$$step.result; \
+	    else \
+	      echo "ci: $$step FAILED after $$((SECONDS - start)) s" | tee $(CI_OUT)/$$step.result; \
+	      tail -n 30 $(CI_OUT)/$$step.log | sed "s/^/  $$step: /"; \
+	    fi; \
+	  done; \
+	}; \
+	run_lane top 7 $(CI_LANE_TOP) & \
+	run_lane tile 5 $(CI_LANE_TILE) & \
+	run_lane layout 4 $(CI_LANE_LAYOUT) & \
+	wait; \
+	passed=$$(cat $(CI_OUT)/*.result 2>/dev/null | grep -c " passed in "); \
+	failed=$$(( $(words $(CI_LANE_TOP) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)) - passed )); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
