@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/query.tcl
+source flow/scan.tcl
 set_thread_count $threads
 
 # groups of at most size pins, by halving the longer side at the median
@@ -103,6 +104,24 @@ report_cts -out_file $reports_dir/cts.txt
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# chains again in the order of the clock leaves
+# Stitched by location, links often joined far branches of the tree, and
+# 2,100 of them took hold buffers behind it.
+estimate_parasitics -placement
+set core_flops [scan_flops clk]
+set config_flops [scan_flops cfg_clk]
+set arrivals [dict create]
+foreach inst [concat $core_flops $config_flops] {
+  dict set arrivals [$inst getName] [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_min_rise]
+}
+set core_chains [lrange $scan_chains 0 end-1]
+set config_chain [lindex $scan_chains end]
+scan_restitch $core_flops [lmap chain $core_chains { string cat scan_in\[$chain\] }] \
+  [lmap chain $core_chains { string cat scan_out\[$chain\] }] $sync_first_stages $arrivals
+scan_restitch $config_flops [list scan_in\[$config_chain\]] [list scan_out\[$config_chain\]] \
+  $sync_first_stages $arrivals
+global_connect
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
