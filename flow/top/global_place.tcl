@@ -24,7 +24,10 @@ foreach port [$block getBTerms] {
   foreach iterm [[$port getNet] getITerms] { [$block findGroup strip_$edge] addInst [$iterm getInst] }
 }
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Repair inside placement buffers the long wires of its early rounds, while
+# the cells are still spread out, and keeps these buffers. Repair on the
+# final places (detailed placement stage) needs a third as many.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 
 # four chains by location, the configuration clock's flops on a chain of their own
 set core_flops [scan_flops clk]
