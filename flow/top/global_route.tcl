@@ -12,16 +12,22 @@ global_route -congestion_report_file $reports_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 6_groute_before_repair
 
-# No design repair here: the global routes meet every slew and load limit,
-# and on them it buffered 12,000 nets at and over the tiles, which no limit
-# asks for, and overflowed the spine.
-# Hold is repaired on placement estimates. The global routes price the
-# clock tree about 80 ps later at the top's registers than the extracted
-# routed tree, and hold repair on them put 2,600 buffers on the bank outputs
-# for skew that routing never gave.
+# Only setup is repaired on the global routes. Design repair on them
+# buffered 12,000 nets at and over the tiles that met every limit, and
+# overflowed the spine. They also price the clock tree about 80 ps later at
+# the top's registers than the extracted routed tree, and hold repair on
+# them put 2,600 buffers on the bank outputs for skew that routing never
+# gave. Slew, load and hold are repaired on placement estimates instead.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
+
+# The tree moves clock gates away from the logic of their enables, and the
+# scan chains stitched behind it join far branches now and then. Nets of
+# 120 to 140 um that the router led along M2 and M3 came out with twice the
+# slew of their placement estimates, over the limit of 320 ps.
+set max_wire_length 100
+repair_design -max_wire_length $max_wire_length
 repair_timing -hold -hold_margin $hold_margin
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 detailed_placement
