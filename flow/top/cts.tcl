@@ -76,7 +76,8 @@ while {[llength $sinks] > $scan_tree_fanout} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # a netlist cannot give a wire and an instance one name
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach sink $group {
       $sink disconnect
