@@ -282,19 +282,18 @@ Sign-off's drop check feeds each net only at its bumps. The bump stage (``make t
 Top placement and scan
 ----------------------
 
-Taps stand as in the tile. The port buffers and the spine's logic are placed for timing after the grid, with the slices and strips bounded as above. Every flop of the top becomes its scan twin after the floorplan, and after global placement the top's flops are stitched by location into the four chains of ``scan_in[0]`` to ``scan_in[3]``: the ``clk`` flops cut into three columns of equal count, west to east, chains 0 to 2, and the ``cfg_clk`` flops alone on chain 3, so that no chain mixes the clocks and none needs a lockup latch. No chain ends on a synchronizer's first stage. The tiles' chains (4 to 51) pass from their ports straight to the tiles' pins.
+Taps stand as in the tile. The port buffers and the spine's logic are placed for timing after the grid, with the slices and strips bounded as above. Every flop of the top becomes its scan twin after the floorplan, and after global placement the top's flops are stitched by location into the four chains of ``scan_in[0]`` to ``scan_in[3]``: the ``clk`` flops cut into three columns of equal count, west to east, chains 0 to 2, and the ``cfg_clk`` flops alone on chain 3, so that no chain mixes the clocks and none needs a lockup latch. No chain ends on a synchronizer's first stage. Behind the clock tree each chain is stitched again over the same flops and ports, in the order of the tree's leaves (Top clock tree and routing). The tiles' chains (4 to 51) pass from their ports straight to the tiles' pins.
 
 The layout constraints leave ``scan_en`` free, so that repair also sees the shift paths. ``scan_en`` changes only between shift and capture, at the shift rate, so its setup into ``clk`` flops and the tiles is taken over eight ``clk`` periods (10 ns) and its hold on the launching edge. Timed at 1.25 ns, the path from the west edge to the far tiles cannot be met, since the tile's own ``scan_en`` tree takes 392 ps of setup at its pin and the tile's clock pin is early by its 146 ps of insertion.
 
-Placement is judged at the slow corner with ideal clocks, placement parasitics and the routed tile's slow view.
+Global placement is timing-driven but keeps none of the buffers that its own repair adds while the cells are still spread out. Slew, load and fanout are repaired on the final places, which takes about a third as many buffers. Placement is judged at the slow corner with ideal clocks, placement parasitics and the routed tile's slow view.
 
 ==============================  =============================
 figure                          placed top
 ==============================  =============================
-placed cells, without taps      33,755 (4.8% SLVT)
-row utilization                 39.9%
-setup WNS, TNS                  +77.6 ps, 0
-after a trial global route      +27.9 ps, 0, no overflow
+placed cells, without taps      27,139 (10.6% SLVT)
+row utilization                 36.9%
+setup WNS, TNS                  +165.5 ps, 0
 busiest routing area            115% of capacity
 ==============================  =============================
 
@@ -305,20 +304,20 @@ Top clock tree and routing
 
 ``scan_en`` has a buffer tree of its own, built ahead of the clock tree: its pins are halved along the longer side until no group has more than 16, and each group's ``BUFx4`` stands in the middle of its pins. Its setup into both clocks' flops is taken over the shift period.
 
-Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, first on placement parasitics and again on the global routes. Nearly all hold buffers lie on the scan links (one flop's ``QN`` straight into the next one's ``SI``), so the hold margin sets much of the top's cell count. The global routes are not repaired for slew or load, since they meet every limit as they are. Detailed routing starts only with hold met and setup no worse than -25 ps. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS.
+Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Each scan chain is then stitched again over its own column of flops, in the order of a depth-first walk of the tree that takes the later branch, and within a leaf the later flop, first. A scan link has no logic between one flop's ``QN`` and the next one's ``SI``, so its hold at the fast corner is about 20 ps plus the skew between the two flops. In this order most links share their clock path down to the leaf and few need a hold buffer (71 of 5,162 in the routed top). Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, on placement parasitics. On the global routes setup is repaired again. Slew, load and hold are repaired again too, but on placement parasitics, with every wire over 100 um buffered. The global routes price the tree's wires about 80 ps later at the top's registers than extraction of the routed tree, and more on the top's long branches than on the tiles', so hold repair on them padded the bank outputs and scan links for skew that routing does not give, and design repair on them buffered thousands of nets into the tiles that met every limit. Wires of 120 to 140 um that the router led along M2 and M3 came out with twice the slew of their placement estimates, which sets the length limit. Detailed routing starts only with hold met on placement parasitics and setup no worse than -25 ps on the global routes. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS.
 
 The flow's figures are from its own extraction, and sign-off's from its slack, electrical and clocks groups, which pass.
 
 ==============================  =============================
 figure                          routed top
 ==============================  =============================
-cells, with taps                41,833
-setup WNS at SS                 +94.4 ps, TNS 0
-hold WNS at FF                  +5.2 ps
+cells, with taps                29,904 (10.7% SLVT)
+setup WNS at SS                 +60.4 ps, TNS 0
+hold WNS at FF                  +10.4 ps
 router violations, DRC          0, 0
-wire length                     367 mm
-sign-off setup, hold            +114.0 ps, +5.3 ps
-clock skew, port skew           53 ps, 20 ps
+wire length                     361 mm
+sign-off setup, hold            +70.7 ps, +8.1 ps
+clock skew, port skew           43 ps, 28 ps
 ==============================  =============================
 
-The cells stay above the top's ceiling of 32,000, mostly through the hold buffers on the scan links, the port buffers and the repair buffers of placement.
+Of the 28,706 cells of the top's own, 2,334 are port buffers, one on every port that switches, and 537 are hold buffers.

@@ -11,3 +11,9 @@ vlsu_top_route,2026-12-24,vlsu_top,final (GDS),0.094,0.000,0.005,0,0,5538.7,4063
 power_placed_tile,2026-12-24,vlsu_tile,placement (power),,,,,,3681.0,24263,50.7,9fb667b,"typical corner, bench activity, no clock tree: full load 4.246 mW, idle 0.127 mW (3.0%), one stream 1.411 mW (33.2%), 100% of pins annotated; the top's own logic 5.364 mW, idle 6.8%, one stream 30.2% (runs/power_placed_tile.rst)"
 tile_signoff_second,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,9ec51b1,"RTL 19cd798 (release counted in ins_ready); every design check passed; failed only on two pending rows that no longer failed, record open (runs/tile_signoff_second.rst)"
 flat_timing_19cd798,2026-12-24,vlsu_top,flat timing,0.066,0.000,0.002,,,,,,16c1235,"routed top of the unchanged flow on the tile of 19cd798; hold +1.73 ps at FF on bank_cpl_tag into u_tile7, +2.30 ps at SS; all PASS"
+vlsu_top_route_previous_flow,2026-12-24,vlsu_top,finish,0.052,0.000,0.000,0,0,5564.5,40527,33.60,19cd798,"previous stages rerun on the tile's routed views and the same netlist, for comparison; 8,910 buffers kept from global placement's repair and 9,335 hold buffers (4,499 on bank outputs); no GDS; cells without taps"
+vlsu_top_restitch_trial,2026-12-24,vlsu_top,detailed route,0.131,0.000,0.013,0,0,5026.2,31269,30.35,uncommitted,"chains stitched again in clock order and no repair kept from global placement, hold still repaired on the global routes, which put 2,583 hold buffers on the bank outputs; cells without taps"
+vlsu_top_restitch_first,2026-12-24,vlsu_top,final (GDS),0.128,0.000,0.012,0,0,4784.3,28419,28.89,2cd2781,"chains stitched again in clock order, no repair kept from global placement, hold on placement estimates at global route; sign-off slack passed, electrical failed on slew at 24 pins at SS (moved clock gates, long scan links); cells without taps"
+vlsu_top_restitch_tree_repair,2026-12-24,vlsu_top,global route,-0.036,-0.259,,0,,5361.2,37625,32.37,uncommitted,"design repair behind the tree: setup repair on the global routes stalled on the far tiles' scan inputs and added 8,419 buffers, also with -skip_last_gasp; not routed further; cells without taps"
+vlsu_top_restitch_groute_repair,2026-12-24,vlsu_top,finish,0.130,0.000,0.011,0,0,4790.4,28505,28.93,uncommitted,"design repair at the global-route stage on placement estimates; 2 pins over the slew limit after routing by the flow's extraction (long nets led along M2 and M3); cells without taps"
+vlsu_top_restitch,2026-12-24,vlsu_top,final (GDS),0.060,0.000,0.010,0,0,4799.5,28706,28.98,4d63901,"chains stitched again in clock order, no repair kept from global placement, slew, load and hold at global route on placement estimates with wires over 100 um buffered; 537 hold buffers; sign-off slack, electrical, clocks, routing, ir and structure passed, setup +0.071 ns, hold +0.008 ns, drop 0.514%; cells without taps"

@@ -14,16 +14,16 @@ Each figure names the run that made it, and `runs/runs.csv` with the records bes
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.25 ns at SS, 0.63 V, 100 C | tile: setup +80.8 ps at SS, hold +18.7 ps at FF, routed, sign-off timing groups pass; top: routed, setup +114.0 ps at SS, hold +5.3 ps at FF, sign-off's slack, electrical and clocks groups pass | tile first sign-off; top routing (`runs/vlsu_top_route.rst`) |
+| clock, functional mode | 1.25 ns at SS, 0.63 V, 100 C | tile: setup +80.8 ps at SS, hold +18.7 ps at FF, routed, sign-off timing groups pass; top: routed, setup +70.7 ps at SS, hold +8.1 ps at FF, sign-off's slack, electrical and clocks groups pass | tile first sign-off; top scan restitch (`runs/vlsu_top_restitch.rst`) |
 | unit-stride throughput | at least 32 elements per cycle | 32.01 | bench `unit_stride`, landing run |
 | spread-stride throughput | at least 24 elements per cycle | 31.93 at the worst odd stride | bench `spread_stride`, landing run |
 | first request after a command | cycle 7, also from gated tiles | met | bench `wake` |
 | tile size | about 25,000 placed cells (sign-off at most 50,000) | 25,881 placed, window depth 40 | tile first sign-off |
-| top size | about 16,000 cells of its own (ceiling 32,000) | 22,290 synthesized, 40,635 routed (over) | synthesis; top routing |
+| top size | about 16,000 cells of its own (ceiling 32,000) | 22,228 synthesized, 28,706 routed | synthesis; top scan restitch |
 | tile utilization, routed | 54% | 53.3% | tile outline trial |
 | flops behind clock gates | at least 92% per level | tile 98.2%, top 98.1% (synthesized) | `make synth-check` |
-| SLVT share | at most 25% per level | tile 0.3% routed, top 4.8% placed | netlist figures; top placement |
-| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.273% (sign-off, fed at the M7 crossings); top 1.36% (own estimate at placement, not yet sign-off) | tile first sign-off; top placement |
+| SLVT share | at most 25% per level | tile 0.3% routed, top 10.7% routed | netlist figures; top scan restitch |
+| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.273% (sign-off, fed at the M7 crossings); top 0.514% (sign-off, routed) | tile first sign-off; top scan restitch |
 | idle and one-stream power | at most 15% and 45% of full load | placed tile, typical corner, no clock tree: idle 3.0%, one unit-stride stream 33.2% (4.246 mW at full load) | `runs/power_placed_tile.rst`, `make power-placed` |
 | coverage | 90% of lines and branches | tile 100% and 100% | tile first sign-off |
 | mutants | 85% of all, 70% of control | tile 93.3% and 90.0%; top 90.0% and 95.0% | tile first sign-off; top mutant run |
@@ -45,7 +45,7 @@ Closed:
 Open:
 
 - Whole sign-off at both levels. The tile's three misses are fixed but not yet through a second run, and the top has not had a whole run. They are listed in `signoff/pending`.
-- The top has 40,635 routed cells of its own against a ceiling of 32,000. Most of the growth is hold buffers on scan links and timing buffers behind the address generators' adders. Hold at the fast corner is +5.3 ps, thin.
+- The top's hold at the fast corner is +8.1 ps by sign-off, on an input port into a stream's command register, and +15.4 ps or more at the tiles' input pins. Flat timing is expected to read hold inside a tile 4 to 6 ps worse than the tile's views. The top was last laid out on the tile's views from before the tile's present change.
 - Flat timing across both levels, the power ratios on the final netlists (the estimate so far is on the placed tile, without clock tree or extracted wires), and the static drop of both levels added together.
 - Surviving mutants, above the bars but not yet answered by a better test: at the top, an age-matrix bit of tile 1 (rows 32 and up), the free-entry prefix of tile 3, a stream's clock-gate enable held open in reset (a power-only change that no functional test can see), and the age-row write enable of entry 1 of tile 1; at the tile, a tag bit of entry 39, the rotation pointer of `ins_ready` (two mutants) and the age-row write enable of entry 28.
 - With 40 entries, entry 39 of the window is never written: `ins_ready` leaves out the entries released in the same cycle and admission takes the lowest free entries, so the highest entry stays free. Only 39 entries are usable, and one tile mutant on that entry cannot be caught.
