@@ -47,7 +47,7 @@ Open:
 - Whole sign-off at both levels. The tile's three misses are fixed but not yet through a second run, and the top has not had a whole run. They are listed in `signoff/pending`.
 - The top's hold at the fast corner is +8.1 ps by sign-off, on an input port into a stream's command register, and +15.4 ps or more at the tiles' input pins. Flat timing is expected to read hold inside a tile 4 to 6 ps worse than the tile's views. The top was last laid out on the tile's views from before the tile's present change.
 - Flat timing across both levels, the power ratios on the final netlists (the estimate so far is on the placed tile, without clock tree or extracted wires), and the static drop of both levels added together.
-- Surviving mutants, above the bars but not yet answered by a better test: at the top, an age-matrix bit of tile 1 (rows 32 and up), the free-entry prefix of tile 3, a stream's clock-gate enable held open in reset (a power-only change that no functional test can see), and the age-row write enable of entry 1 of tile 1; at the tile, a tag bit of entry 39, the rotation pointer of `ins_ready` (two mutants) and the age-row write enable of entry 28.
+- Three top-level mutants survive, above the bars (27 of 30 and 20 of 20 caught), and the tile level has none. Two change only power: the control clock gate of stream 1 held open (`~rst_n` stuck at 1 in its enable), and a free-entry count in tile 3 that opens the age-matrix blocks of entries 4 to 7 in cycles that write none of them. Neither shows at a port, and sign-off does not accept a testbench that reaches inside the design. The third drops the age bit that marks entry 32 older than entry 35 in tile 1 when stream 0 writes entry 35. It shows only when stream 0 is admitted into entry 35 directly behind entry 32 on the same bank, a pairing that no run makes. Arranging every such pairing (each ordered pair of the 40 entries, for each of the four streams) would take 6,240 placed admissions per tile, far beyond a short run.
 - With 40 entries, entry 39 of the window is never written: `ins_ready` leaves out the entries released in the same cycle and admission takes the lowest free entries, so the highest entry stays free. Only 39 entries are usable, and one tile mutant on that entry cannot be caught.
 - The four-state reset check (`make -f tools/sim.mk xcheck`) fails on two matcher assertions, whose `disable iff (!rst_n)` does not disable while the tile's reset is still unknown; with assertions off it passes.
 - RTL freeze has not been declared.
