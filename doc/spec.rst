@@ -13,7 +13,7 @@ level              contents
 ``vlsu_tile``      insertion, request window, age matrix and matcher, read crossbar, bank ports, completion inputs, reorder buffers, counts and busy
 =================  ======================================================================
 
-The tile is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``. Its window depth is the parameter ``WINDOW_DEPTH`` (default 32, legal 24 to 40), which is never overridden at an instance. Clock gates are instances of ``vlsu_clock_gate`` and synchronizers instances of ``vlsu_sync``, so that the kit's cells stand only in those two wrappers.
+The tile is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``. Its window depth is the parameter ``WINDOW_DEPTH`` (default 40, legal 24 to 40), which is never overridden at an instance. Clock gates are instances of ``vlsu_clock_gate`` and synchronizers instances of ``vlsu_sync``, so that the kit's cells stand only in those two wrappers.
 
 Top level
 ---------
