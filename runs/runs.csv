@@ -17,3 +17,4 @@ vlsu_top_restitch_first,2026-12-24,vlsu_top,final (GDS),0.128,0.000,0.012,0,0,47
 vlsu_top_restitch_tree_repair,2026-12-24,vlsu_top,global route,-0.036,-0.259,,0,,5361.2,37625,32.37,uncommitted,"design repair behind the tree: setup repair on the global routes stalled on the far tiles' scan inputs and added 8,419 buffers, also with -skip_last_gasp; not routed further; cells without taps"
 vlsu_top_restitch_groute_repair,2026-12-24,vlsu_top,finish,0.130,0.000,0.011,0,0,4790.4,28505,28.93,uncommitted,"design repair at the global-route stage on placement estimates; 2 pins over the slew limit after routing by the flow's extraction (long nets led along M2 and M3); cells without taps"
 vlsu_top_restitch,2026-12-24,vlsu_top,final (GDS),0.060,0.000,0.010,0,0,4799.5,28706,28.98,4d63901,"chains stitched again in clock order, no repair kept from global placement, slew, load and hold at global route on placement estimates with wires over 100 um buffered; 537 hold buffers; sign-off slack, electrical, clocks, routing, ir and structure passed, setup +0.071 ns, hold +0.008 ns, drop 0.514%; cells without taps"
+tile_signoff_third,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,c386267,"SIGNOFF PASS vlsu_tile, 27 checks, with --record (runs/signoff.csv); layout of 19cd798"

@@ -36,3 +36,8 @@ mutants, all and control       93.3%, 90.0%        100%, 95.0%
 =============================  ==================  ==================
 
 The mutant on the tag of entry 39 is now caught, since the entry is written. One control mutant survives, the inverted write enable of age-matrix row 28. The flow reported +63.9 ps of setup at SS and +22.1 ps of hold at FF on its own extraction, 22 ps below the sign-off's setup figure.
+
+Third run
+---------
+
+The third whole run, with ``--record`` and 6 jobs, took 52 minutes on the same layout and ended in ``SIGNOFF PASS vlsu_tile`` (27 checks passed, the die-area goal among them). It wrote the fifteen main figures to ``runs/signoff.csv``, against which later runs are held within 2%. The figures equal the second run's. One control mutant, the inverted write enable of age-matrix row 28, survived it; the testbench's colliding run now catches that mutant. The output is kept in ``runs/reports/vlsu_tile_signoff_third.txt``.
