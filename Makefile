@@ -29,7 +29,7 @@ include tools/ci.mk
 include model/model.mk
 
 # function checks of each level
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
 
 function: function-tile function-top
