@@ -84,10 +84,26 @@ def main():
         if "$" not in cell.name or not base.endswith(KIT_SUFFIXES) or layout.cell(base) is None:
             continue
         target = layout.cell(base).cell_index()
-        for parent in list(cell.each_parent_inst()):
-            parent.inst().cell_index = target
+        for parent_index in list(cell.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for inst in [inst for inst in parent.each_inst() if inst.cell_index == cell.cell_index()]:
+                inst.cell_index = target
+        if not cell.is_top():
+            fail(f"{cell.name} is still placed after its instances moved to {base}")
         layout.delete_cell(cell.cell_index())
         merged += 1
+
+    # each block must keep every instance of its own layout
+    for lef, gds in zip(block_lefs, block_gds):
+        block = lef_macro(lef)
+        own = pya.Layout()
+        own.read(gds)
+        if own.cell(block) is None:
+            fail(f"{gds} has no cell {block}")
+        expected = sum(1 for _ in own.cell(block).each_inst())
+        found = sum(1 for _ in layout.cell(block).each_inst())
+        if found != expected:
+            fail(f"block {block} holds {found} instances in the merged layout, {expected} in {gds}")
 
     layout.write(gds_file)
     used = sum(1 for _ in top.each_inst())
