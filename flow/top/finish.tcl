@@ -14,6 +14,12 @@ check_placement
 check_supplies
 drt::check_drc -output_file $reports_dir/8_finish_drc.rpt
 
+# The fences only steer placement, and OpenROAD's check_placement stops with
+# a range error on a database that still holds them, so the final one has none.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 save_stage 8_finish
 write_def $results_dir/final.def
 write_verilog $results_dir/final.v
