@@ -75,10 +75,15 @@ def read_netlist(path, top):
     body = modules[top]
     name = r"(?:\\\S+|[A-Za-z_][\w$]*)"
     instances = []
-    for statement in body.split(";"):
-        found = re.fullmatch(rf"\s*({name})\s+({name})\s*\((.*)\)\s*", statement, re.S)
-        if not found or found[1] in ("input", "output", "inout", "wire", "assign", "reg"):
+    declarations = ("input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1", "tri")
+    statements = body.split(";")
+    for index, statement in enumerate(statements):
+        words = statement.split()
+        if not words or (index == 0 and statement.lstrip().startswith("(")) or words[0] in declarations:
             continue
+        found = re.fullmatch(rf"\s*({name})\s+({name})\s*\((.*)\)\s*", statement, re.S)
+        if not found:
+            raise BadInput(f"unparsed statement in {top}: {' '.join(words)[:120]}")
         kind, instance, pins = found[1], found[2], found[3]
         connections = {}
         for pin in re.finditer(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins):
@@ -99,7 +104,11 @@ def flavour(cell):
     return "other"
 
 
-def figures(cells, instances, aliases, blocks):
+def figures(cells, instances, aliases, blocks, clock_pin="clk"):
+    # Taps and fill have no Liberty view and no pins in a layout's netlist.
+    physical = collections.Counter(kind for kind, _, connections in instances
+                                   if kind not in cells and kind not in blocks and not connections)
+    instances = [entry for entry in instances if entry[0] not in physical]
     drivers = {}
     for kind, instance, connections in instances:
         if kind not in cells:
@@ -110,20 +119,26 @@ def figures(cells, instances, aliases, blocks):
             if cells[kind]["pins"].get(pin) == "output" and net:
                 drivers[net] = (kind, connections)
 
-    def gated(net):
+    def gate_of(net):
         for _ in range(64):
             net = aliases.get(net, net)
             if net not in drivers:
-                return False
+                return None
             kind, connections = drivers[net]
             role = cells[kind]["kind"]
             if role == "clock_gate":
-                return True
+                return connections
             if role != "buffer":
-                return False
+                return None
             source = [pin for pin, way in cells[kind]["pins"].items() if way == "input"][0]
             net = connections.get(source, "")
-        return False
+        return None
+
+    def gated(net):
+        return gate_of(net) is not None
+
+    outputs_of_gates = {pin for cell in cells.values() if cell["kind"] == "clock_gate"
+                        for pin, way in cell["pins"].items() if way == "output"}
 
     usage = collections.Counter()
     flops = gated_flops = 0
@@ -141,8 +156,39 @@ def figures(cells, instances, aliases, blocks):
     by_flavour = collections.Counter()
     for kind, count in usage.items():
         by_flavour[flavour(kind)] += count
+    # each block's clock pin behind a gate of its own, which clocks nothing else
+    loads = collections.defaultdict(list)
+    for kind, instance, connections in instances:
+        for pin, net in connections.items():
+            if kind in blocks or cells[kind]["pins"].get(pin) == "input":
+                loads[net].append((kind, instance, pin, connections))
+
+    def ends(net):
+        found = []
+        queue = [net]
+        while queue:
+            net = queue.pop()
+            for kind, instance, pin, connections in loads.get(net, []) + loads.get(aliases.get(net), []):
+                if kind not in blocks and cells[kind]["kind"] == "buffer":
+                    queue += [target for name, target in connections.items()
+                              if cells[kind]["pins"].get(name) == "output"]
+                else:
+                    found.append(f"{instance}.{pin}")
+        return found
+
+    root_gates = {}
+    for kind, instance, connections in instances:
+        if kind not in blocks:
+            continue
+        gate = gate_of(connections.get(clock_pin, ""))
+        outputs = [net for pin, net in (gate or {}).items() if pin in outputs_of_gates]
+        root_gates[instance] = {"gated": gate is not None,
+                                "loads": ends(outputs[0]) if outputs else []}
+
     return {
         "cells": total,
+        "physical": dict(sorted(physical.items())),
+        "root_gates": root_gates,
         "area_um2": round(sum(cells[kind]["area"] * count for kind, count in usage.items()), 3),
         "blocks": sum(kind in blocks for kind, _, _ in instances),
         "flops": flops,
@@ -164,17 +210,31 @@ def main():
     parser.add_argument("--json", help="also write the figures here")
     parser.add_argument("--min-gated", type=float, help="fail below this fraction of gated registers")
     parser.add_argument("--max-slvt", type=float, help="fail above this fraction of SLVT cells")
+    parser.add_argument("--root-gates", action="store_true",
+                        help="fail unless each block's clock pin has a clock gate of its own")
+    parser.add_argument("--clock-pin", default="clk", help="the blocks' clock pin")
+    parser.add_argument("--summary", action="store_true", help="print only one line per check")
     arguments = parser.parse_args()
     try:
         cells = read_liberty(arguments.lib)
         instances, aliases = read_netlist(arguments.netlist, arguments.top)
-        result = figures(cells, instances, aliases, set(arguments.block))
+        result = figures(cells, instances, aliases, set(arguments.block), arguments.clock_pin)
     except BadInput as error:
         print(f"netlist_figures: {error}", file=sys.stderr)
+        if arguments.summary:
+            print(f"FAIL netlist_figures {arguments.top}: {error}")
         return 2
     if result["cells"] == 0:
         print("netlist_figures: no library cells in the netlist", file=sys.stderr)
+        if arguments.summary:
+            print(f"FAIL netlist_figures {arguments.top}: no library cells in {arguments.netlist}")
         return 2
+
+    if arguments.json:
+        with open(arguments.json, "w") as out:
+            json.dump({key: value for key, value in result.items() if key != "usage"} | {"usage": result["usage"]}, out, indent=1)
+    if arguments.summary:
+        return summary(arguments, result)
 
     print(f"{'cell':32} {'count':>8}")
     for kind, count in result["usage"].items():
@@ -188,9 +248,6 @@ def main():
     print(f"gated_flops      {result['gated_flops']} ({100 * result['gated_fraction']:.1f}%)")
     for label, count in result["flavours"].items():
         print(f"{label:16} {count} ({100 * count / result['cells']:.1f}%)")
-    if arguments.json:
-        with open(arguments.json, "w") as out:
-            json.dump({key: value for key, value in result.items() if key != "usage"} | {"usage": result["usage"]}, out, indent=1)
 
     failed = False
     if arguments.min_gated is not None and result["gated_fraction"] < arguments.min_gated:
@@ -199,6 +256,33 @@ def main():
     if arguments.max_slvt is not None and result["slvt_fraction"] > arguments.max_slvt:
         print(f"netlist_figures: {100 * result['slvt_fraction']:.1f}% of cells are SLVT, over {100 * arguments.max_slvt:.0f}%", file=sys.stderr)
         failed = True
+    return 1 if failed else 0
+
+
+def summary(arguments, result):
+    level = arguments.top
+    failed = 0
+
+    def line(check, passed, text):
+        nonlocal failed
+        failed += not passed
+        print(f"{'PASS' if passed else 'FAIL'} {check} {level}: {text}")
+
+    if arguments.min_gated is not None:
+        line("clock_gating", result["flops"] > 0 and result["gated_fraction"] >= arguments.min_gated,
+             f"{100 * result['gated_fraction']:.1f}% of {result['flops']} flops behind clock gates, "
+             f"limit at least {100 * arguments.min_gated:.0f}%")
+    if arguments.max_slvt is not None:
+        line("slvt_share", result["slvt_fraction"] <= arguments.max_slvt,
+             f"{100 * result['slvt_fraction']:.1f}% of {result['cells']} cells SLVT "
+             f"({sum(result['physical'].values())} taps and fill left out), limit at most {100 * arguments.max_slvt:.0f}%")
+    if arguments.root_gates:
+        gates = result["root_gates"]
+        own = [name for name, gate in gates.items() if gate["loads"] == [f"{name}.{arguments.clock_pin}"]]
+        shared = {name: gate["loads"][:3] for name, gate in gates.items() if name not in own}
+        line("root_gates", gates and not shared,
+             f"{len(own)} of {len(gates)} blocks with a root gate of their own on {arguments.clock_pin}"
+             + (f"; not so: {shared}" if shared else ""))
     return 1 if failed else 0
 
 
