@@ -1,5 +1,6 @@
 # targets that sign-off does not measure, on the routed databases of both levels (Python, OpenSTA, Verilator)
 
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 CHECK_TILE ?= build/pnr/vlsu_tile
 CHECK_TOP ?= build/pnr/vlsu_top
 CHECK_IR_TILE ?= build/signoff/vlsu_tile
@@ -38,7 +39,7 @@ own-checks:
 	@mkdir -p $(CHECK_OUT); rm -f $(CHECK_OUT)/times.txt; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$SECONDS; \
-	  $(MAKE) --no-print-directory $$check > $(CHECK_OUT)/$$check.log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check > $(CHECK_OUT)/$$check.log 2>&1; status=$$?; \
 	  grep -h "^PASS \|^FAIL " $(CHECK_OUT)/$$check.log; \
 	  if [ $$status -ne 0 ]; then \
 	    failed=$$((failed + 1)); \
