@@ -22,6 +22,7 @@ include tools/synth.mk
 include tools/tile.mk
 include tools/top.mk
 include tools/timing.mk
+include tools/checks.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/power.mk
@@ -91,7 +92,7 @@ signoff-top: tile-routed top-routed
 	signoff run signoff/vlsu_top.toml -j $(SIGNOFF_JOBS)
 
 # every step runs, so that one failure does not hide the others
-SIGNOFF_STEPS := signoff-tile signoff-top scan-shift xcheck flat-timing
+SIGNOFF_STEPS := signoff-tile signoff-top own-checks scan-shift xcheck flat-timing
 
 signoff:
 	@passed=0; failed=0; \
