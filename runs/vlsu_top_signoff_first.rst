@@ -31,7 +31,7 @@ Placement. OpenROAD's ``check_placement`` stopped with ``vector::_M_range_check:
 
 Gate simulation. Every run failed from every start on ``select_follows_grant`` of a tile, at 3 ns. With the top as a netlist, the flop that drives a tile's ``rst_n`` starts at random and can be 1 before the top's reset reaches it, and the assertion compared a bank port register with a grant from random flops. The tile's assertions now wait for the first clock edge with ``rst_n`` low (commit cad4c3b, assertions only; the synthesized netlists of both levels are unchanged byte for byte).
 
-Levels. ``no run of its own has judged this GDS``: the tile's passing run was on the same GDS contents, but the file's time had been renewed during that run. The tile's whole sign-off was run again (its fourth) with the layout left untouched.
+Levels. ``no run of its own has judged this GDS``. The tile's passing run had judged a GDS of the same contents, but the file's time had been renewed during that run, and the top's GDS held the broken copy of the tile. Which of the two the check objected to was not established. The tile's whole sign-off was run again (its fourth) with the layout left untouched.
 
 Record. ``runs/signoff.csv`` had no row for the top. It is written by the first passing run with ``--record``.
 
