@@ -19,12 +19,6 @@ module vlsu_tile #(
   output wire [5:0]   scan_out
 );
 
-`ifndef SYNTHESIS
-  // every flop starts at random, so the checks wait for the first reset
-  bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
-`endif
-
   localparam GROUPS = (WINDOW_DEPTH + 3) / 4;
 
   wire [3:0]                          admit;
@@ -132,9 +126,7 @@ module vlsu_tile #(
         .request_tag    (bank_req_tag[7*bank +: 7])
       );
 
-`ifndef SYNTHESIS
-      select_follows_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) bank_req_sel[bank] == $past(|grant_q[WINDOW_DEPTH*bank +: WINDOW_DEPTH]));
-`endif
+      select_follows_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_req_sel[bank] == $past(|grant_q[WINDOW_DEPTH*bank +: WINDOW_DEPTH]));
     end
   endgenerate
 
@@ -171,9 +163,7 @@ module vlsu_tile #(
         assign written_by_stream[entry] = write_select[4*entry + stream];
       end
 
-`ifndef SYNTHESIS
-      write_matches_admission: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (written_by_stream & (written_by_stream - 1'b1)) == '0 && (|written_by_stream == admit[stream]));
-`endif
+      write_matches_admission: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (written_by_stream & (written_by_stream - 1'b1)) == '0 && (|written_by_stream == admit[stream]));
     end
   endgenerate
 
@@ -182,9 +172,7 @@ module vlsu_tile #(
     for (group = 0; group < GROUPS; group = group + 1) begin : g_group
       localparam integer LAST = (4*group + 3 < WINDOW_DEPTH) ? 4*group + 3 : WINDOW_DEPTH - 1;
 
-`ifndef SYNTHESIS
-      group_write_matches_entries: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) group_write[group] == |write_enable[LAST:4*group]);
-`endif
+      group_write_matches_entries: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) group_write[group] == |write_enable[LAST:4*group]);
     end
   endgenerate
 

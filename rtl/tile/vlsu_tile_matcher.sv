@@ -11,12 +11,6 @@ module vlsu_tile_matcher #(
   output wire [8*WINDOW_DEPTH-1:0]            grant_q
 );
 
-`ifndef SYNTHESIS
-  // every flop starts at random, so the checks wait for the first reset
-  bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
-`endif
-
   // oldest valid entry of each bank
   genvar entry;
   genvar bank;
@@ -56,12 +50,8 @@ module vlsu_tile_matcher #(
 
       assign grant_q[WINDOW_DEPTH*bank +: WINDOW_DEPTH] = granted;
 
-`ifndef SYNTHESIS
-      one_grant_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (bank_grant & (bank_grant - 1'b1)) == '0);
-`endif
-`ifndef SYNTHESIS
-      busy_bank_grants: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(|(valid_q & on_bank)) || |bank_grant);
-`endif
+      one_grant_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_grant & (bank_grant - 1'b1)) == '0);
+      busy_bank_grants: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(valid_q & on_bank)) || |bank_grant);
     end
   endgenerate
 

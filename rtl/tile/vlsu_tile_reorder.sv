@@ -13,12 +13,6 @@ module vlsu_tile_reorder #(
   output wire [5:0]  count
 );
 
-`ifndef SYNTHESIS
-  // every flop starts at random, so the checks wait for the first reset
-  bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
-`endif
-
   reg  [5:0] allocate_pointer;
   reg  [5:0] retire_pointer;
   reg [31:0] done;
@@ -103,9 +97,7 @@ module vlsu_tile_reorder #(
       wire [4:0] completed_slot = completion_tag[7*check +: 5];
       wire [4:0] distance = completed_slot - head;
 
-`ifndef SYNTHESIS
-      completion_is_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !mine || ({1'b0, distance} < outstanding && !done[completed_slot]));
-`endif
+      completion_is_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !mine || ({1'b0, distance} < outstanding && !done[completed_slot]));
     end
   endgenerate
 

@@ -16,12 +16,6 @@ module vlsu_tile_window #(
   output wire [7*WINDOW_DEPTH-1:0]  tag_q
 );
 
-`ifndef SYNTHESIS
-  // every flop starts at random, so the checks wait for the first reset
-  bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
-`endif
-
   // valid bits
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -78,8 +72,6 @@ module vlsu_tile_window #(
     end
   endgenerate
 
-`ifndef SYNTHESIS
-  no_write_into_valid_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (write_enable & valid_q) == '0);
-`endif
+  no_write_into_valid_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_enable & valid_q) == '0);
 
 endmodule
