@@ -325,4 +325,4 @@ Of the 28,706 cells of the top's own, 2,334 are port buffers, one on every port 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 19cd798. The tile at that commit passed its whole sign-off, and its routed utilization of 53.0% on the 107.136 x 71.280 um outline (7,636.7 um2) is held as a goal of the tile's sign-off. Commit cad4c3b changed only the tile's assertions after the freeze, which now wait for the tile's first reset, because the top's gate simulation starts every flop at random. It leaves the synthesized netlist unchanged. A later change to ``rtl/`` needs a reason from a sign-off report, the design review table or a failing test, given in its commit message, and is followed by the whole flow and sign-off of every level.
+The RTL is frozen at commit 19cd798. The tile at that commit passed its whole sign-off, and its routed utilization of 53.0% on the 107.136 x 71.280 um outline (7,636.7 um2) is held as a goal of the tile's sign-off. A later change to ``rtl/`` needs a reason from a sign-off report, the design review table or a failing test, given in its commit message, and is followed by the whole flow and sign-off of every level.
