@@ -19,3 +19,6 @@ vlsu_top_restitch_groute_repair,2026-12-24,vlsu_top,finish,0.130,0.000,0.011,0,0
 vlsu_top_restitch,2026-12-24,vlsu_top,final (GDS),0.060,0.000,0.010,0,0,4799.5,28706,28.98,4d63901,"chains stitched again in clock order, no repair kept from global placement, slew, load and hold at global route on placement estimates with wires over 100 um buffered; 537 hold buffers; sign-off slack, electrical, clocks, routing, ir and structure passed, setup +0.071 ns, hold +0.008 ns, drop 0.514%; cells without taps"
 tile_signoff_third,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,c386267,"SIGNOFF PASS vlsu_tile, 27 checks, with --record (runs/signoff.csv); layout of 19cd798"
 own_checks_first,2026-12-24,both,final (own checks),,,,,,3861.7,26844,53.22,b3e3ca4,"routed layouts of b3e3ca4: gated flops tile 98.2%, top 98.1%; SLVT tile 0.3%, top 9.7%; 8 of 8 root gates; block power at the typical corner 51.70 mW at full load, idle 7.4%, one stream 42.2%; the top's ir check stops on 546 scan_en tree nets named like their buffers, so both levels' drop is not added (runs/own_checks_first.rst)"
+vlsu_top_signoff_first,2026-12-24,vlsu_top,whole sign-off,0.127,0.000,0.012,0,,4675.6,29996,28.4,6a395b3,"24 checks passed; gatesim, placement, drc, lvs, levels, record failed (runs/vlsu_top_signoff_first.rst); GDS merge dropped the tiles' kit cells"
+flat_timing_restitch,2026-12-24,vlsu_top,flat timing,0.076,0.000,0.007,,,,,,6a395b3,"routed top of the restitched flow on the tile of 19cd798; hold +7.42 ps at FF on bank_cpl_tag into u_tile3; all PASS"
+own_power_final,2026-12-24,both,final (own power),,,,,,,,,8f4e382,"typical corner, final netlists with SPEF: full load 48.921 mW, idle 6.9%, one stream 41.0% (top's own 44.4%, tiles 40.0%)"

@@ -10,25 +10,26 @@ The specification is in `doc/` (`spec.rst` for the structure, floorplan and budg
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The landing checks were last run in full on commit ee862c8 (9 passed, 0 failed, 34 minutes); later commits changed only the top's layout stages, documents and records, and the top's floorplan check was run again on d788b13. The design is not signed off. The tile's first whole sign-off failed on three items, which are fixed but not yet through a second run, and the top has not had a whole run.
+Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The RTL is frozen at commit 19cd798 (Specification, RTL freeze). The design is not signed off: the tile passes its whole sign-off, and the top does not yet (see Open below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.25 ns at SS, 0.63 V, 100 C | tile: setup +80.8 ps at SS, hold +18.7 ps at FF, routed, sign-off timing groups pass; top: routed, setup +70.7 ps at SS, hold +8.1 ps at FF, sign-off's slack, electrical and clocks groups pass | tile first sign-off; top scan restitch (`runs/vlsu_top_restitch.rst`) |
-| unit-stride throughput | at least 32 elements per cycle | 32.01 | bench `unit_stride`, landing run |
-| spread-stride throughput | at least 24 elements per cycle | 31.93 at the worst odd stride | bench `spread_stride`, landing run |
+| clock, functional mode | 1.25 ns at SS, 0.63 V, 100 C | tile: setup +86.4 ps at SS, hold +21.8 ps at FF; top: setup +126.7 ps at SS, hold +12.4 ps at FF; flat across both levels: setup +75.9 ps at SS, hold +7.4 ps at FF | tile's third whole sign-off; top's first whole sign-off; `make flat-timing` on the same layouts |
+| unit-stride throughput | at least 32 elements per cycle | 32.01 | bench `unit_stride`, both levels' sign-off |
+| spread-stride throughput | at least 24 elements per cycle | 31.93 at the worst odd stride | bench `spread_stride`, both levels' sign-off |
 | first request after a command | cycle 7, also from gated tiles | met | bench `wake` |
-| tile size | about 25,000 placed cells (sign-off at most 50,000) | 25,881 placed, window depth 40 | tile first sign-off |
-| top size | about 16,000 cells of its own (ceiling 32,000) | 22,228 synthesized, 28,706 routed | synthesis; top scan restitch |
-| tile utilization, routed | 54% | 53.3% | tile outline trial |
-| flops behind clock gates | at least 92% per level | tile 98.2%, top 98.1% (synthesized) | `make synth-check` |
-| SLVT share | at most 25% per level | tile 0.3% routed, top 10.7% routed | netlist figures; top scan restitch |
-| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.273% (sign-off, fed at the M7 crossings); top 0.514% (sign-off, routed) | tile first sign-off; top scan restitch |
-| idle and one-stream power | at most 15% and 45% of full load | placed tile, typical corner, no clock tree: idle 3.0%, one unit-stride stream 33.2% (4.246 mW at full load) | `runs/power_placed_tile.rst`, `make power-placed` |
-| coverage | 90% of lines and branches | tile 100% and 100% | tile first sign-off |
-| mutants | 85% of all, 70% of control | tile 93.3% and 90.0%; top 90.0% and 95.0% | tile first sign-off; top mutant run |
-| DRC, LVS, routing | clean | tile clean | tile first sign-off |
-| whole sign-off | SIGNOFF PASS at both levels | tile FAIL on structure, gate simulation and record (fixed, not yet rerun); top not yet run | tile first sign-off |
+| tile size | about 25,000 placed cells (sign-off at most 50,000) | 25,982 placed, window depth 40 | tile's third whole sign-off |
+| top size | about 16,000 cells of its own (ceiling 32,000) | 22,228 synthesized, 29,996 placed and routed | top's first whole sign-off |
+| tile utilization, routed | 54% | 52.97%, a hair under the one-step window (pending) | `make own-checks` |
+| flops behind clock gates | at least 92% per level, a root gate per tile | tile 98.2%, top 98.1%, 8 of 8 root gates (routed netlists) | `make own-checks` |
+| SLVT share | at most 25% per level | tile 0.3%, top 6.8% (routed netlists) | `make own-checks` |
+| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.268%; top 0.503% with the tiles counted at 0 mW (rerun with the tiles' power in progress) | both levels' sign-off |
+| static drop of both levels at 1.25 times full load | 3% per rail | not yet measured with the tiles' current at the top (pending) | `make own-checks` |
+| idle and one-stream power | at most 15% and 45% of full load | idle 6.9%, one unit-stride stream 41.0% of 48.9 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks` (`runs/own_checks_first.rst` for the method) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | both levels' sign-off |
+| mutants | 85% of all, 70% of control | tile 100% and 100%; top 90% and 100% | function checks of commit 6112748's bench |
+| DRC, LVS, routing | clean | tile clean; top routing clean, DRC and LVS failed on a broken GDS merge, fixed and being rerun | both levels' sign-off |
+| whole sign-off | SIGNOFF PASS at both levels | tile PASS (third run, with `--record`); top FAIL on gate simulation, placement, DRC, LVS, levels and record | `runs/tile_signoff_second.rst`, `runs/vlsu_top_signoff_first.rst` |
 
 ## State
 
@@ -36,21 +37,21 @@ Closed:
 
 - Specification, interface and design review table in `doc/`, with the cases of a second review of the plan (rows R7 and R8).
 - Protocol models in Murphi (`make model`): the messages from steering to the retire link, and the tile's admission, grant, release and reorder cycle. Each naive rule that the plan's faults describe is shown failing.
-- Transaction-level reference model (`model/`), RTL of both levels, and a self-checking testbench of twelve runs that passes on the RTL, with mutants of both levels above their bars.
+- Transaction-level reference model (`model/`), RTL of both levels, and a self-checking testbench of twelve runs that passes on the RTL, with coverage of 100% and mutants of both levels above their bars. Unit tests of the tile and the top (`make unit`).
 - Constraints by mode and level, synthesis, and the equivalence proof of the placed tile's netlist.
-- The tile through routing, finish and GDS on an outline set by a routed trial, with views for the top, and its first whole sign-off.
-- The top through placement on a floorplan from the data flow, with a bump-fed grid, then through clock tree, routing, finish and GDS, with sign-off's timing groups passing.
-- Scan shift simulation through every chain of the tile and the top (`make scan-shift`).
+- The tile through routing, finish, GDS and views, and its whole sign-off: `SIGNOFF PASS vlsu_tile` with its figures in `runs/signoff.csv`.
+- The top through placement, clock tree with its scan chains stitched again in the tree's order, routing, finish and GDS, at 29,996 cells of its own.
+- Scan shift simulation through every chain of the tile and the top (`make scan-shift`), the four-state reset check (`make xcheck`), flat timing across both levels (`make flat-timing`) and the checks of the targets that sign-off does not measure (`make own-checks`). All of them run in `make signoff`.
+- RTL freeze at 19cd798, with the tile's die area of 7,636.7 um2 as a goal of its sign-off.
 
-Open:
+Open (each miss is also in `signoff/pending`):
 
-- Whole sign-off at both levels. The tile's three misses are fixed but not yet through a second run, and the top has not had a whole run. They are listed in `signoff/pending`.
-- The top's hold at the fast corner is +8.1 ps by sign-off, on an input port into a stream's command register, and +15.4 ps or more at the tiles' input pins. Flat timing is expected to read hold inside a tile 4 to 6 ps worse than the tile's views. The top was last laid out on the tile's views from before the tile's present change.
-- Flat timing across both levels, the power ratios on the final netlists (the estimate so far is on the placed tile, without clock tree or extracted wires), and the static drop of both levels added together.
-- Three top-level mutants survive, above the bars (27 of 30 and 20 of 20 caught), and the tile level has none. Two change only power: the control clock gate of stream 1 held open (`~rst_n` stuck at 1 in its enable), and a free-entry count in tile 3 that opens the age-matrix blocks of entries 4 to 7 in cycles that write none of them. Neither shows at a port, and sign-off does not accept a testbench that reaches inside the design. The third drops the age bit that marks entry 32 older than entry 35 in tile 1 when stream 0 writes entry 35. It shows only when stream 0 is admitted into entry 35 directly behind entry 32 on the same bank, a pairing that no run makes. Arranging every such pairing (each ordered pair of the 40 entries, for each of the four streams) would take 6,240 placed admissions per tile, far beyond a short run.
-- With 40 entries, entry 39 of the window is never written: `ins_ready` leaves out the entries released in the same cycle and admission takes the lowest free entries, so the highest entry stays free. Only 39 entries are usable, and one tile mutant on that entry cannot be caught.
-- The four-state reset check (`make -f tools/sim.mk xcheck`) fails on two matcher assertions, whose `disable iff (!rst_n)` does not disable while the tile's reset is still unknown; with assertions off it passes.
-- RTL freeze has not been declared.
+- The top's whole sign-off. Its first run failed on six checks (`runs/vlsu_top_signoff_first.rst`). Placement, DRC and LVS failed on two faults of the flow, a GDS merge that dropped most of the tiles' cells and placement fences that stopped OpenROAD's placement check, which are fixed; the placement check now passes, and DRC and LVS are being rerun. The levels check needs a tile run on the tile's present GDS file, which is running. The record is written by a passing run.
+- The top's gate simulation stops at 3 ns in every run, on the tile assertion `select_follows_grant`: with the top as a netlist, the flop that drives a tile's reset starts at random, so the tile's assertions compare random flops before the first reset. A flag that holds the assertions until the first reset must stand outside the assertions, and sign-off's design check refused it under `ifndef SYNTHESIS`, so that change was taken back.
+- The routed tile's utilization is 52.97% against 54%: the layout grew the netlist by 13.9%, not the 14.7% that sized the outline, and the next smaller outline (105.984 x 70.740 um) would route at 53.99%. The die-area goal follows the present outline until the tile is laid out again.
+- The static drop of both levels added needs the top's drop with the tiles' current. The top's first run counted the tiles at 0 mW. The configuration now gives each tile its own measured 4.34 mW, and that run is in progress.
+- Three top mutants survive: an age-matrix bit of tile 1 in rows 32 and up, which needs an admission pattern that no short run reaches, a term of tile 3's free-entry prefix, which only opens age-matrix clock gates in more cycles, and stream 1's clock-gate enable held open, which changes power and nothing else. The testbench cannot look inside the design, so the two power-only mutants have no test.
+- Hold across the levels is thin: flat timing reads +7.4 ps at the fast corner on `bank_cpl_tag` into a tile's completion register.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only.
 
 ## Test command
@@ -59,9 +60,9 @@ Open:
 make ci
 ```
 
-`.ci/run` installs what the checks need beyond the installed tools and runs it. It covers the function checks of both levels (`signoff run --only lock,design,bench,mutants`), the synthesis figures (clock-gated flops and SLVT share), the tile's layout through detailed placement with its floorplan check and a check for unmatched constraints, untimed endpoints, illegal placement and loose supplies, the equivalence proof of the placed tile's netlist against the RTL, and the early constraint checks of both levels (`signoff run --early`).
+`.ci/run` installs what the checks need beyond the installed tools and runs it. It runs three lanes side by side (about 20 minutes on 15 cores): the function checks of both levels (`signoff run --only lock,design,bench,mutants,coverage`), the synthesis figures (clock-gated flops and SLVT share), the tile's layout through detailed placement with its floorplan check and a check for unmatched constraints, untimed endpoints, illegal placement and loose supplies, the equivalence proof of the placed tile's netlist against the RTL, and the early constraint checks of both levels (`signoff run --early`).
 
-Other targets: `make synth`, `make tile-placed`, `make tile-routed`, `make top-placed`, `make top-routed`, `make scan-shift`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
+Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
 
 ## Tools needed
 
