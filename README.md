@@ -10,7 +10,7 @@ The specification is in `doc/` (`spec.rst` for the structure, floorplan and budg
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The RTL is frozen at commit 19cd798 (Specification, RTL freeze). The design is not signed off: the tile passes its whole sign-off, and the top does not yet (see Open below).
+Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The RTL is frozen at commit 19cd798 (Specification, RTL freeze). The landing checks passed on a clean clone of commit 83e4de5 (9 passed, 0 failed, 19 minutes with three lanes); later commits changed only documents and records. The design is not signed off: the tile passes its whole sign-off, and the top does not yet (see Open below).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Each figure names the run that made it, and `runs/runs.csv` with the records bes
 | static drop of both levels at 1.25 times full load | 3% per rail | not yet measured with the tiles' current at the top (pending) | `make own-checks` |
 | idle and one-stream power | at most 15% and 45% of full load | idle 6.9%, one unit-stride stream 41.0% of 48.9 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks` (`runs/own_checks_first.rst` for the method) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | both levels' sign-off |
-| mutants | 85% of all, 70% of control | tile 100% and 100%; top 90% and 100% | function checks of commit 6112748's bench |
+| mutants | 85% of all, 70% of control | tile 100% and 100%; top 90% and 100% | landing checks on commit 83e4de5 |
 | DRC, LVS, routing | clean | tile clean; top routing clean, DRC and LVS failed on a broken GDS merge, fixed and being rerun | both levels' sign-off |
 | whole sign-off | SIGNOFF PASS at both levels | tile PASS (third run, with `--record`); top FAIL on gate simulation, placement, DRC, LVS, levels and record | `runs/tile_signoff_second.rst`, `runs/vlsu_top_signoff_first.rst` |
 
