@@ -90,6 +90,13 @@ def tile_power(folder, tiles):
                     watts[row[0]] = float(row[column])
                 except (IndexError, ValueError):
                     raise Failed("%s line %d unparsed: %s" % (path, number, "\t".join(row)))
+    # A tile's power set in the configuration (power.macro_mw) reaches only
+    # the drop analysis, which lists each instance's watts in its script.
+    script = folder / "ir" / "VDD.tcl"
+    if script.exists():
+        for name, value in re.findall(r'"(u_tile\d+)" "([-\d.e+]+)"', script.read_text()):
+            if name in tiles and watts.get(name, 0.0) <= 0.0:
+                watts[name] = float(value)
     unpowered = [name for name in tiles if watts.get(name, 0.0) <= 0.0]
     if unpowered:
         raise Failed("the top's ir run gave %s no power, so the drop at their pins is not the workload's "
