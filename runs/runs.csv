@@ -22,3 +22,5 @@ own_checks_first,2026-12-24,both,final (own checks),,,,,,3861.7,26844,53.22,b3e3
 vlsu_top_signoff_first,2026-12-24,vlsu_top,whole sign-off,0.127,0.000,0.012,0,,4675.6,29996,28.4,6a395b3,"24 checks passed; gatesim, placement, drc, lvs, levels, record failed (runs/vlsu_top_signoff_first.rst); GDS merge dropped the tiles' kit cells"
 flat_timing_restitch,2026-12-24,vlsu_top,flat timing,0.076,0.000,0.007,,,,,,6a395b3,"routed top of the restitched flow on the tile of 19cd798; hold +7.42 ps at FF on bank_cpl_tag into u_tile3; all PASS"
 own_power_final,2026-12-24,both,final (own power),,,,,,,,,8f4e382,"typical corner, final netlists with SPEF: full load 48.921 mW, idle 6.9%, one stream 41.0% (top's own 44.4%, tiles 40.0%)"
+tile_signoff_fifth,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,83e4de5,"SIGNOFF PASS vlsu_tile, 27 checks, --record, same figures; run again so that the top's levels check finds a run on the present GDS file"
+vlsu_top_checks_rerun,2026-12-24,vlsu_top,sign-off checks,,,,,,,,,83e4de5,"placement, lvs, levels and ir (tiles at 4.34 mW: 0.664% VDD, 0.541% VSS) pass after the GDS merge and fence fixes; own drop of both levels at 1.25x: VDD 1.16%, VSS 0.91%"

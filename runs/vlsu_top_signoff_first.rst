@@ -38,3 +38,19 @@ Record. ``runs/signoff.csv`` had no row for the top. It is written by the first 
 The drop of 0.503% counted the tiles at 0 mW, because the top took no power from the tile's run (``macro_power_mw`` 0). The top's configuration now gives each tile the 4.34 mW that the tile's own sign-off measured.
 
 Three mutants survived, as on the earlier draw: an age-matrix bit of tile 1 in rows 32 and up, which needs one admission pattern that no short run reaches, a term of tile 3's free-entry prefix that only opens age-matrix clock gates in more cycles, and stream 1's clock-gate enable held open, which changes power and nothing else.
+
+Checks run again
+----------------
+
+After the fixes, the tile's whole sign-off ran again on its untouched layout and RTL (its fifth run, ``SIGNOFF PASS vlsu_tile``, 27 checks, the same figures as in ``runs/signoff.csv``, output in ``runs/reports/vlsu_tile_signoff_fifth.txt``). On the top, with the new GDS and the finish stage without fences, these checks were run alone, each with its own output folder:
+
+==========  ======  ===================================================================
+check       result  figures
+==========  ======  ===================================================================
+placement   PASS    4 of 4 items
+lvs         PASS    7 of 7 items, the tiles traced to their pins
+levels      PASS    the tile's own run judged this GDS and RTL
+ir          PASS    0.664% on VDD at ``u_tile4``, 0.541% on VSS, each tile at 4.34 mW
+==========  ======  ===================================================================
+
+The top's gate simulation miss stands (``signoff/pending``). A flag that holds the tile's assertions until the first reset was tried under ``ifndef SYNTHESIS`` (commit cad4c3b) and passed the bench, but the design check refused it (``rtl/tool_switches: 4 places where one tool reads other code than another, assertions aside``), and the simulator does not take the unbounded repetition (``[*1:$]``) that would express the same in the assertion alone, so that change was taken back.
