@@ -23,13 +23,13 @@ Each figure names the run that made it, and `runs/runs.csv` with the records bes
 | tile utilization, routed | 54% | 52.97%, a hair under the one-step window (pending) | `make own-checks` |
 | flops behind clock gates | at least 92% per level, a root gate per tile | tile 98.2%, top 98.1%, 8 of 8 root gates (routed netlists) | `make own-checks` |
 | SLVT share | at most 25% per level | tile 0.3%, top 6.8% (routed netlists) | `make own-checks` |
-| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.268%; top 0.503% with the tiles counted at 0 mW (rerun with the tiles' power in progress) | both levels' sign-off |
-| static drop of both levels at 1.25 times full load | 3% per rail | not yet measured with the tiles' current at the top (pending) | `make own-checks` |
+| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.268%; top 0.664% on VDD and 0.541% on VSS with each tile at its own 4.34 mW | tile's fifth whole sign-off; top's ir check run again (`runs/vlsu_top_signoff_first.rst`) |
+| static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.16%, VSS 0.91% | `make own-checks` on the same runs |
 | idle and one-stream power | at most 15% and 45% of full load | idle 6.9%, one unit-stride stream 41.0% of 48.9 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks` (`runs/own_checks_first.rst` for the method) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | both levels' sign-off |
 | mutants | 85% of all, 70% of control | tile 100% and 100%; top 90% and 100% | landing checks on commit 83e4de5 |
-| DRC, LVS, routing | clean | tile clean; top routing clean, DRC and LVS failed on a broken GDS merge, fixed and being rerun | both levels' sign-off |
-| whole sign-off | SIGNOFF PASS at both levels | tile PASS (third run, with `--record`); top FAIL on gate simulation, placement, DRC, LVS, levels and record | `runs/tile_signoff_second.rst`, `runs/vlsu_top_signoff_first.rst` |
+| DRC, LVS, routing | clean | tile clean; top routing and LVS clean after the GDS merge was fixed, DRC being run again | both levels' sign-off; top's checks run again |
+| whole sign-off | SIGNOFF PASS at both levels | tile PASS (third and fifth runs, with `--record`); top's first run FAIL on gate simulation, placement, DRC, LVS, levels and record, of which placement, LVS and levels pass when run again | `runs/tile_signoff_second.rst`, `runs/vlsu_top_signoff_first.rst` |
 
 ## State
 
@@ -46,10 +46,9 @@ Closed:
 
 Open (each miss is also in `signoff/pending`):
 
-- The top's whole sign-off. Its first run failed on six checks (`runs/vlsu_top_signoff_first.rst`). Placement, DRC and LVS failed on two faults of the flow, a GDS merge that dropped most of the tiles' cells and placement fences that stopped OpenROAD's placement check, which are fixed; the placement check now passes, and DRC and LVS are being rerun. The levels check needs a tile run on the tile's present GDS file, which is running. The record is written by a passing run.
+- The top's whole sign-off. Its first run failed on six checks (`runs/vlsu_top_signoff_first.rst`). Placement, DRC and LVS failed on two faults of the flow, a GDS merge that dropped most of the tiles' cells and placement fences that stopped OpenROAD's placement check. Both are fixed, and placement, LVS and levels pass when run alone. DRC on the fixed GDS was still running at the last commit, and no second whole run of the top has been made. The record is written by a passing run.
 - The top's gate simulation stops at 3 ns in every run, on the tile assertion `select_follows_grant`: with the top as a netlist, the flop that drives a tile's reset starts at random, so the tile's assertions compare random flops before the first reset. A flag that holds the assertions until the first reset must stand outside the assertions, and sign-off's design check refused it under `ifndef SYNTHESIS`, so that change was taken back.
 - The routed tile's utilization is 52.97% against 54%: the layout grew the netlist by 13.9%, not the 14.7% that sized the outline, and the next smaller outline (105.984 x 70.740 um) would route at 53.99%. The die-area goal follows the present outline until the tile is laid out again.
-- The static drop of both levels added needs the top's drop with the tiles' current. The top's first run counted the tiles at 0 mW. The configuration now gives each tile its own measured 4.34 mW, and that run is in progress.
 - Three top mutants survive: an age-matrix bit of tile 1 in rows 32 and up, which needs an admission pattern that no short run reaches, a term of tile 3's free-entry prefix, which only opens age-matrix clock gates in more cycles, and stream 1's clock-gate enable held open, which changes power and nothing else. The testbench cannot look inside the design, so the two power-only mutants have no test.
 - Hold across the levels is thin: flat timing reads +7.4 ps at the fast corner on `bank_cpl_tag` into a tile's completion register.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only.
