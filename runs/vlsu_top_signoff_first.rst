@@ -51,6 +51,9 @@ placement   PASS    4 of 4 items
 lvs         PASS    7 of 7 items, the tiles traced to their pins
 levels      PASS    the tile's own run judged this GDS and RTL
 ir          PASS    0.664% on VDD at ``u_tile4``, 0.541% on VSS, each tile at 4.34 mW
+drc         FAIL    9,717 markers of V6.S.1-2-3 (V6 spacing 45 nm) in the spine
 ==========  ======  ===================================================================
+
+The GDS fix cleared the M1.A.1, ACTIVE.LUP.1 and M2.S.2 markers and the cell mismatch, and DRC now fails only on the spacing of V6 cuts, at points in the spine such as (218.88, 83.97), on 166 of the die's 828 windows (``runs/reports/vlsu_top_layout_rerun.txt``). The top's grid connects M6 to M7 with a cut pitch that keeps V6 cuts 45 nm apart, but also connects M2 straight to M7 without one, and those stacked vias are the likely source. This was not changed or run again before the commit.
 
 The top's gate simulation miss stands (``signoff/pending``). A flag that holds the tile's assertions until the first reset was tried under ``ifndef SYNTHESIS`` (commit cad4c3b) and passed the bench, but the design check refused it (``rtl/tool_switches: 4 places where one tool reads other code than another, assertions aside``), and the simulator does not take the unbounded repetition (``[*1:$]``) that would express the same in the assertion alone, so that change was taken back.

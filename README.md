@@ -28,7 +28,7 @@ Each figure names the run that made it, and `runs/runs.csv` with the records bes
 | idle and one-stream power | at most 15% and 45% of full load | idle 6.9%, one unit-stride stream 41.0% of 48.9 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks` (`runs/own_checks_first.rst` for the method) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | both levels' sign-off |
 | mutants | 85% of all, 70% of control | tile 100% and 100%; top 90% and 100% | landing checks on commit 83e4de5 |
-| DRC, LVS, routing | clean | tile clean; top routing and LVS clean after the GDS merge was fixed, DRC being run again | both levels' sign-off; top's checks run again |
+| DRC, LVS, routing | clean | tile clean; top routing and LVS clean after the GDS merge was fixed, DRC fails on 9,717 V6 spacing markers in the spine (pending) | both levels' sign-off; top's checks run again |
 | whole sign-off | SIGNOFF PASS at both levels | tile PASS (third and fifth runs, with `--record`); top's first run FAIL on gate simulation, placement, DRC, LVS, levels and record, of which placement, LVS and levels pass when run again | `runs/tile_signoff_second.rst`, `runs/vlsu_top_signoff_first.rst` |
 
 ## State
@@ -46,7 +46,7 @@ Closed:
 
 Open (each miss is also in `signoff/pending`):
 
-- The top's whole sign-off. Its first run failed on six checks (`runs/vlsu_top_signoff_first.rst`). Placement, DRC and LVS failed on two faults of the flow, a GDS merge that dropped most of the tiles' cells and placement fences that stopped OpenROAD's placement check. Both are fixed, and placement, LVS and levels pass when run alone. DRC on the fixed GDS was still running at the last commit, and no second whole run of the top has been made. The record is written by a passing run.
+- The top's whole sign-off. Its first run failed on six checks (`runs/vlsu_top_signoff_first.rst`). Placement, DRC and LVS failed on two faults of the flow, a GDS merge that dropped most of the tiles' cells and placement fences that stopped OpenROAD's placement check. Both are fixed, and placement, LVS and levels pass when run alone. DRC on the fixed GDS now fails only on V6 spacing in the spine (9,717 markers), most likely at the grid's stacked vias from M2 to M7, which have no cut pitch; no second whole run of the top has been made. The record is written by a passing run.
 - The top's gate simulation stops at 3 ns in every run, on the tile assertion `select_follows_grant`: with the top as a netlist, the flop that drives a tile's reset starts at random, so the tile's assertions compare random flops before the first reset. A flag that holds the assertions until the first reset must stand outside the assertions, and sign-off's design check refused it under `ifndef SYNTHESIS`, so that change was taken back.
 - The routed tile's utilization is 52.97% against 54%: the layout grew the netlist by 13.9%, not the 14.7% that sized the outline, and the next smaller outline (105.984 x 70.740 um) would route at 53.99%. The die-area goal follows the present outline until the tile is laid out again.
 - Three top mutants survive: an age-matrix bit of tile 1 in rows 32 and up, which needs an admission pattern that no short run reaches, a term of tile 3's free-entry prefix, which only opens age-matrix clock gates in more cycles, and stream 1's clock-gate enable held open, which changes power and nothing else. The testbench cannot look inside the design, so the two power-only mutants have no test.
