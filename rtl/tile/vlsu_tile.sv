@@ -19,6 +19,16 @@ module vlsu_tile #(
   output wire [5:0]   scan_out
 );
 
+  // Set by the first reset and never cleared, so that the assertions below
+  // judge nothing before a reset has acted: in gate simulation every flop
+  // starts at random, the reset of this tile among them. No logic reads it,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   localparam GROUPS = (WINDOW_DEPTH + 3) / 4;
 
   wire [3:0]                          admit;
@@ -126,7 +136,7 @@ module vlsu_tile #(
         .request_tag    (bank_req_tag[7*bank +: 7])
       );
 
-      select_follows_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_req_sel[bank] == $past(|grant_q[WINDOW_DEPTH*bank +: WINDOW_DEPTH]));
+      select_follows_grant: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bank_req_sel[bank] == $past(|grant_q[WINDOW_DEPTH*bank +: WINDOW_DEPTH]));
     end
   endgenerate
 
@@ -163,7 +173,7 @@ module vlsu_tile #(
         assign written_by_stream[entry] = write_select[4*entry + stream];
       end
 
-      write_matches_admission: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (written_by_stream & (written_by_stream - 1'b1)) == '0 && (|written_by_stream == admit[stream]));
+      write_matches_admission: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (written_by_stream & (written_by_stream - 1'b1)) == '0 && (|written_by_stream == admit[stream]));
     end
   endgenerate
 
@@ -172,7 +182,7 @@ module vlsu_tile #(
     for (group = 0; group < GROUPS; group = group + 1) begin : g_group
       localparam integer LAST = (4*group + 3 < WINDOW_DEPTH) ? 4*group + 3 : WINDOW_DEPTH - 1;
 
-      group_write_matches_entries: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) group_write[group] == |write_enable[LAST:4*group]);
+      group_write_matches_entries: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) group_write[group] == |write_enable[LAST:4*group]);
     end
   endgenerate
 

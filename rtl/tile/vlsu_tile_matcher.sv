@@ -11,6 +11,16 @@ module vlsu_tile_matcher #(
   output wire [8*WINDOW_DEPTH-1:0]            grant_q
 );
 
+  // Set by the first reset and never cleared, so that the assertions below
+  // judge nothing before a reset has acted: in gate simulation every flop
+  // starts at random, the reset of this tile among them. No logic reads it,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // oldest valid entry of each bank
   genvar entry;
   genvar bank;
@@ -50,8 +60,8 @@ module vlsu_tile_matcher #(
 
       assign grant_q[WINDOW_DEPTH*bank +: WINDOW_DEPTH] = granted;
 
-      one_grant_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_grant & (bank_grant - 1'b1)) == '0);
-      busy_bank_grants: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(valid_q & on_bank)) || |bank_grant);
+      one_grant_per_bank: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (bank_grant & (bank_grant - 1'b1)) == '0);
+      busy_bank_grants: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(|(valid_q & on_bank)) || |bank_grant);
     end
   endgenerate
 

@@ -13,6 +13,16 @@ module vlsu_tile_reorder #(
   output wire [5:0]  count
 );
 
+  // Set by the first reset and never cleared, so that the assertions below
+  // judge nothing before a reset has acted: in gate simulation every flop
+  // starts at random, the reset of this tile among them. No logic reads it,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   reg  [5:0] allocate_pointer;
   reg  [5:0] retire_pointer;
   reg [31:0] done;
@@ -97,7 +107,7 @@ module vlsu_tile_reorder #(
       wire [4:0] completed_slot = completion_tag[7*check +: 5];
       wire [4:0] distance = completed_slot - head;
 
-      completion_is_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !mine || ({1'b0, distance} < outstanding && !done[completed_slot]));
+      completion_is_outstanding: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !mine || ({1'b0, distance} < outstanding && !done[completed_slot]));
     end
   endgenerate
 

@@ -16,6 +16,16 @@ module vlsu_tile_window #(
   output wire [7*WINDOW_DEPTH-1:0]  tag_q
 );
 
+  // Set by the first reset and never cleared, so that the assertions below
+  // judge nothing before a reset has acted: in gate simulation every flop
+  // starts at random, the reset of this tile among them. No logic reads it,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // valid bits
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -72,6 +82,6 @@ module vlsu_tile_window #(
     end
   endgenerate
 
-  no_write_into_valid_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_enable & valid_q) == '0);
+  no_write_into_valid_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (write_enable & valid_q) == '0);
 
 endmodule
