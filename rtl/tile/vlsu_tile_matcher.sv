@@ -11,14 +11,18 @@ module vlsu_tile_matcher #(
   output wire [8*WINDOW_DEPTH-1:0]            grant_q
 );
 
-  // Set by the first reset and never cleared, so that the assertions below
-  // judge nothing before a reset has acted: in gate simulation every flop
-  // starts at random, the reset of this tile among them. No logic reads it,
-  // so synthesis removes it.
-  reg reset_seen = 1'b0;
+  // The assertions below judge the tile only once it has been held in reset
+  // at four edges in a row. In gate simulation every flop starts at random,
+  // and this tile's reset comes from flops of the level above, which can
+  // read low for an edge or two and high again before the real reset
+  // arrives; the interface asks for a far longer reset. No logic reads these
+  // flops, so synthesis removes them.
+  reg [3:0] reset_edges = 4'b0000;
+  reg       reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
+    reset_edges <= {reset_edges[2:0], !rst_n};
+    if (&reset_edges) reset_seen <= 1'b1;
   end
 
   // oldest valid entry of each bank
