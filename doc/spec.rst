@@ -326,3 +326,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 19cd798. The tile at that commit passed its whole sign-off, and its routed utilization of 53.0% on the 107.136 x 71.280 um outline (7,636.7 um2) is held as a goal of the tile's sign-off. A later change to ``rtl/`` needs a reason from a sign-off report, the design review table or a failing test, given in its commit message, and is followed by the whole flow and sign-off of every level.
+
+One such change was made after the freeze. Commits e0c09b3 and cd34a8c arm the tile's assertions only once the tile has been held in reset at four clock edges in a row. The reason was the top's first whole sign-off, whose gate simulation failed in every run: with the top as a netlist, the tile's reset comes from flops that start at random, and the assertions compared random flops before the first reset. No logic reads the flags that arm them, and the synthesized netlists of both levels are the same, byte for byte, as those of 19cd798. The tile's sixth whole sign-off passed on the changed RTL.
