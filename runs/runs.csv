@@ -24,3 +24,5 @@ flat_timing_restitch,2026-12-24,vlsu_top,flat timing,0.076,0.000,0.007,,,,,,6a39
 own_power_final,2026-12-24,both,final (own power),,,,,,,,,8f4e382,"typical corner, final netlists with SPEF: full load 48.921 mW, idle 6.9%, one stream 41.0% (top's own 44.4%, tiles 40.0%)"
 tile_signoff_fifth,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,83e4de5,"SIGNOFF PASS vlsu_tile, 27 checks, --record, same figures; run again so that the top's levels check finds a run on the present GDS file"
 vlsu_top_checks_rerun,2026-12-24,vlsu_top,sign-off checks,,,,,,,,,83e4de5,"placement, lvs, levels and ir (tiles at 4.34 mW: 0.664% VDD, 0.541% VSS) pass after the GDS merge and fence fixes; own drop of both levels at 1.25x: VDD 1.16%, VSS 0.91%"
+tile_outline_smaller_step,2026-12-24,vlsu_tile,final,0.047,0.000,0.019,0,0,3851.6,26760,54.11,uncommitted,"growth 0.139 on 5a11725: 105.984 x 70.740 um, over the 54% target; not taken (runs/tile_outline_smaller.rst)"
+tile_outline_wider,2026-12-24,vlsu_tile,final,0.095,0.000,0.021,0,0,3821.7,26705,53.39,uncommitted,"growth 0.139 and aspect 1.5064 on 5a11725: 106.560 x 70.740 um, off the sizing rule and the specified aspect; not taken (runs/tile_outline_smaller.rst)"
