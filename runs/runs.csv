@@ -26,3 +26,6 @@ tile_signoff_fifth,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,381
 vlsu_top_checks_rerun,2026-12-24,vlsu_top,sign-off checks,,,,,,,,,83e4de5,"placement, lvs, levels and ir (tiles at 4.34 mW: 0.664% VDD, 0.541% VSS) pass after the GDS merge and fence fixes; own drop of both levels at 1.25x: VDD 1.16%, VSS 0.91%"
 tile_outline_smaller_step,2026-12-24,vlsu_tile,final,0.047,0.000,0.019,0,0,3851.6,26760,54.11,uncommitted,"growth 0.139 on 5a11725: 105.984 x 70.740 um, over the 54% target; not taken (runs/tile_outline_smaller.rst)"
 tile_outline_wider,2026-12-24,vlsu_tile,final,0.095,0.000,0.021,0,0,3821.7,26705,53.39,uncommitted,"growth 0.139 and aspect 1.5064 on 5a11725: 106.560 x 70.740 um, off the sizing rule and the specified aspect; not taken (runs/tile_outline_smaller.rst)"
+tile_signoff_sixth,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,cd34a8c,"SIGNOFF PASS vlsu_tile, 27 checks, --record, 8 jobs; RTL with the assertions armed after four reset edges, same netlist and layout"
+vlsu_top_signoff_second,2026-12-24,vlsu_top,whole sign-off,0.104,0.000,0.013,0,0,4781.4,30001,,5a11725,"SIGNOFF PASS vlsu_top, 29 checks, --record, 8 jobs; grid with 78 nm V6 pitch on the M2 to M7 stacks, DRC clean; gate simulation 24 of 24; drop 0.665% VDD, 0.594% VSS (runs/vlsu_top_signoff_second.rst)"
+flat_timing_second,2026-12-24,vlsu_top,flat timing,0.076,0.000,0.004,,,,,,5a11725,"top laid out again with the grid fix: hold +3.89 ps at FF from cmd_stride[12] into stream 0's command register; inside the tiles flat equals alone; all PASS"

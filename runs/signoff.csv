@@ -14,3 +14,19 @@ vlsu_tile,setup_slack_ns,0.086363
 vlsu_tile,synth_cells,21186
 vlsu_tile,timed_endpoints,14770
 vlsu_tile,wire_length_um,242985
+vlsu_top,bench_cycles,4848
+vlsu_top,bench_spread_stride_elements_per_cycle,31.93
+vlsu_top,bench_unit_stride_elements_per_cycle,32.01
+vlsu_top,cell_area_um2,4781.44
+vlsu_top,core_area_um2,77654.2
+vlsu_top,die_area_um2,78521.4
+vlsu_top,excepted_endpoints,840
+vlsu_top,exceptions,14
+vlsu_top,hold_slack_ns,0.012546
+vlsu_top,max_delays_ns,2
+vlsu_top,period_ns,1.25
+vlsu_top,power_mw,45.1837
+vlsu_top,setup_slack_ns,0.103906
+vlsu_top,synth_cells,22228
+vlsu_top,timed_endpoints,26458
+vlsu_top,wire_length_um,358844
