@@ -10,26 +10,26 @@ The specification is in `doc/` (`spec.rst` for the structure, floorplan and budg
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The RTL is frozen at commit 19cd798 (Specification, RTL freeze). The landing checks passed on a clean clone of commit 83e4de5 (9 passed, 0 failed, 19 minutes with three lanes); later commits changed only documents and records. The design is not signed off: the tile passes its whole sign-off, and the top does not yet (see Open below).
+Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the layouts of commit 5a11725 (the tile's sixth and the top's second whole sign-off, both `SIGNOFF PASS`). The RTL is frozen at commit 19cd798, with one change after it that arms the tile's assertions after reset and leaves the netlists unchanged (Specification, RTL freeze). The landing checks ran on a clean clone of commit b5440e2 (see Test command); later commits changed only documents and records. Both levels pass their whole sign-off; the project's own utilization check and three surviving mutants stay open (see Open below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.25 ns at SS, 0.63 V, 100 C | tile: setup +86.4 ps at SS, hold +21.8 ps at FF; top: setup +126.7 ps at SS, hold +12.4 ps at FF; flat across both levels: setup +75.9 ps at SS, hold +7.4 ps at FF | tile's third whole sign-off; top's first whole sign-off; `make flat-timing` on the same layouts |
+| clock, functional mode | 1.25 ns at SS, 0.63 V, 100 C | tile: setup +86.4 ps at SS, hold +21.8 ps at FF; top: setup +103.9 ps at SS, hold +12.5 ps at FF; flat across both levels: setup +75.9 ps at SS, hold +3.9 ps at FF | tile's sixth whole sign-off; top's second whole sign-off; `make flat-timing` on the same layouts |
 | unit-stride throughput | at least 32 elements per cycle | 32.01 | bench `unit_stride`, both levels' sign-off |
 | spread-stride throughput | at least 24 elements per cycle | 31.93 at the worst odd stride | bench `spread_stride`, both levels' sign-off |
 | first request after a command | cycle 7, also from gated tiles | met | bench `wake` |
-| tile size | about 25,000 placed cells (sign-off at most 50,000) | 25,982 placed, window depth 40 | tile's third whole sign-off |
-| top size | about 16,000 cells of its own (ceiling 32,000) | 22,228 synthesized, 29,996 placed and routed | top's first whole sign-off |
-| tile utilization, routed | 54% | 52.97%, a hair under the one-step window (pending) | `make own-checks` |
+| tile size | about 25,000 placed cells (sign-off at most 50,000) | 25,982 placed, window depth 40 | tile's sixth whole sign-off |
+| top size | about 16,000 cells of its own (ceiling 32,000) | 22,228 synthesized, 30,001 placed and routed | top's second whole sign-off |
+| tile utilization, routed | 54% | 52.97%, 0.007 points under the one-step window (pending); the next smaller outline routed at 54.11% | `make own-checks`; `runs/tile_outline_smaller.rst` |
 | flops behind clock gates | at least 92% per level, a root gate per tile | tile 98.2%, top 98.1%, 8 of 8 root gates (routed netlists) | `make own-checks` |
-| SLVT share | at most 25% per level | tile 0.3%, top 6.8% (routed netlists) | `make own-checks` |
-| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.268%; top 0.664% on VDD and 0.541% on VSS with each tile at its own 4.34 mW | tile's fifth whole sign-off; top's ir check run again (`runs/vlsu_top_signoff_first.rst`) |
+| SLVT share | at most 25% per level | tile 0.3%, top 4.5% (routed netlists) | `make own-checks` |
+| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.268%; top 0.665% on VDD and 0.594% on VSS with each tile at its own 4.34 mW | tile's sixth and top's second whole sign-off |
 | static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.16%, VSS 0.91% | `make own-checks` on the same runs |
-| idle and one-stream power | at most 15% and 45% of full load | idle 6.9%, one unit-stride stream 41.0% of 48.9 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks` (`runs/own_checks_first.rst` for the method) |
+| idle and one-stream power | at most 15% and 45% of full load | idle 7.3%, one unit-stride stream 41.3% of 49.2 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks` on the same layouts (`runs/own_checks_first.rst` for the method) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | both levels' sign-off |
-| mutants | 85% of all, 70% of control | tile 100% and 100%; top 90% and 100% | landing checks on commit 83e4de5 |
-| DRC, LVS, routing | clean | tile clean; top routing and LVS clean after the GDS merge was fixed, DRC fails on 9,717 V6 spacing markers in the spine (pending) | both levels' sign-off; top's checks run again |
-| whole sign-off | SIGNOFF PASS at both levels | tile PASS (third and fifth runs, with `--record`); top's first run FAIL on gate simulation, placement, DRC, LVS, levels and record, of which placement, LVS and levels pass when run again | `runs/tile_signoff_second.rst`, `runs/vlsu_top_signoff_first.rst` |
+| mutants | 85% of all, 70% of control | tile 100% and 100%; top 90% and 100% (three survivors, see Open) | tile's sixth and top's second whole sign-off |
+| DRC, LVS, routing | clean | clean at both levels | tile's sixth and top's second whole sign-off |
+| whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS` at both levels, with `--record` (`runs/signoff.csv`) | `runs/vlsu_top_signoff_second.rst`, `runs/reports/` |
 
 ## State
 
@@ -40,18 +40,17 @@ Closed:
 - Transaction-level reference model (`model/`), RTL of both levels, and a self-checking testbench of twelve runs that passes on the RTL, with coverage of 100% and mutants of both levels above their bars. Unit tests of the tile and the top (`make unit`).
 - Constraints by mode and level, synthesis, and the equivalence proof of the placed tile's netlist.
 - The tile through routing, finish, GDS and views, and its whole sign-off: `SIGNOFF PASS vlsu_tile` with its figures in `runs/signoff.csv`.
-- The top through placement, clock tree with its scan chains stitched again in the tree's order, routing, finish and GDS, at 29,996 cells of its own.
+- The top through placement, clock tree with its scan chains stitched again in the tree's order, routing, finish and GDS, at 30,001 cells of its own, and its whole sign-off: `SIGNOFF PASS vlsu_top` with its figures in `runs/signoff.csv` (`runs/vlsu_top_signoff_second.rst`). The first run's misses were fixed: the GDS merge, placement fences, the grid's V6 pitch on the M2 to M7 stacks, and the tile's assertions before the first reset in gate simulation.
 - Scan shift simulation through every chain of the tile and the top (`make scan-shift`), the four-state reset check (`make xcheck`), flat timing across both levels (`make flat-timing`) and the checks of the targets that sign-off does not measure (`make own-checks`). All of them run in `make signoff`.
-- RTL freeze at 19cd798, with the tile's die area of 7,636.7 um2 as a goal of its sign-off.
+- RTL freeze at 19cd798, with the tile's die area of 7,636.7 um2 as a goal of its sign-off. One change after the freeze, for the top's gate simulation, arms the tile's assertions after four reset edges (commits e0c09b3 and cd34a8c); the netlists of both levels are unchanged by it.
 
-Open (each miss is also in `signoff/pending`):
+Open (the utilization miss is also in `signoff/pending`):
 
-- The top's whole sign-off. Its first run failed on six checks (`runs/vlsu_top_signoff_first.rst`). Placement, DRC and LVS failed on two faults of the flow, a GDS merge that dropped most of the tiles' cells and placement fences that stopped OpenROAD's placement check. Both are fixed, and placement, LVS and levels pass when run alone. DRC on the fixed GDS now fails only on V6 spacing in the spine (9,717 markers), most likely at the grid's stacked vias from M2 to M7, which have no cut pitch; no second whole run of the top has been made. The record is written by a passing run.
-- The top's gate simulation stops at 3 ns in every run, on the tile assertion `select_follows_grant`: with the top as a netlist, the flop that drives a tile's reset starts at random, so the tile's assertions compare random flops before the first reset. A flag that holds the assertions until the first reset must stand outside the assertions, and sign-off's design check refused it under `ifndef SYNTHESIS`, so that change was taken back.
-- The routed tile's utilization is 52.97% against 54%: the layout grew the netlist by 13.9%, not the 14.7% that sized the outline, and the next smaller outline (105.984 x 70.740 um) would route at 53.99%. The die-area goal follows the present outline until the tile is laid out again.
-- Three top mutants survive: an age-matrix bit of tile 1 in rows 32 and up, which needs an admission pattern that no short run reaches, a term of tile 3's free-entry prefix, which only opens age-matrix clock gates in more cycles, and stream 1's clock-gate enable held open, which changes power and nothing else. The testbench cannot look inside the design, so the two power-only mutants have no test.
-- Hold across the levels is thin: flat timing reads +7.4 ps at the fast corner on `bank_cpl_tag` into a tile's completion register.
+- The routed tile's utilization is 52.97% against the own check's window of 52.97 to 54.00% (54% target, one outline step below), 0.007 points short. The next smaller outline of the sizing rule, 105.984 x 70.740 um, routed at 54.11%, over the target, and an outline between the two (106.560 x 70.740 um) routed at 53.39% but lies off the sizing rule and the specified aspect (`runs/tile_outline_smaller.rst`). The outline was not changed.
+- Three top mutants survive: an age-matrix bit of tile 1 in rows 32 and up, which needs an admission pattern that no short run reaches, a term of tile 3's free-entry prefix, which only opens age-matrix clock gates in more cycles, and stream 1's clock-gate enable held open, which changes power and nothing else. The testbench cannot look inside the design, so the two power-only mutants have no test, and no test was added for the first.
+- Hold across the levels is thin: flat timing reads +3.9 ps at the fast corner from `cmd_stride[12]` into stream 0's command register, and +6.0 ps on `bank_cpl_tag` into a tile's completion register.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only.
+- The GDS writer puts a time stamp in the file, so a GDS written again has a new hash, and a level's passing run no longer counts for the top's `levels` check until it is run again on that file.
 
 ## Test command
 
