@@ -30,3 +30,5 @@ tile_signoff_sixth,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,381
 vlsu_top_signoff_second,2026-12-24,vlsu_top,whole sign-off,0.104,0.000,0.013,0,0,4781.4,30001,,5a11725,"SIGNOFF PASS vlsu_top, 29 checks, --record, 8 jobs; grid with 78 nm V6 pitch on the M2 to M7 stacks, DRC clean; gate simulation 24 of 24; drop 0.665% VDD, 0.594% VSS (runs/vlsu_top_signoff_second.rst)"
 flat_timing_second,2026-12-24,vlsu_top,flat timing,0.076,0.000,0.004,,,,,,5a11725,"top laid out again with the grid fix: hold +3.89 ps at FF from cmd_stride[12] into stream 0's command register; inside the tiles flat equals alone; all PASS"
 own_checks_second,2026-12-24,both,final (own checks),,,,,,,,52.97,5a11725,"layouts of the second whole top sign-off: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 0.3% / 4.5%, full load 49.183 mW TT, idle 7.3%, one stream 41.3%, drop of both levels at 1.25x VDD 1.16% VSS 0.91%; tile utilization FAIL 52.97%; scan shift 52 chains PASS"
+tile_signoff_seventh,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,4d2b81e,"SIGNOFF PASS vlsu_tile, 27 checks, --record, 8 jobs; bench with the bank walks of the colliding run, layout unchanged; mutants 100% / 100% (runs/mutant_survivors.rst)"
+vlsu_top_signoff_third,2026-12-24,vlsu_top,whole sign-off,0.104,0.000,0.013,0,0,4781.4,30001,,4d2b81e,"SIGNOFF PASS vlsu_top, 29 checks, --record, 8 jobs; bench with the bank walks; mutants 96.7% (29 of 30) / 100%, survivors 0 and 6 now caught, 18 remains (runs/mutant_survivors.rst)"

@@ -1,0 +1,42 @@
+Top mutants that survived the second whole sign-off
+===================================================
+
+The top's second whole sign-off (commit 5a11725) drew 100 mutants and the benches caught 90 of them, above the bars, with three survivors listed in its report::
+
+    survivor 0 (all): rtl/tile/vlsu_tile_age_matrix.v:73: bit 0 of 'written & column_values' stuck at 0
+      in '|(written & column_values)', in the logic of
+      u_tile1.u_age_matrix.g_row_group[8].g_block[8].g_row[3].g_bit[0].g_flop.older
+    survivor 6 (all): rtl/tile/vlsu_tile_insert.v:26: u_tile3.u_insert.prefix[172] stuck at 0 in
+      'low[0] & high[0]', in the logic of u_tile3.u_insert.g_group[1].below
+    survivor 18 (all): rtl/top/vlsu_stream.v:51: '~rst_n' stuck at 1 in
+      'holds_command | cmd_take | ~rst_n', in the logic of u_stream1.u_control_gate.enable
+
+Each was run again on the sign-off's own mutated netlist, built with the changed bench, with the command line that the sign-off leaves beside each mutant's log (``+test=colliding``, ``+signoff_mutant=N``).
+
+Survivor 0: an age bit of row 35
+--------------------------------
+
+The bit says that entry 32 is older than entry 35 when stream 0 writes entry 35 while entry 32 waits on the same bank. Without it both entries are granted in the cycle in which entry 32 becomes the oldest on the bank, but only if no other entry of that bank lies between them in age. Stream 0 writes entry 35 only when entries 0 to 34 are all valid, since the lowest free entry goes to the lowest admitted stream. The fills of the colliding run hand each stream at most 32 elements (so that credits never hold a stream back and the expected order can be predicted), and they seldom keep 35 entries valid while the banks are mixed: an entry-level model of the admission rule (grants of the oldest entry per bank, lowest free entries to the admitted streams in stream order, the ready rule with its pointer, and a rough credit limit; an analysis script, not committed) found this bit deciding a grant in none of 4,000 random fills with 1 to 32 elements per stream and random first banks and bank steps, and in 32 of the 4,096 sets of per-stream bank steps for 128-element commands that all start on one bank, each for one or two of the four pointer values.
+
+Fix: the colliding run now walks the banks (``walk_banks`` in the testbench). Right after each tile's window fills, where the bench knows the admission pointer, the four streams take 128-element commands that all start on the tile's crowded bank, one stream staying there and the others stepping through the banks by the steps that the model gives for that pointer (4 5 0 3, 4 1 0 3, 0 0 2 4, 0 0 1 7 for pointers 0 to 3). At the end of the run two fixed sets (4 5 0 3 and 4 1 0 7) walk every tile again, with the pointer unknown.
+
+Result on the mutated netlist: mutant 0 fails the colliding run (``bank 25: stream 0 element 338 carries slot 27, but is the stream's element 153 on tile 1``, cycle 1096, during tile 1's walk). A first version that walked only at the end of the run, where the pointer is unknown, did not catch it, although the same walk caught it when run alone from reset; that is why the walk after the fills picks its steps by pointer.
+
+Survivor 6: the free-entry prefix term
+--------------------------------------
+
+The previous records called this mutant power-only, on the reading that ``g_group[1].below`` only sets a clock-gate enable of the age matrix. That reading was wrong: the same prefix node is the ``below`` count of entry 4 in the entry selection, so the mutant also changes which free entry an admitted stream takes. The walk at the end of the run catches it (``bank 11: stream 3 element 5646 expected at word 0x3c67, got 0x3c68``, tile 3).
+
+Survivor 18: stream 1's control clock gate held open
+----------------------------------------------------
+
+With ``~rst_n`` stuck at 1 the gate's enable is always high, so stream 1's control flops are clocked in every cycle. Those with a reset or an enable term keep their values when the stream holds no command; the descriptor register of the retire side, which has neither, loads the queue entry under the retire pointer, which is not used until the next command is taken, and the command link reloads it in the cycle of the take and the next. By this reading the mutant changes no output in any cycle, and the bench cannot see it: it still passes the colliding run and every other run. The sign-off's own proof did not finish within its time on the top, so the mutant stays a survivor. No tool proved the reading above; it stays listed.
+
+Runs
+----
+
+- Mutated netlist of the second whole top sign-off, colliding run with the new bench: mutant 0 FAIL (caught), mutant 6 FAIL (caught), mutant 18 PASS (survives), no mutant PASS.
+- Seventh whole tile sign-off on commit 4d2b81e (the new bench, same layout), 8 jobs, --record: SIGNOFF PASS vlsu_tile, 27 passed; mutants 100% of all and 100% of control (50 caught, 7 proved equivalent). ``runs/reports/vlsu_tile_signoff_seventh.txt``.
+- Third whole top sign-off on commit 4d2b81e, 8 jobs, --record: SIGNOFF PASS vlsu_top, 29 passed; mutants 96.7% of all (29 of 30, was 27 of 30) and 100% of control (20 of 20); mutants 0 and 6 now fail the bench, mutant 18 is the one survivor. Layout figures unchanged from the second run (setup +103.9 ps SS, hold +12.5 ps FF). ``runs/reports/vlsu_top_signoff_third.txt``.
+- Dry run of the landing checks on a clean clone of 4d2b81e, beside the top's sign-off and at lower priority: 9 passed, 0 failed, about 22 minutes.
+- Bench run times (``make bench-all``) on the new bench: every run BENCH PASS, 41.4 s of processor time while a whole sign-off ran beside it (28.5 s on the old bench with the machine otherwise idle); the sign-off's bench check passed at both levels.

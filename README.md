@@ -10,7 +10,7 @@ The specification is in `doc/` (`spec.rst` for the structure, floorplan and budg
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the layouts of commit 5a11725 (the tile's sixth and the top's second whole sign-off, both `SIGNOFF PASS`). The RTL is frozen at commit 19cd798, with one change after it that arms the tile's assertions after reset and leaves the netlists unchanged (Specification, RTL freeze). The landing checks passed on a clean clone of commit b5440e2 (9 passed, 0 failed, about 17 minutes with three lanes); later commits changed only documents and records. Both levels pass their whole sign-off; the project's own utilization check and three surviving mutants stay open (see Open below).
+Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the layouts of commit 5a11725 (the tile's sixth and the top's second whole sign-off, both `SIGNOFF PASS`). The RTL is frozen at commit 19cd798, with one change after it that arms the tile's assertions after reset and leaves the netlists unchanged (Specification, RTL freeze). Commit 4d2b81e changed only the testbench (bank walks in the colliding run, `runs/mutant_survivors.rst`); both levels were signed off again on it with the same layouts (the tile's seventh and the top's third whole sign-off, both `SIGNOFF PASS`), and the landing checks passed on a clean clone of it (9 passed, 0 failed, about 22 minutes beside the top's sign-off). Both levels pass their whole sign-off; the project's own utilization check and one surviving mutant stay open (see Open below).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,10 +26,10 @@ Each figure names the run that made it, and `runs/runs.csv` with the records bes
 | static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.268%; top 0.665% on VDD and 0.594% on VSS with each tile at its own 4.34 mW | tile's sixth and top's second whole sign-off |
 | static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.16%, VSS 0.91% | `make own-checks` on the same runs |
 | idle and one-stream power | at most 15% and 45% of full load | idle 7.3%, one unit-stride stream 41.3% of 49.2 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks` on the same layouts (`runs/own_checks_first.rst` for the method) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | both levels' sign-off |
-| mutants | 85% of all, 70% of control | tile 100% and 100%; top 90% and 100% (three survivors, see Open) | tile's sixth and top's second whole sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile's seventh and top's third whole sign-off |
+| mutants | 85% of all, 70% of control | tile 100% and 100%; top 96.7% and 100% (one survivor, see Open) | tile's seventh and top's third whole sign-off |
 | DRC, LVS, routing | clean | clean at both levels | tile's sixth and top's second whole sign-off |
-| whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS` at both levels, with `--record` (`runs/signoff.csv`) | `runs/vlsu_top_signoff_second.rst`, `runs/reports/` |
+| whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS` at both levels, with `--record` (`runs/signoff.csv`) | tile's seventh and top's third whole sign-off on 4d2b81e; `runs/vlsu_top_signoff_second.rst`, `runs/reports/` |
 
 ## State
 
@@ -47,7 +47,7 @@ Closed:
 Open (the utilization miss is also in `signoff/pending`):
 
 - The routed tile's utilization is 52.97% against the own check's window of 52.97 to 54.00% (54% target, one outline step below), 0.007 points short. The next smaller outline of the sizing rule, 105.984 x 70.740 um, routed at 54.11%, over the target, and an outline between the two (106.560 x 70.740 um) routed at 53.39% but lies off the sizing rule and the specified aspect (`runs/tile_outline_smaller.rst`). The outline was not changed.
-- Three top mutants survive: an age-matrix bit of tile 1 in rows 32 and up, which needs an admission pattern that no short run reaches, a term of tile 3's free-entry prefix, which only opens age-matrix clock gates in more cycles, and stream 1's clock-gate enable held open, which changes power and nothing else. The testbench cannot look inside the design, so the two power-only mutants have no test, and no test was added for the first.
+- One top mutant survives: stream 1's control clock gate held open (enable term `~rst_n` stuck at 1). By reading the RTL it changes no output in any cycle, only the clock activity, so no test at the ports can see it; the sign-off's proof did not finish on the top, and no tool has proved the reading (`runs/mutant_survivors.rst`). The other two survivors of the second top sign-off are caught by the bank walks of the colliding run: the age-matrix bit of tile 1 in row 35, and tile 3's free-entry prefix term, which the earlier records wrongly called power-only (the same node also selects the entry that an admitted stream takes).
 - Hold across the levels is thin: flat timing reads +3.9 ps at the fast corner from `cmd_stride[12]` into stream 0's command register, and +6.0 ps on `bank_cpl_tag` into a tile's completion register.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only.
 - The GDS writer puts a time stamp in the file, so a GDS written again has a new hash, and a level's passing run no longer counts for the top's `levels` check until it is run again on that file.
