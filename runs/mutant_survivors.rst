@@ -39,4 +39,4 @@ Runs
 - Seventh whole tile sign-off on commit 4d2b81e (the new bench, same layout), 8 jobs, --record: SIGNOFF PASS vlsu_tile, 27 passed; mutants 100% of all and 100% of control (50 caught, 7 proved equivalent). ``runs/reports/vlsu_tile_signoff_seventh.txt``.
 - Third whole top sign-off on commit 4d2b81e, 8 jobs, --record: SIGNOFF PASS vlsu_top, 29 passed; mutants 96.7% of all (29 of 30, was 27 of 30) and 100% of control (20 of 20); mutants 0 and 6 now fail the bench, mutant 18 is the one survivor. Layout figures unchanged from the second run (setup +103.9 ps SS, hold +12.5 ps FF). ``runs/reports/vlsu_top_signoff_third.txt``.
 - Dry run of the landing checks on a clean clone of 4d2b81e, beside the top's sign-off and at lower priority: 9 passed, 0 failed, about 22 minutes.
-- Bench run times (``make bench-all``) on the new bench: every run BENCH PASS, 41.4 s of processor time while a whole sign-off ran beside it (28.5 s on the old bench with the machine otherwise idle); the sign-off's bench check passed at both levels.
+- Bench run times (``make bench-all``) on the new bench: every run BENCH PASS, 33.6 s of processor time with the machine otherwise idle (colliding 6.3 s), against 28.5 s on the old bench and the 40 s that the sign-off allows all runs together; 41.4 s in an earlier pass while a whole sign-off ran beside it. The sign-off's bench check passed at both levels.
