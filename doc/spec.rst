@@ -113,21 +113,21 @@ The outline is sized so that the routed tile, with scan flip-flops, clock tree, 
 
     A_core = (A_synth + N_flop * 0.0729 um2) * (1 + g) / 0.54
 
-where ``A_synth`` is the synthesized cell area, ``N_flop`` the number of flip-flops, 0.0729 um2 the growth of a ``DFFHQNx1`` (0.2916 um2) into an ``SDFHx1`` (0.3645 um2), and ``g`` the growth through placement, clock tree and repair. ``g`` was first taken as 0.15, within the 8 to 24% that ASAP7 blocks show, and a trial run through routing measured 0.147 (``runs/tile_outline_trial.rst``). The height is a whole number of row pairs (0.54 um) and the width a multiple of 0.576 um, on which the M1 to M7 track pitches all repeat, and the first such outline with at least ``A_core`` and an aspect within 1% of 1.5 is taken. The layout flow stops when the netlist's area or flop count has moved more than 3% from the figures that sized the outline.
+where ``A_synth`` is the synthesized cell area, ``N_flop`` the number of flip-flops, 0.0729 um2 the growth of a ``DFFHQNx1`` (0.2916 um2) into an ``SDFHx1`` (0.3645 um2), and ``g`` the growth through placement, clock tree and repair. ``g`` was first taken as 0.15, within the 8 to 24% that ASAP7 blocks show. A trial run through routing measured 0.147 on a core with room to spare (``runs/tile_outline_trial.rst``), and 0.142 on the outline that routed nearest the target (``runs/tile_outline_smaller.rst``), which is the figure used. The height is a whole number of row pairs (0.54 um) and the width the multiple of 0.576 um, on which the M1 to M7 track pitches all repeat, nearest 1.5 times the height. Of the outlines with an aspect within 1% of 1.5, the one whose core gives the utilization nearest 54% is taken. Neighbouring outlines differ by about 1% of core area, so the routed tile is held to 54% to the whole percent (53.5 to 54.5%). The layout flow stops when the netlist's area or flop count has moved more than 3% from the figures that sized the outline.
 
 ===========================  =====================================
 quantity                     value
 ===========================  =====================================
 synthesized area, flops      3117.4 um2, 3503 (40-entry window)
-growth ``g``                 0.147 (routed trial)
-core area needed             7164 um2
-die                          107.136 x 71.280 um (1.503:1)
-core                         104.976 x 69.120 um, 7255.9 um2
-utilization after placement  50.7%
-utilization after routing    53.3%
+growth ``g``                 0.142 (routed run nearest the target)
+core area needed             7133 um2
+die                          105.984 x 70.740 um (1.498:1)
+core                         103.788 x 68.580 um, 7117.8 um2
+utilization after placement  51.7%
+utilization after routing    54.1%
 ===========================  =====================================
 
-The grid steps make the routed utilization land below 54% by up to a step. The next smaller outline, 105.984 x 70.740 um, would route at 54.4%.
+The outlines on either side, 105.408 x 70.200 um and 107.136 x 71.280 um, would give 54.8% and 53.1% by the same rule, and the second routed at 53.0%.
 
 Pins
 ----
@@ -157,7 +157,7 @@ M6         horizontal  0.288 um   5.4 um      0.513 um above the core's south ed
 M7 (top)   vertical    0.544 um   21.376 um   10.272 um east of the tile's west edge      feed
 =========  ==========  =========  ==========  ==========================================  ==============
 
-The VSS strap of a pair lies 0.192 um (M5), 0.384 um (M6) and 1.088 um (M7) east of or above its VDD strap. The M7 pairs are laid by the top over every tile at the same positions from the tile's lower left corner, in R0 and MX alike, so that the tile's pins are fed only where they cross. Their VDD straps are centred at x = 10.272, 31.648, 53.024, 74.400 and 95.776 um and the VSS straps 1.088 um further east. The tile's IR analysis is fed at the centre of each such crossing of an M6 strap of the same net, 65 points per net. The grid stage writes them as the ``[power]`` table ``signoff/vlsu_tile.power.toml`` and stops when they differ from the committed file, which therefore changes with the outline.
+The VSS strap of a pair lies 0.192 um (M5), 0.384 um (M6) and 1.088 um (M7) east of or above its VDD strap. The M7 pairs are laid by the top over every tile at the same positions from the tile's lower left corner, in R0 and MX alike, so that the tile's pins are fed only where they cross. Their VDD straps are centred at x = 10.080, 31.264, 52.448, 73.632 and 94.816 um and the VSS straps 1.088 um further east. The tile's IR analysis is fed at the centre of each such crossing of an M6 strap of the same net, 65 points per net. The grid stage writes them as the ``[power]`` table ``signoff/vlsu_tile.power.toml`` and stops when they differ from the committed file, which therefore changes with the outline.
 
 The tile's own static drop may be 0.6% of the supply at the full-load workload, which is 4.2 mV at the typical corner's 0.7 V. The grid is sized on a load above full load: every flip-flop clocked in every cycle and a fifth of all nets toggling in each, at 800 MHz at the typical corner. The placed tile then draws 10.3 mW, 14.7 mA over its core, or 2.0 A/mm2. On a uniform current density ``J`` each stage of the grid adds the drop of a line fed at both ends, ``J * w * R * L^2 / 8``, with ``w`` the width of floor that a strap serves, ``R`` its resistance per um and ``L`` the distance between its feeds, or the current of one crossing through its via stack. The kit's sheet resistances are 1.27, 0.83, 0.46 and 0.38 ohm per square on M1, M2, M5 and M6, and 17.2, 11.8 and 8.2 ohm per cut on V1 to V3, V4 and V5, and V6.
 
@@ -201,15 +201,15 @@ Every size is derived from the tile's outline, which the tile flow sets. Tiles s
 ====================  ===================  ================================================================================
 quantity              value                derivation
 ====================  ===================  ================================================================================
-tile                  107.136 x 71.280 um  from the tile flow
-channel, side margin  4.608 um             eight grid steps, so that the tile pitch is 111.744 um
+tile                  105.984 x 70.740 um  from the tile flow
+channel, side margin  4.608 um             eight grid steps, so that the tile pitch is 110.592 um
 spine                 25.920 um            between the rows' facing edges, see below
 strip                 1.62 um              six rows, behind a 0.54 um halo at the tile and a 0.54 um inset at the die edge
-die width             451.584 um           2 x 4.608 + 3 x 111.744 + 107.136
-die height            173.880 um           2 x (0.54 + 1.62 + 0.54 + 71.28) + 25.92
+die width             446.976 um           2 x 4.608 + 3 x 110.592 + 105.984
+die height            172.800 um           2 x (0.54 + 1.62 + 0.54 + 70.74) + 25.92
 ====================  ===================  ================================================================================
 
-The channels hold no rows and carry no signals, since the tiles have pins only on their north and south edges, so they stay at eight grid steps, within the 10 um limit. A strip takes the 240 bank-port buffers of each tile in front of the tile's 107 um of edge, 17.5 um2, and is about a tenth full. It keeps six rows, which hold the strip's own M8 pair (Top power grid, 1.06 um across) with room on either side.
+The channels hold no rows and carry no signals, since the tiles have pins only on their north and south edges, so they stay at eight grid steps, within the 10 um limit. A strip takes the 240 bank-port buffers of each tile in front of the tile's 106 um of edge, 17.5 um2, and is about a tenth full. It keeps six rows, which hold the strip's own M8 pair (Top power grid, 1.06 um across) with room on either side.
 
 Two limits set the spine. The sequencer side has 424 ports (``cmd_``, ``ret_``, ``cfg_``, ``scan_``, both clocks and resets), all on the spine's west edge, on M4 and M6 at two tracks apart or more. That gives 18.2 pins per um of edge, so the spine must be at least 23.3 um high, and at 22.68 um the edge has 414 pin slots. The routing across and along the spine is judged by a trial global route of the placed top, with the routed tile's abstract and views. Each height was placed in full, and 23.76, 25.92 and 27.0 um were placed again with two other seeds. Ranges are over the seeds, and the wire length is the first seed's.
 
@@ -325,6 +325,6 @@ Of the 28,706 cells of the top's own, 2,334 are port buffers, one on every port 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 19cd798. The tile at that commit passed its whole sign-off, and its routed utilization of 53.0% on the 107.136 x 71.280 um outline (7,636.7 um2) is held as a goal of the tile's sign-off. A later change to ``rtl/`` needs a reason from a sign-off report, the design review table or a failing test, given in its commit message, and is followed by the whole flow and sign-off of every level.
+The RTL is frozen at commit 19cd798. The tile at that commit passed its whole sign-off, and the outline that its routed utilization of 54% gives, 105.984 x 70.740 um (7,497.3 um2), is held as a goal of the tile's sign-off. The tile was first signed off on the next larger outline, 107.136 x 71.280 um, at 53.0%, and laid out again on this one with the same netlist (``runs/tile_outline_smaller.rst``). A later change to ``rtl/`` needs a reason from a sign-off report, the design review table or a failing test, given in its commit message, and is followed by the whole flow and sign-off of every level.
 
 One such change was made after the freeze. Commits e0c09b3 and cd34a8c arm the tile's assertions only once the tile has been held in reset at four clock edges in a row. The reason was the top's first whole sign-off, whose gate simulation failed in every run: with the top as a netlist, the tile's reset comes from flops that start at random, and the assertions compared random flops before the first reset. No logic reads the flags that arm them, and the synthesized netlists of both levels are the same, byte for byte, as those of 19cd798. The tile's sixth whole sign-off passed on the changed RTL.

@@ -46,13 +46,13 @@ set min_routing_layer M2
 set min_clock_layer M4
 
 # tile outline
-# The core is sized so that the routed tile fills 54% of it: the synthesized
-# cells with every flop grown to its scan twin, then the clock tree, repair
-# buffers and taps as tile_growth, measured on a trial run through routing.
+# The routed tile fills 54% of its core: the synthesized cells with every flop
+# grown to its scan twin, then the clock tree, repair buffers and taps as
+# tile_growth, measured on a routed run near the target.
 set tile_cell_area 3117.4
 set tile_flop_count 3503
 set scan_flop_growth 0.0729
-set tile_growth 0.147
+set tile_growth 0.142
 set tile_utilization 0.54
 set tile_aspect 1.5
 set tile_margin 1.08
@@ -63,22 +63,25 @@ set tile_step_x 0.576
 set tile_step_y 0.54
 set site_width 0.054
 
-set tile_core_area [expr {($tile_cell_area + $tile_flop_count * $scan_flop_growth) \
-  * (1 + $tile_growth) / $tile_utilization}]
+set tile_routed_area [expr {($tile_cell_area + $tile_flop_count * $scan_flop_growth) * (1 + $tile_growth)}]
+set tile_core_area [expr {$tile_routed_area / $tile_utilization}]
 set tile_margin_sum [expr {2 * $tile_margin * ($tile_aspect + 1)}]
 set tile_die_height [expr {($tile_margin_sum + sqrt($tile_margin_sum ** 2 \
   - 4 * $tile_aspect * (4 * $tile_margin ** 2 - $tile_core_area))) / (2 * $tile_aspect)}]
 
-# the first outline on the row and track grids with the core area and the aspect within 1%
-set tile_rows [expr {int(ceil($tile_die_height / $tile_step_y - 1e-6))}]
-while 1 {
-  set tile_die_height [format %.3f [expr {$tile_rows * $tile_step_y}]]
-  set tile_die_width [format %.3f [expr {round($tile_aspect * $tile_die_height / $tile_step_x) * $tile_step_x}]]
-  set tile_core_width [expr {floor(($tile_die_width - 2 * $tile_margin) / $site_width + 1e-6) * $site_width}]
-  if {abs($tile_die_width / $tile_die_height / $tile_aspect - 1) <= 0.01 \
-      && $tile_core_width * ($tile_die_height - 2 * $tile_margin) >= $tile_core_area} { break }
-  incr tile_rows
+# the outline on the row and track grids, aspect within 1%, nearest the target
+set tile_rows [expr {int(round($tile_die_height / $tile_step_y))}]
+set tile_best {}
+for {set rows [expr {$tile_rows - 3}]} {$rows <= $tile_rows + 3} {incr rows} {
+  set height [format %.3f [expr {$rows * $tile_step_y}]]
+  set width [format %.3f [expr {round($tile_aspect * $height / $tile_step_x) * $tile_step_x}]]
+  if {abs($width / $height / $tile_aspect - 1) > 0.01} { continue }
+  set core_width [expr {floor(($width - 2 * $tile_margin) / $site_width + 1e-6) * $site_width}]
+  set miss [expr {abs($tile_routed_area / ($core_width * ($height - 2 * $tile_margin)) - $tile_utilization)}]
+  if {$tile_best eq {} || $miss < [lindex $tile_best 0]} { set tile_best [list $miss $width $height] }
 }
+lassign $tile_best _ tile_die_width tile_die_height
+set tile_core_width [expr {floor(($tile_die_width - 2 * $tile_margin) / $site_width + 1e-6) * $site_width}]
 
 # M7 straps over every tile
 # The top lays pairs of VDD and VSS straps over each tile at these positions

@@ -60,4 +60,4 @@ output_pct = [0.0, 40.0]
 # (Specification, Tile floorplan), held from the RTL freeze on
 [[goal]]
 figure = "die_area_um2"
-max = 7636.7
+max = 7497.31
