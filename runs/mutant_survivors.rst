@@ -30,7 +30,18 @@ The previous records called this mutant power-only, on the reading that ``g_grou
 Survivor 18: stream 1's control clock gate held open
 ----------------------------------------------------
 
-With ``~rst_n`` stuck at 1 the gate's enable is always high, so stream 1's control flops are clocked in every cycle. Those with a reset or an enable term keep their values when the stream holds no command; the descriptor register of the retire side, which has neither, loads the queue entry under the retire pointer, which is not used until the next command is taken, and the command link reloads it in the cycle of the take and the next. By this reading the mutant changes no output in any cycle, and the bench cannot see it: it still passes the colliding run and every other run. The sign-off's own proof did not finish within its time on the top, so the mutant stays a survivor. No tool proved the reading above; it stays listed.
+With ``~rst_n`` stuck at 1 the gate's enable is always high, so stream 1's control flops are clocked in every cycle. The earlier records read that the flops with a reset or an enable term keep their values when the stream holds no command, and that the retire side's descriptor register, which has neither, loads an entry that is reloaded before it is used, so that the mutant changes no output in any cycle. That reading left out the pending buffer, which also runs on this clock. The probes below show a difference at the stream's own ports, though only under count inputs that the tiles do not give. The bench cannot see it: the mutant still passes the colliding run and every other run. The sign-off's own proof did not finish within its time on the top, so the mutant stays a survivor.
+
+Survivor 18 checked at the stream's level
+-----------------------------------------
+
+Two probes were run on the stream alone (``vlsu_stream`` and the units it holds), in a scratch folder outside the repository, so neither is repeatable from it.
+
+The equivalence checker compared the stream's RTL with the synthesized netlist of a copy in which the term is ``1'b1``, with registers free, outputs compared in every cycle from a reset of two cycles, power-ups alike in both, and ``scan_en`` held at 0. It found the two different: ``hand[4]`` parts 19 cycles after the reset. The same job on the netlist of the unchanged stream passed (EQUIVALENT, with its certificate checked). With the 48 ``count`` inputs held at 0 it found no difference and no proof within its budget (INCONCLUSIVE after 1,057 s).
+
+A simulation of both RTL versions side by side, with the same inputs (Verilator, 20,000 cycles from reset, commands rare, ``count`` random), showed where they part. The random counts complete a command before all of its elements have been handed. The stream then holds no command and the original stops its control clock with elements still in its pending buffer, which it keeps offering on ``hand``, while the mutant hands them on. With counts that follow the handed elements, including counts while no command is held, no cycle differed.
+
+So the stream can show the mutant, but only when its count inputs report completions of elements that it has not handed yet. At the top these inputs are the tiles' completion counts, and a tile counts only requests that it was handed, so by this reading no top-level test can reach the difference. That reading was not proved with a tool, and the survivor stays listed.
 
 Runs
 ----
