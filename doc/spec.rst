@@ -311,16 +311,16 @@ The flow's figures are from its own extraction, and sign-off's from its slack, e
 ==============================  =============================
 figure                          routed top
 ==============================  =============================
-cells, with taps                29,904 (10.7% SLVT)
-setup WNS at SS                 +60.4 ps, TNS 0
-hold WNS at FF                  +10.4 ps
+cells, with taps                31,309 (6.1% SLVT without taps)
+setup WNS at SS                 +88.9 ps, TNS 0
+hold WNS at FF                  +0.9 ps
 router violations, DRC          0, 0
-wire length                     361 mm
-sign-off setup, hold            +70.7 ps, +8.1 ps
-clock skew, port skew           43 ps, 28 ps
+wire length                     367 mm
+sign-off setup, hold            +87.4 ps, +3.0 ps
+clock skew, port skew           44 ps, 26 ps
 ==============================  =============================
 
-Of the 28,706 cells of the top's own, 2,334 are port buffers, one on every port that switches, and 537 are hold buffers.
+Of the 30,166 cells of the top's own, 2,294 are port buffers, one on every port that switches, and 644 are hold buffers. The thinnest hold is on ``bank_cpl_tag`` through its port buffer into a tile's completion register, which meets its margin on placement parasitics and so gets no hold buffer.
 
 RTL freeze
 ----------
