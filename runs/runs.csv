@@ -32,3 +32,9 @@ flat_timing_second,2026-12-24,vlsu_top,flat timing,0.076,0.000,0.004,,,,,,5a1172
 own_checks_second,2026-12-24,both,final (own checks),,,,,,,,52.97,5a11725,"layouts of the second whole top sign-off: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 0.3% / 4.5%, full load 49.183 mW TT, idle 7.3%, one stream 41.3%, drop of both levels at 1.25x VDD 1.16% VSS 0.91%; tile utilization FAIL 52.97%; scan shift 52 chains PASS"
 tile_signoff_seventh,2026-12-24,vlsu_tile,whole sign-off,0.086,0.000,0.022,0,0,3813.2,25982,52.97,4d2b81e,"SIGNOFF PASS vlsu_tile, 27 checks, --record, 8 jobs; bench with the bank walks of the colliding run, layout unchanged; mutants 100% / 100% (runs/mutant_survivors.rst)"
 vlsu_top_signoff_third,2026-12-24,vlsu_top,whole sign-off,0.104,0.000,0.013,0,0,4781.4,30001,,4d2b81e,"SIGNOFF PASS vlsu_top, 29 checks, --record, 8 jobs; bench with the bank walks; mutants 96.7% (29 of 30) / 100%, survivors 0 and 6 now caught, 18 remains (runs/mutant_survivors.rst)"
+tile_outline_54,2026-12-24,vlsu_tile,final (GDS),0.047,0.000,0.019,0,0,3851.6,26760,54.11,1adbf65,"105.984 x 70.740 um, the outline of the sizing rule nearest 54% (growth 0.142); same netlist as the freeze; flow figures, 8 threads; own utilization check PASS (53.5 to 54.5%)"
+tile_signoff_eighth,2026-12-24,vlsu_tile,whole sign-off,0.074,0.000,0.019,0,0,3821.8,25740,54.11,1adbf65,"SIGNOFF PASS vlsu_tile, 27 checks, --record, 6 jobs, on the new outline; die 7,497.3 um2 against its goal; drop 0.279%; 4.408 mW at the workload; mutants 100% / 100%"
+vlsu_top_outline_54,2026-12-24,vlsu_top,final (GDS),0.089,0.000,0.001,0,0,4835.5,31309,29.48,1adbf65,"top floorplanned again on the new tile: die 446.976 x 172.800 um, tile pitch 110.592 um; flow figures, 8 threads; worst hold bank_cpl_tag into tile 6 (+0.9 ps)"
+vlsu_top_signoff_fourth,2026-12-24,vlsu_top,whole sign-off,0.087,0.000,0.003,0,0,4802.1,30166,,ed91cc2,"SIGNOFF PASS vlsu_top, 29 checks, --record, 8 jobs, on the new tile; tiles at 4.41 mW; drop 0.588%; mutants 96.7% (29 of 30) / 100%, survivor 18 remains"
+flat_timing_third,2026-12-24,vlsu_top,flat timing,0.094,0.000,0.002,,,,,,ed91cc2,"layouts of the fourth top sign-off: hold +2.42 ps at FF from bank_cpl_tag[213] into tile 6's completion register; inside the tiles flat equals alone; all PASS"
+own_checks_third,2026-12-24,both,final (own checks),,,,,,,,54.11,ed91cc2,"layouts of the fourth top sign-off: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 0.3% / 6.1%, full load 50.259 mW TT, idle 7.3%, one stream 41.1%, drop of both levels at 1.25x VDD 1.08% VSS 0.96%; tile utilization PASS 54.11%; scan shift 52 chains PASS; four-state reset PASS"
