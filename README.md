@@ -10,7 +10,7 @@ The specification is in `doc/` (`spec.rst` for the structure, floorplan and budg
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the layouts of commit 1adbf65, on which the tile's outline became 105.984 x 70.740 um, the outline nearest the 54% target (`runs/tile_outline_smaller.rst`): the tile's eighth and the top's fourth whole sign-off, both `SIGNOFF PASS` with `--record`, the latter on ed91cc2, which only sets each tile's power in the top's drop analysis to what the tile's run measured. The RTL is frozen at commit 19cd798, with one change after it that arms the tile's assertions after reset and leaves the netlists unchanged (Specification, RTL freeze). The project's own checks (`make own-checks`, `make flat-timing`, `make scan-shift`, `make xcheck`) passed on the same layouts, and the landing checks passed on a clean clone of d08d760, whose files the layouts were built from (9 passed, 0 failed, about 32 minutes beside the top's sign-off). Nothing is left in `signoff/pending`; one surviving mutant and a thin hold margin stay open (see Open below).
+Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the layouts of commit 1adbf65, on which the tile's outline became 105.984 x 70.740 um, the outline nearest the 54% target (`runs/tile_outline_smaller.rst`): the tile's eighth and the top's fourth whole sign-off, both `SIGNOFF PASS` with `--record`, the latter on ed91cc2, which only sets each tile's power in the top's drop analysis to what the tile's run measured. The RTL is frozen at commit 19cd798, with one change after it that arms the tile's assertions after reset and leaves the netlists unchanged (Specification, RTL freeze). The project's own checks (`make own-checks`, `make flat-timing`, `make scan-shift`, `make xcheck`) passed on the same layouts, and the landing checks passed on a clean clone of cdefdc6, which holds these records (9 passed, 0 failed, about 18 minutes on an otherwise idle machine). Nothing is left in `signoff/pending`; one surviving mutant and a thin hold margin stay open (see Open below).
 
 | target | limit | measured | run |
 |---|---|---|---|
