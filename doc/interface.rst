@@ -140,9 +140,9 @@ port                   dir    width      meaning
 ``scan_out``           out    6          scan chain outputs
 =====================  =====  =========  ==========================================================
 
-Every tile output is driven by a flip-flop.
+Every tile output is driven by a flip-flop. ``ins_ready`` is its flip-flop gated by ``rst_n``, the tile's only path from an input to an output.
 
-Admission. An element is admitted in a cycle in which ``ins_valid[s]`` and ``ins_ready[s]`` are high, and is written into a free entry of the request window at the end of that cycle. Up to four elements are admitted per cycle. Admission allocates the next slot of the stream's reorder buffer, which forms the tag. ``ins_ready`` is computed at the end of each cycle from the free entries at the start of the cycle less that cycle's admissions, plus one when any entry is valid, and from the stream's free reorder-buffer slots likewise. The one added stands for the entries released in the same cycle, which are counted as one because every bank that holds a valid entry grants one, so at least one entry is released in any cycle with a valid entry. With ``F`` such free entries, every stream with a free slot is ready if ``F`` is 4 or more. If ``F`` is below 4, only the ``F`` streams starting from a rotating pointer are ready (pointer, pointer + 1, and so on, modulo 4), whether or not they offer an element, and the pointer advances by one in each cycle that decides so. A turn that is not taken is lost. Since a released entry is written no earlier than the next cycle, at most ``WINDOW_DEPTH - 1`` entries are valid at any clock edge after the first admission, and every entry, the highest included, can be written. ``F`` is never 0 at a depth of 9 entries or more, because a cycle's releases are free in the next, so a stream that offers an element and has a free slot is passed over in at most three such cycles in a row. ``ins_ready`` is high for every stream during the tile's reset and in the first cycle after it, and nothing is admitted while ``rst_n`` is low.
+Admission. An element is admitted in a cycle in which ``ins_valid[s]`` and ``ins_ready[s]`` are high, and is written into a free entry of the request window at the end of that cycle. Up to four elements are admitted per cycle. Admission allocates the next slot of the stream's reorder buffer, which forms the tag. ``ins_ready`` is computed at the end of each cycle from the free entries at the start of the cycle less that cycle's admissions, plus one when any entry is valid, and from the stream's free reorder-buffer slots likewise. The one added stands for the entries released in the same cycle, which are counted as one because every bank that holds a valid entry grants one, so at least one entry is released in any cycle with a valid entry. With ``F`` such free entries, every stream with a free slot is ready if ``F`` is 4 or more. If ``F`` is below 4, only the ``F`` streams starting from a rotating pointer are ready (pointer, pointer + 1, and so on, modulo 4), whether or not they offer an element, and the pointer advances by one in each cycle that decides so. A turn that is not taken is lost. Since a released entry is written no earlier than the next cycle, at most ``WINDOW_DEPTH - 1`` entries are valid at any clock edge after the first admission, and every entry, the highest included, can be written. ``F`` is never 0 at a depth of 9 entries or more, because a cycle's releases are free in the next, so a stream that offers an element and has a free slot is passed over in at most three such cycles in a row. ``ins_ready`` is low while ``rst_n`` is low, so that no element is offered as taken while the window is being cleared, and high for every stream in the first cycle after the reset.
 
 Grant and release. In each cycle every valid entry whose bank no older valid entry targets is granted, which is at most one entry per bank and up to eight per cycle. The grant is registered, and the entry is released in the same cycle. In the next cycle the granted entry's word and tag are read into the bank port register, and the released entry can already be written by a new admission, since the read sees the old contents. An element offered in cycle 1 and admitted is at its bank port in cycle 4 if no older element in the window targets its bank in cycle 2. This also holds when the tile's clock was gated in cycle 0.
 

@@ -6,7 +6,7 @@ module vlsu_tile_insert #(
   input  wire [3:0]                ins_valid,
   input  wire [WINDOW_DEPTH-1:0]   valid_q,
   input  wire [3:0]                slot_available,
-  output reg  [3:0]                ins_ready,
+  output wire [3:0]                ins_ready,
   output wire [3:0]                admit,
   output wire [4*WINDOW_DEPTH-1:0] write_select,
   output wire [WINDOW_DEPTH-1:0]   write_enable,
@@ -31,7 +31,12 @@ module vlsu_tile_insert #(
 
   wire [WINDOW_DEPTH-1:0] free = ~valid_q;
 
-  assign admit = ins_valid & ins_ready & {4{rst_n}};
+  // The registered promise is shown at the port only while the tile is out
+  // of reset, so that no stream sees acceptance from a tile whose window is
+  // being cleared (Interface, Tile interface). Admission follows the port.
+  reg  [3:0] ready_q;
+  assign ins_ready = ready_q & {4{rst_n}};
+  assign admit = ins_valid & ins_ready;
 
   // free entries below each entry, as a thermometer saturating at 4
   wire [4*WINDOW_DEPTH*(LEVELS+1)-1:0] prefix;
@@ -141,10 +146,10 @@ module vlsu_tile_insert #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      ins_ready <= 4'b1111;
+      ready_q <= 4'b1111;
       pointer <= 2'd0;
     end else begin
-      ins_ready <= ready_next;
+      ready_q <= ready_next;
       pointer <= pointer + rotate;
     end
   end
