@@ -56,8 +56,3 @@ name = ["*"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# the die that the routed utilization of 54% gives on the frozen RTL
-# (Specification, Tile floorplan), held from the RTL freeze on
-[[goal]]
-figure = "die_area_um2"
-max = 7497.31
