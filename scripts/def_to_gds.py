@@ -105,7 +105,11 @@ def main():
         if found != expected:
             fail(f"block {block} holds {found} instances in the merged layout, {expected} in {gds}")
 
-    layout.write(gds_file)
+    # without time stamps the same layout always gives the same bytes
+    save_options = pya.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
     used = sum(1 for _ in top.each_inst())
     print(f"PASS {gds_file}: top cell {top.name}, {used} instances, {layout.cells()} cells, {vias} via cells"
           + (f", {merged} kit cells of blocks merged" if block_lefs else ""))
