@@ -47,8 +47,8 @@ set_max_delay 750 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # control-port crossings
-# The two clocks come from separate pins in this mode too. Chains that join
-# them pass a lockup latch, which holds its data for half a period.
+# The two clocks come from separate pins in this mode too. No chain joins
+# them: chain 3 holds the cfg_clk flops alone, so no lockup latch is needed.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # no hold relation exists between the two asynchronous clocks

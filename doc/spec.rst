@@ -102,7 +102,7 @@ The resets are asynchronous at the top's pins and reach only two-flop synchroniz
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (ASAP7 ``SDFH``), swapped in after the floorplan and stitched by location after the first global placement. Each tile has six chains and the top four. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1 by case analysis. In ``func`` it is 0. No chain mixes ``clk`` and ``cfg_clk`` flip-flops without a lockup latch, and none ends on a synchronizer's first stage.
+Every flip-flop is a scan flip-flop (ASAP7 ``SDFH``), swapped in after the floorplan and stitched by location after the first global placement. Each tile has six chains and the top four. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1 by case analysis. In ``func`` it is 0. No chain mixes ``clk`` and ``cfg_clk`` flip-flops, so the design has no lockup latch, and no chain ends on a synchronizer's first stage.
 
 Tile floorplan
 --------------
