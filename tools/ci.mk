@@ -25,3 +25,12 @@ $(TILE_PLACED_VIEWS)/vlsu_tile.lef: $(TILE_PNR)/6_place.odb flow/tile/abstract.t
 
 top-ci-check: $(TILE_PLACED_VIEWS)/vlsu_tile.lef
 	$(MAKE) --no-print-directory top-check TOP_PNR=$(TOP_CI_PNR) TOP_TILE_LEF=$< TOP_TILE_LIB=
+
+# every tool that the landing's checks call
+CI_COMMANDS := signoff gatesyn laypnr eqcheck verilator openroad klayout
+
+.PHONY: ci-tools
+ci-tools:
+	@for command in $(CI_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "ci: $$command is not installed"; exit 1; }; \
+	done
