@@ -61,7 +61,7 @@ CI_LANE_TILE := function-tile
 CI_LANE_LAYOUT := synth-check tile-check tile-ci-check eq-tile-placed top-ci-check early-tile early-top
 CI_OUT := build/ci
 
-ci:
+ci: ci-tools
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/*.result; \
 	run_lane() { \
 	  lane=$$1; jobs=$$2; shift 2; \
