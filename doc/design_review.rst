@@ -16,7 +16,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A gated, idle tile is sent one element. Its root gate enable was set only for the cycle of the offer, so the admission edge arrived but the grant edge did not. Busy, registered from the old state, read 0, and the element stayed in the window. After a core reset, ``ins_ready`` kept its reset value for the same reason.
      - high
      - The enable stays set for three cycles after any cycle with a valid insertion port, busy is registered from the next state, the tile's reset flop holds the gate open until two cycles after the reset, and ``ins_ready`` resets to the empty window's value. ``ins_ready`` is held low while the tile's ``rst_n`` is low, because a port that shows ready during a reset would take and drop an element (Interface, Tile interface).
-     - bench run ``wake``: single elements and short odd-stride commands to gated tiles, before and after a core reset, with the first request asserted in cycle 7 after the command is taken. The bench's assertion that each tile's ``ins_ready`` is low while its ``rst_n`` is low, and the tile's unit test, which expects 0000 during the reset and 1111 in the first cycle after it.
+     - bench run ``wake``: single elements and short odd-stride commands to gated tiles, before and after a core reset, with the first request asserted in cycle 7 after the command is taken. The tile's assertion ``ready_low_in_reset`` (``ins_ready`` is 0000 while ``rst_n`` is low), judged in every bench run, and the tile's unit test, which expects 0000 during the reset and 1111 in the first cycle after it.
    * - R2
      - A core reset cleared the acknowledge and read-data flops of a control transfer that the configuration side was about to complete, so it completed with changed data. With both resets from a random state, the core left reset first and acted on a stale request flop.
      - high

@@ -33,6 +33,9 @@ module vlsu_tile #(
     if (&reset_edges) reset_seen <= 1'b1;
   end
 
+  // no stream may see acceptance while the window is being cleared
+  ready_low_in_reset: assert property (@(posedge clk) disable iff (!reset_seen) rst_n !== 1'b1 |-> ins_ready == 4'b0000);
+
   localparam GROUPS = (WINDOW_DEPTH + 3) / 4;
 
   wire [3:0]                          admit;
