@@ -28,10 +28,12 @@ set_input_delay {*}$outside -max 250 [get_ports {rst_n ins_valid ins_bank ins_ad
 set_input_delay {*}$outside -min 0 [get_ports {rst_n ins_valid ins_bank ins_addr}]
 
 # ins_ready steers the top's port registers and pending buffers in the same
-# cycle, across up to four tiles of spine, so the top keeps 900 ps of it.
-# busy and the counts go to slice registers and take the same budget, which a
+# cycle, across up to four tiles of spine. The top keeps 800 ps of it, which
+# leaves the tile's path from rst_n through the port's reset gate its share.
+# busy and the counts go to slice registers and keep 900 ps, which a
 # flop-driven output meets in its 312 ps.
-set_output_delay {*}$outside -max 900 [get_ports {ins_ready cnt_retired busy}]
+set_output_delay {*}$outside -max 800 [get_ports ins_ready]
+set_output_delay {*}$outside -max 900 [get_ports {cnt_retired busy}]
 set_output_delay {*}$outside -min 0 [get_ports {ins_ready cnt_retired busy}]
 
 # bank side

@@ -84,9 +84,12 @@ Timing budgets
    * - ``rst_n``, ``ins_valid``, ``ins_bank``, ``ins_addr`` (in)
      - 250 ps
      - slice flop clock-to-output (about 90 ps at the slow corner), the short wire, and up to 130 ps between the slice's clock and the tile's mean clock arrival
-   * - ``ins_ready``, ``cnt_retired``, ``busy`` (out)
+   * - ``ins_ready`` (out)
+     - 800 ps
+     - ``ins_ready`` drives the port-register load and the pending lanes in the same cycle across the spine. The routed top used 684 ps of it at the slow corner (216 ps of slack against 900 ps, on the layout of commit 1adbf65), so 100 ps go to the tile's path from ``rst_n`` through the port's reset gate (Interface, Tile interface)
+   * - ``cnt_retired``, ``busy`` (out)
      - 900 ps
-     - ``ins_ready`` drives the port-register load and the pending lanes in the same cycle across the spine, so the tile keeps 312 ps for a flop-driven output
+     - they go to slice registers, and the tile keeps 312 ps for a flop-driven output
    * - ``bank_req_*`` (out)
      - 800 ps
      - the top's 680 ps plus 120 ps for the strip buffer, the port buffer, the wire and the clock offset between tile and top

@@ -37,7 +37,12 @@ modes = ["func"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
-name = ["ins_ready", "cnt_retired", "busy"]
+name = ["ins_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["cnt_retired", "busy"]
 modes = ["func"]
 output_ns = [0.0, 0.9]
 
