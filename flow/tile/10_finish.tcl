@@ -13,10 +13,5 @@ check_supplies
 drt::check_drc -output_file $reports_dir/10_finish_drc.rpt
 
 save_stage 10_finish
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
-write_sdc $results_dir/final.sdc
-
 extract_stage 10_finish
-file copy -force $results_dir/10_finish.spef $results_dir/final.spef
 report_stage 10_finish

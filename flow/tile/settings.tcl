@@ -68,6 +68,6 @@ set route_adjustment 0.25
 set route_setup_floor -25
 
 # stages
-set stages {1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place 7_cts 8_groute 9_droute 10_finish}
+set stages {1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place 7_cts 8_groute 9_droute 10_finish 11_eco}
 set first_tree_stage 7_cts
 set first_routed_stage 9_droute

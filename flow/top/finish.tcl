@@ -21,11 +21,6 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 save_stage 8_finish
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
-write_sdc $results_dir/final.sdc
-
 extract_stage 8_finish
-file copy -force $results_dir/8_finish.spef $results_dir/final.spef
 report_stage 8_finish
 report_tile_clocks $reports_dir/8_finish_tiles.txt

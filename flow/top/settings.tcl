@@ -115,6 +115,6 @@ set route_adjustment 0.25
 set route_setup_floor -25
 
 # stages
-set stages {1_floorplan 2_power 3_global_place 4_detail_place 5_cts 6_groute 7_droute 8_finish}
+set stages {1_floorplan 2_power 3_global_place 4_detail_place 5_cts 6_groute 7_droute 8_finish 9_eco}
 set first_tree_stage 5_cts
 set first_routed_stage 7_droute
