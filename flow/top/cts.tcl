@@ -94,6 +94,7 @@ puts "$scan_enable: $leaves pins, $count tree buffers"
 global_connect
 estimate_parasitics -placement
 repair_design
+strip_buffers
 detailed_placement
 estimate_parasitics -placement
 
@@ -127,6 +128,7 @@ global_connect
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+strip_buffers
 detailed_placement
 check_placement
 global_connect

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top/settings.tcl
+source flow/top/query.tcl
 set_thread_count $threads
 
 load_stage 5_cts $repair_corners
@@ -30,6 +31,7 @@ set max_wire_length 100
 repair_design -max_wire_length $max_wire_length
 repair_timing -hold -hold_margin $hold_margin
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+strip_buffers
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -159,3 +159,50 @@ proc report_tile_clocks {file} {
   close $stream
   puts [join $lines \n]
 }
+
+# Buffers that repair adds between a bank port and its tile pin join no
+# group, so the strip fences kept them out and they went to the spine, across
+# the tile from their pins. Each buffer on such a path joins its port's strip.
+proc strip_buffers {} {
+  set block [ord::get_db_block]
+  set die_h [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  set added 0
+  foreach port [$block getBTerms] {
+    if {![string match bank_* [$port getName]]} { continue }
+    set edge [expr {[ord::dbu_to_microns [[$port getBBox] yMin]] > $die_h / 2 ? "north" : "south"}]
+    set group [$block findGroup strip_$edge]
+    set nets [list [$port getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} { continue }
+      dict set seen [$net getName] 1
+      # only nets between the port and its tile, with nothing else on them
+      set buffers {}
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
+          lappend buffers $iterm
+        } elseif {[$master getName] ne $::tile_master} {
+          set buffers {}
+          break
+        }
+      }
+      foreach iterm $buffers {
+        set inst [$iterm getInst]
+        if {[$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr added
+        }
+        foreach other [$inst getITerms] {
+          if {$other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "strips: $added buffers joined the strip of their bank port"
+  return $added
+}
