@@ -4,7 +4,7 @@ SCAN_OUT ?= build/scan
 SCAN_SEED ?= 1
 SCAN_BREAK ?=
 SCAN_TILE_STAGE ?= $(firstword $(foreach stage,final 9_droute 8_groute 7_cts 6_place,$(if $(wildcard $(TILE_PNR)/$(stage).v),$(stage))))
-SCAN_TOP_STAGE ?= $(firstword $(foreach stage,8_finish 7_droute 6_groute 5_cts 4_detail_place,$(if $(wildcard $(TOP_PNR)/$(stage).odb),$(stage))))
+SCAN_TOP_STAGE ?= $(firstword $(foreach stage,9_eco 8_finish 7_droute 6_groute 5_cts 4_detail_place,$(if $(wildcard $(TOP_PNR)/$(stage).odb),$(stage))))
 SCAN_TILE_OUT = $(SCAN_OUT)/vlsu_tile$(if $(SCAN_BREAK),_broken)
 SCAN_TOP_OUT = $(SCAN_OUT)/vlsu_top
 

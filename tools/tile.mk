@@ -4,10 +4,10 @@ TILE_THREADS ?= 8
 TILE_NETLIST ?= build/synth/vlsu_tile/synth.v
 TILE_SDC ?= constraints/vlsu_tile.flow.sdc
 TILE_PNR ?= build/pnr/vlsu_tile
-TILE_VIEW_STAGE ?= 10_finish
+TILE_VIEW_STAGE ?= 11_eco
 TILE_PICTURE_RESOLUTION ?= 0.05
 
-TILE_STAGES := 1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place 7_cts 8_groute 9_droute 10_finish
+TILE_STAGES := 1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place 7_cts 8_groute 9_droute 10_finish 11_eco
 TILE_SETTINGS := flow/common.tcl flow/stages.tcl flow/tile/settings.tcl tools/tile_hooks.tcl
 TILE_POWER_SOURCES := signoff/vlsu_tile.power.toml
 TILE_CORNERS := slow typical fast
@@ -16,7 +16,7 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 .PHONY: tile-floorplan tile-pins tile-grid tile-taps tile-scan tile-place \
   tile-place-report tile-grid-report tile-check tile-picture tile-placed tile-power-sources \
-  tile-cts tile-groute tile-droute tile-finish tile-gds tile-views tile-route-check \
+  tile-cts tile-groute tile-droute tile-finish tile-eco tile-gds tile-views tile-route-check \
   tile-route-picture tile-routed tile-clean
 
 tile-floorplan: $(TILE_PNR)/1_floorplan.odb
@@ -33,9 +33,10 @@ tile-cts: $(TILE_PNR)/7_cts.odb
 tile-groute: $(TILE_PNR)/8_groute.odb
 tile-droute: $(TILE_PNR)/9_droute.odb
 tile-finish: $(TILE_PNR)/10_finish.odb
+tile-eco: $(TILE_PNR)/11_eco.odb
 tile-gds: $(TILE_PNR)/final.gds
 tile-views: $(TILE_PNR)/vlsu_tile.lef $(TILE_LIBS)
-tile-route-picture: $(TILE_PNR)/10_finish.png
+tile-route-picture: $(TILE_PNR)/11_eco.png
 tile-routed: tile-gds tile-views tile-route-check tile-route-picture
 
 # log name, script, further settings; each stage reads the database of the one before
@@ -86,6 +87,14 @@ $(TILE_PNR)/10_finish.odb: $(TILE_PNR)/9_droute.odb flow/tile/10_finish.tcl
 	$(call tile_stage,10_finish,flow/tile/10_finish.tcl)
 	@cat $(TILE_PNR)/reports/10_finish_summary.txt
 
+# repair on the extracted wires of the routed tile, which writes the final files
+$(TILE_PNR)/11_eco.odb: $(TILE_PNR)/10_finish.odb flow/eco.tcl flow/tile/11_eco.tcl
+	$(call tile_stage,11_eco,flow/tile/11_eco.tcl)
+	@grep -h "^eco:" $(TILE_PNR)/logs/11_eco.log
+	@cat $(TILE_PNR)/reports/11_eco_summary.txt
+
+$(TILE_PNR)/final.def $(TILE_PNR)/final.v $(TILE_PNR)/final.spef: $(TILE_PNR)/11_eco.odb ;
+
 # every stage writes its netlist beside its database
 $(TILE_PNR)/%.v: $(TILE_PNR)/%.odb ;
 
@@ -95,7 +104,7 @@ tile-power-sources:
 	-$(MAKE) -f tools/tile.mk $(TILE_PNR)/3_grid.odb
 	cp $(TILE_PNR)/feed_points.toml $(TILE_POWER_SOURCES)
 
-$(TILE_PNR)/final.gds: $(TILE_PNR)/10_finish.odb scripts/def_to_gds.py
+$(TILE_PNR)/final.gds: $(TILE_PNR)/11_eco.odb scripts/def_to_gds.py
 	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(TILE_PNR)/final.def -rd gds_file=$@ \
 	  -r scripts/def_to_gds.py > $(TILE_PNR)/logs/gds.log 2>&1 || { tail -20 $(TILE_PNR)/logs/gds.log; exit 1; }
 	@tail -1 $(TILE_PNR)/logs/gds.log
@@ -107,7 +116,7 @@ $(TILE_PNR)/vlsu_tile.lef: $(TILE_PNR)/$(TILE_VIEW_STAGE).odb flow/tile/abstract
 $(TILE_PNR)/vlsu_tile_%.lib: $(TILE_PNR)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl $(TILE_SDC) constraints/vlsu_tile.func.sdc
 	$(call tile_stage,views_$*,flow/tile/views.tcl,STAGE=$(TILE_VIEW_STAGE) CORNER=$*)
 
-tile-route-check: $(TILE_PNR)/10_finish.odb
+tile-route-check: $(TILE_PNR)/11_eco.odb
 	python3 scripts/check_floorplan.py $(TILE_PNR)/final.def --stage route
 
 $(TILE_PNR)/reports/place_summary.txt: $(TILE_PNR)/6_place.odb flow/tile/report_place.tcl
@@ -121,7 +130,7 @@ $(TILE_PNR)/reports/place_power.txt: $(TILE_PNR)/6_place.odb flow/tile/report_gr
 tile-check: $(TILE_PNR)/6_place.odb
 	python3 scripts/check_floorplan.py $(TILE_PNR)/6_place.def --stage place
 
-$(TILE_PNR)/10_finish.png: TILE_PICTURE_RESOLUTION = 0.2
+$(TILE_PNR)/11_eco.png: TILE_PICTURE_RESOLUTION = 0.2
 $(TILE_PNR)/%.png: $(TILE_PNR)/%.odb flow/tile/picture.tcl
 	RESULTS_DIR=$(TILE_PNR) STAGE=$* RESOLUTION=$(TILE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(TILE_THREADS) -exit flow/tile/picture.tcl > $(TILE_PNR)/logs/picture_$*.log 2>&1 \

@@ -8,13 +8,13 @@ TOP_TILE_LIB ?= build/pnr/vlsu_tile/vlsu_tile_slow.lib
 TOP_PNR ?= build/pnr/vlsu_top
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-TOP_STAGES := 1_floorplan 2_power 3_global_place 4_detail_place 5_cts 6_groute 7_droute 8_finish
+TOP_STAGES := 1_floorplan 2_power 3_global_place 4_detail_place 5_cts 6_groute 7_droute 8_finish 9_eco
 TOP_SETTINGS := flow/common.tcl flow/stages.tcl flow/top/settings.tcl flow/top/query.tcl
 TOP_POWER_SOURCES := signoff/vlsu_top.power.toml
 TOP_FEED_SOURCES := $(TOP_PNR)/bumps.VDD.vsrc $(TOP_PNR)/bumps.VSS.vsrc
 
 .PHONY: top-floorplan top-power top-global-place top-place top-bumps top-power-sources top-ir top-picture \
-  top-placed top-check top-placed-check top-cts top-groute top-droute top-finish top-gds top-route-picture \
+  top-placed top-check top-placed-check top-cts top-groute top-droute top-finish top-eco top-gds top-route-picture \
   top-routed top-clean
 
 top-floorplan: $(TOP_PNR)/1_floorplan.odb
@@ -29,8 +29,9 @@ top-cts: $(TOP_PNR)/5_cts.odb
 top-groute: $(TOP_PNR)/6_groute.odb
 top-droute: $(TOP_PNR)/7_droute.odb
 top-finish: $(TOP_PNR)/8_finish.odb
+top-eco: $(TOP_PNR)/9_eco.odb
 top-gds: $(TOP_PNR)/final.gds
-top-route-picture: $(TOP_PNR)/8_finish.png
+top-route-picture: $(TOP_PNR)/9_eco.png
 top-routed: top-gds top-route-picture
 
 # log name, script; each stage reads the database of the one before
@@ -77,9 +78,15 @@ $(TOP_PNR)/8_finish.odb: $(TOP_PNR)/7_droute.odb flow/top/finish.tcl
 	$(call top_stage,8_finish,flow/top/finish.tcl)
 	@cat $(TOP_PNR)/reports/8_finish_summary.txt $(TOP_PNR)/reports/8_finish_tiles.txt
 
-# every stage from the tree on writes its netlist, and the finish its final files
+# repair on the extracted wires of the routed top, which writes the final files
+$(TOP_PNR)/9_eco.odb: $(TOP_PNR)/8_finish.odb flow/eco.tcl flow/top/eco.tcl
+	$(call top_stage,9_eco,flow/top/eco.tcl)
+	@grep -h "^eco:" $(TOP_PNR)/logs/9_eco.log
+	@cat $(TOP_PNR)/reports/9_eco_summary.txt $(TOP_PNR)/reports/9_eco_tiles.txt
+
+# every stage from the tree on writes its netlist, and the repair on extracted wires the final files
 $(TOP_PNR)/%.v: $(TOP_PNR)/%.odb ;
-$(TOP_PNR)/final.def: $(TOP_PNR)/8_finish.odb ;
+$(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef: $(TOP_PNR)/9_eco.odb ;
 
 # the bump stage stops while the committed feed points differ from its own
 $(TOP_FEED_SOURCES) &: $(TOP_PNR)/2_power.odb flow/top/bumps.tcl $(wildcard $(TOP_POWER_SOURCES))
@@ -102,7 +109,7 @@ $(TOP_PNR)/%.png: $(TOP_PNR)/%.odb flow/top/picture.tcl
 
 # the tile's own layout stands in for its abstract
 TOP_TILE_GDS ?= $(dir $(TOP_TILE_LEF))final.gds
-$(TOP_PNR)/final.gds: $(TOP_PNR)/8_finish.odb $(TOP_TILE_GDS) scripts/def_to_gds.py
+$(TOP_PNR)/final.gds: $(TOP_PNR)/9_eco.odb $(TOP_TILE_GDS) scripts/def_to_gds.py
 	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(TOP_PNR)/final.def -rd gds_file=$@ \
 	  -rd block_lefs=$(TOP_TILE_LEF) -rd block_gds=$(TOP_TILE_GDS) \
 	  -r scripts/def_to_gds.py > $(TOP_PNR)/logs/gds.log 2>&1 || { tail -20 $(TOP_PNR)/logs/gds.log; exit 1; }
