@@ -129,8 +129,8 @@ module vlsu_tile_tb;
 
   // compare the outputs of this cycle with the model
   task automatic check_outputs();
-    if (ins_ready !== model_ready)
-      fail($sformatf("ins_ready %b, expected %b", ins_ready, model_ready));
+    if (ins_ready !== (model_ready & {4{rst_n}}))
+      fail($sformatf("ins_ready %b, expected %b with rst_n %b", ins_ready, model_ready & {4{rst_n}}, rst_n));
     if (busy !== model_busy)
       fail($sformatf("busy %b, expected %b", busy, model_busy));
     for (int s = 0; s < 4; s++) begin
@@ -253,7 +253,9 @@ module vlsu_tile_tb;
       end
     end
 
-    admit = ins_valid & ins_ready & {4{rst_n}};
+    // ins_ready follows the new rst_n only after this step, so admission
+    // is taken from the model
+    admit = ins_valid & model_ready & {4{rst_n}};
     for (int s = 0; s < 4; s++) begin
       if (ins_valid[s] && !admit[s]) wait_now[s]++;
       else wait_now[s] = 0;
@@ -319,10 +321,13 @@ module vlsu_tile_tb;
     // reset, then the first cycle after it
     reset_request = 1'b0;
     run_cycles(5);
-    if (ins_ready !== 4'b1111) fail("ins_ready low in reset");
+    #0.1;
+    if (ins_ready !== 4'b0000) fail($sformatf("ins_ready %b in reset", ins_ready));
     reset_request = 1'b1;
-    run_cycles(2);
-    if (ins_ready !== 4'b1111) fail("ins_ready low after reset");
+    run_cycles(1);
+    #0.1;
+    if (ins_ready !== 4'b1111) fail($sformatf("ins_ready %b in the first cycle after reset", ins_ready));
+    run_cycles(1);
 
     // single elements to an idle tile with its clock gated
     mode = 0;
