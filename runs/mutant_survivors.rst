@@ -41,7 +41,40 @@ The equivalence checker compared the stream's RTL with the synthesized netlist o
 
 A simulation of both RTL versions side by side, with the same inputs (Verilator, 20,000 cycles from reset, commands rare, ``count`` random), showed where they part. The random counts complete a command before all of its elements have been handed. The stream then holds no command and the original stops its control clock with elements still in its pending buffer, which it keeps offering on ``hand``, while the mutant hands them on. With counts that follow the handed elements, including counts while no command is held, no cycle differed.
 
-So the stream can show the mutant, but only when its count inputs report completions of elements that it has not handed yet. At the top these inputs are the tiles' completion counts, and a tile counts only requests that it was handed, so by this reading no top-level test can reach the difference. That reading was not proved with a tool, and the survivor stays listed.
+So the stream can show the mutant, but only when its count inputs report completions of elements that it has not handed yet. At the top these inputs are the tiles' completion counts, and a tile counts only requests that it was handed, so by this reading no top-level test can reach the difference.
+
+The unit test of the stream (``make unit``, ``tests/unit/vlsu_stream_tb.sv``) now repeats the case from the repository. It checks the stream against a model of its ports (reset, commands, element order per tile, the first element three cycles after a command, credits, counts and the retire link) and passes on the RTL. Its checks were seen to fail on four altered copies of the stream's RTL: a credit limit of 16, a wrong element address, ``cmd_ready`` high during reset, and ``ret_last`` missing from a completing transfer that had waited. Its last case takes a command of 128 elements at stride 8, all on tile 4, while tile 4's port cannot load, and raises tile 4's count by 8 in each of 16 cycles. The retire link reports the whole command and the stream releases it. Tile 4's port is then free to load for 24 cycles.
+
+==========================  ===============  ==========================
+stream                      cycles handing   distinct elements handed
+==========================  ===============  ==========================
+RTL                         24               1
+``~rst_n`` set to ``1'b1``  24               24
+==========================  ===============  ==========================
+
+The unchanged stream has stopped its control clock and offers the head of its lane again in every cycle, while the mutant hands elements 0 to 23 in turn. The stream test prints these figures (``early_count_offers``, ``early_count_distinct_elements``) and does not judge them, so it passes on the mutant too. No rule of the stream's contract separates the two here. An element leaves the pending buffer as it is moved (Specification, Slice steering), which the unchanged stream does not do, and the mutant hands elements of a command that has already been reported complete. The only rule that the mutant breaks and the RTL keeps is that a stream holding no command changes no state, which describes the gate itself, so a check of it would only record the RTL.
+
+The reading is therefore judged against the mutant itself, by the pair test (``make unit``, ``tests/unit/vlsu_stream_pair_tb.sv``). The build writes a copy of ``rtl/top/vlsu_stream.v`` with the module renamed ``vlsu_stream_mutant`` and the term on line 51 set to ``1'b1``, and stops unless the copy differs from the RTL in exactly those two lines. The testbench drives both streams from the same inputs, each with its own clock gate, and compares every output in every cycle (``hand_data`` also while ``hand`` is low). It judges two things:
+
+- Under legal traffic, in which a tile's count moves only for elements handed to that tile, the two must be equal in every cycle. The traffic follows the stream test: single commands with idle gaps, unit stride, counts held back against the credits, slow tiles, the retire link held off for 400 cycles under queued commands, 600 random commands with gaps in the offers, and four resets in mid-traffic. A difference fails with its cycle, port and both values.
+- The early-count case above, run last on tile 4, must leave the two equal until tile 4's port opens and then part them at ``hand_data[84:68]`` within the first 4 cycles of the open port. Otherwise the test fails.
+
+The case runs last because the pending buffer's entry flops have no reset. After the case, a reset leaves ``hand_data`` different while ``hand`` is low, until new elements overwrite the entries.
+
+The failing runs were built outside the repository with the same Verilator command and a different copy in place of the mutant.
+
+=======================================================  ========================================
+copy beside the RTL                                      result
+=======================================================  ========================================
+``~rst_n`` set to ``1'b1`` (``make unit``)               ``BENCH PASS``: 30,816 cycles compared, 45,255 elements handed, 1,368 cycles with the RTL's control clock stopped, ``hand_data[84:68]`` parts in the second cycle of the open port (0xcfa7 against 0xcfa8)
+the same, Verilator seeds 1 to 30                        ``BENCH PASS`` on every seed, parting in the second cycle of the open port
+unchanged                                                ``BENCH FAIL``: ``early counts, tile 4: no output differs in the first 4 cycles with the port open``
+``~rst_n`` set to ``1'b1``, ``cmd_base`` bit 3 inverted  ``BENCH FAIL``: ``cycle 9: hand_data[16:0] differs: vlsu_stream 0x10aef, vlsu_stream_mutant 0x10aee``
+``~rst_n`` set to ``1'b1``, credit limit 16              ``BENCH FAIL``: ``cycle 895: hand[0] differs: vlsu_stream 0x1, vlsu_stream_mutant 0x0``
+line 51 moved down by one                                build stops: ``vlsu_stream_mutant.v: the mutation did not apply exactly once``
+=======================================================  ========================================
+
+The test shows the reading at the stream's ports. The mutant differs there when the counts run ahead of the handed elements, and in no cycle of the legal traffic. It does not prove that the top's ports can never produce such counts, so the survivor stays listed at the top.
 
 Runs
 ----
