@@ -67,18 +67,34 @@ xcheck:
 		status=$$?; tail -n 5 $(SIM_OUT)/logs/xcheck.log; \
 		test $$status -eq 0 && grep -q "^XCHECK PASS" $(SIM_OUT)/logs/xcheck.log
 
-# unit tests of the tile against its cycle model and of the top with the tile RTL
+# unit tests of the tile against its cycle model, of the top with the tile RTL,
+# of one stream against its port model, and of the stream beside a copy with
+# its control gate held open (the top's surviving mutant). The copy is edited
+# at line 51, so the build stops unless exactly that term has changed.
 UNIT_OUT ?= $(SIM_OUT)/unit
 TILE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vlsu_tile.json"))["files"]))')
+STREAM_RTL_FILES := rtl/common/vlsu_clock_gate.v rtl/top/vlsu_command_link.v rtl/top/vlsu_address_generator.v \
+	rtl/top/vlsu_pending_buffer.v rtl/top/vlsu_steering.v rtl/top/vlsu_retire.v rtl/top/vlsu_stream.v
 
 .PHONY: unit
 unit:
 	mkdir -p $(UNIT_OUT)
+	sed -e 's/^module vlsu_stream (/module vlsu_stream_mutant (/' \
+		-e "51s/holds_command | cmd_take | ~rst_n/holds_command | cmd_take | 1'b1/" \
+		rtl/top/vlsu_stream.v > $(UNIT_OUT)/vlsu_stream_mutant.v
+	test "$$(diff rtl/top/vlsu_stream.v $(UNIT_OUT)/vlsu_stream_mutant.v | grep -c '^>')" -eq 2 \
+		&& test "$$(grep -c "holds_command | cmd_take | 1'b1" $(UNIT_OUT)/vlsu_stream_mutant.v)" -eq 1 \
+		|| { echo "vlsu_stream_mutant.v: the mutation did not apply exactly once"; exit 1; }
 	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_tile_tb -GWINDOW_DEPTH=40 \
 		-Mdir $(UNIT_OUT)/tile -o vlsu_tile_tb $(CELL_MODELS) $(TILE_RTL_FILES) tests/unit/vlsu_tile_tb.sv > $(UNIT_OUT)/tile_build.log 2>&1
 	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_top_tb \
 		-Mdir $(UNIT_OUT)/top -o vlsu_top_tb $(CELL_MODELS) $(RTL_FILES) tests/unit/vlsu_top_tb.sv > $(UNIT_OUT)/top_build.log 2>&1
-	@failed=0; for test in tile top; do \
+	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_stream_tb \
+		-Mdir $(UNIT_OUT)/stream -o vlsu_stream_tb $(CELL_MODELS) $(STREAM_RTL_FILES) tests/unit/vlsu_stream_tb.sv > $(UNIT_OUT)/stream_build.log 2>&1
+	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_stream_pair_tb \
+		-Mdir $(UNIT_OUT)/stream_pair -o vlsu_stream_pair_tb $(CELL_MODELS) $(STREAM_RTL_FILES) $(UNIT_OUT)/vlsu_stream_mutant.v \
+		tests/unit/vlsu_stream_pair_tb.sv > $(UNIT_OUT)/stream_pair_build.log 2>&1
+	@failed=0; for test in tile top stream stream_pair; do \
 		$(UNIT_OUT)/$$test/vlsu_$${test}_tb +verilator+quiet > $(UNIT_OUT)/$$test.log 2>&1; status=$$?; \
 		last=$$(grep -v '^- ' $(UNIT_OUT)/$$test.log | tail -n 1); echo "unit $$test: $$last"; \
 		test $$status -eq 0 && test "$$last" = "BENCH PASS" || failed=1; \
