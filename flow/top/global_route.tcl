@@ -34,6 +34,18 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 strip_buffers
 detailed_placement
 global_route -end_incremental
+
+# The wire-length buffers and hold repair above land on paths that the first
+# setup repair had closed (a retire path of stream 3 lost 60 ps), so setup is
+# repaired once more on the updated global routes. Hold is then measured
+# again on placement parasitics.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -placement
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 check_placement
 global_connect
 check_supplies
