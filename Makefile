@@ -15,7 +15,7 @@ help:
 	@echo "make power-placed idle and one-stream power of the placed tile (tools/power.mk)"
 	@echo "make model        the protocol models (model/model.mk)"
 	@echo "make flat-timing  flat timing of both routed levels (tools/timing.mk)"
-	@echo "make unit         unit tests of the tile and the top (tools/sim.mk)"
+	@echo "make unit         unit tests of the tile, the top and the stream, and the stream beside its surviving mutant (tools/sim.mk)"
 	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the project's own checks"
 
 include tools/synth.mk
@@ -91,18 +91,31 @@ signoff-tile: tile-routed
 signoff-top: tile-routed top-routed
 	signoff run signoff/vlsu_top.toml -j $(SIGNOFF_JOBS)
 
-# every step runs, so that one failure does not hide the others
-SIGNOFF_STEPS := signoff-tile signoff-top own-checks scan-shift xcheck flat-timing
+# Every step runs, so that one failure does not hide the others. The tile is
+# laid out first; its sign-off then runs beside the top's layout, and the
+# top's sign-off beside the checks that need only the layouts. The project's
+# own checks read the top's sign-off, so they come after it.
+SIGNOFF_OUT := build/signoff-steps
+SIGNOFF_STEPS := tile-routed signoff-tile top-routed signoff-top own-checks scan-shift xcheck flat-timing
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed in $$((SECONDS - start)) s"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$step FAILED after $$((SECONDS - start)) s"; \
-	  fi; \
-	done; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.result; \
+	step() { \
+	  for target in "$$@"; do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$target > $(SIGNOFF_OUT)/$$target.log 2>&1; then \
+	      echo "signoff: $$target passed in $$((SECONDS - start)) s" | tee $(SIGNOFF_OUT)/$$target.result; \
+	    else \
+	      echo "signoff: $$target FAILED after $$((SECONDS - start)) s" | tee $(SIGNOFF_OUT)/$$target.result; \
+	      tail -n 20 $(SIGNOFF_OUT)/$$target.log | sed "s/^/  $$target: /"; \
+	    fi; \
+	  done; \
+	}; \
+	step tile-routed; \
+	step signoff-tile & step top-routed & wait; \
+	step signoff-top own-checks & step scan-shift xcheck flat-timing & wait; \
+	passed=$$(cat $(SIGNOFF_OUT)/*.result | grep -c " passed in "); \
+	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	echo "signoff: $$passed passed, $$failed failed"; \
+	grep -h "SIGNOFF " $(SIGNOFF_OUT)/signoff-tile.log $(SIGNOFF_OUT)/signoff-top.log 2>/dev/null; \
 	test $$failed -eq 0
