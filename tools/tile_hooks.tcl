@@ -5,5 +5,14 @@ proc tool_options {command} {
   if {$command eq "clock_tree_synthesis"} {
     return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
   }
+  # On a routed level, repair moves no placed cell, and hold repair pads only
+  # the ends under the margin. Without -hold_missed_only it also kept slack in
+  # hand at ends that met it: 1,028 buffers for 13 ends on the routed top.
+  if {$command eq "eco_repair_timing"} {
+    return {-skip_cell_moves -skip_placing_again}
+  }
+  if {$command eq "eco_hold_repair"} {
+    return {-skip_cell_moves -skip_placing_again -hold_missed_only}
+  }
   return {}
 }
