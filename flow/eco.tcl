@@ -73,9 +73,11 @@ proc eco_round {stage} {
   remove_fillers
   global_route -start_incremental
   if {$electrical_before} { repair_design }
-  if {[llength $ends]} {
-    repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves -skip_placing_again
-    repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves -skip_placing_again
+  if {[lsearch -index 0 $ends setup] >= 0} {
+    repair_timing -setup -setup_margin $::setup_margin {*}[tool_options eco_repair_timing]
+  }
+  if {[lsearch -index 0 $ends hold] >= 0} {
+    repair_timing -hold -hold_margin $::hold_margin {*}[tool_options eco_hold_repair]
   }
 
   # only new and resized cells move in legalization
