@@ -211,6 +211,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the top's floorplan DEF")
     parser.add_argument("--placed", help="the top's placed DEF, for the root gates, strips and scan chains")
+    parser.add_argument("--routed", help="the top's routed DEF, whose bank-port buffers must stand in the floorplan's strips")
     parser.add_argument("--tile-lef", default=str(ROOT / "build/pnr/vlsu_tile/vlsu_tile.lef"))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     options = parser.parse_args()
@@ -229,6 +230,7 @@ def main():
         stages = [("floorplan", read_def(options.def_file))]
         if options.placed:
             stages.append(("placed", read_def(options.placed)))
+        routed = read_def(options.routed) if options.routed else None
     except BadInput as error:
         print(f"FAIL inputs: {error}")
         print("0 passed, 1 failed")
@@ -389,6 +391,44 @@ def main():
                 if flops or end != f"scan_out[{port}]":
                     broken.append(f"u_tile{tile}/scan_out[{chain}] to {end}")
         check("placed tile chains", not broken, f"{TILES * TILE_CHAINS} chains pass straight to the tiles" + (f"; {broken[:4]}" if broken else ""))
+
+    if routed:
+        # routed: every repeater between a bank port and its tile pin stands in a strip
+        boxes = [stages[0][1]["regions"][name]["box"] for name in ("strip_south", "strip_north")
+                 if name in stages[0][1]["regions"]]
+        owner = pin_owner(routed)
+        components = routed["components"]
+        repeaters, unreached, ports = set(), [], 0
+        for port in routed["pins"]:
+            if port.split("[")[0] not in BANK_PORTS:
+                continue
+            ports += 1
+            nets, seen, tile_reached = [owner.get(("PIN", port))], set(), False
+            while nets:
+                net = nets.pop()
+                if net is None or net in seen:
+                    continue
+                seen.add(net)
+                for cell, pin in routed["nets"][net]["ends"]:
+                    if cell == "PIN":
+                        continue
+                    master = components[cell]["master"]
+                    if master == TILE_MASTER:
+                        tile_reached = True
+                    elif REPEATERS.match(master) and cell not in repeaters:
+                        repeaters.add(cell)
+                        nets += [owner.get((cell, other)) for other in ("A", "Y")]
+            if not tile_reached:
+                unreached.append(port)
+
+        def inside(entry):
+            return any(box[0] <= entry["x"] < box[2] and box[1] <= entry["y"] < box[3] for box in boxes)
+
+        outside = sorted(name for name in repeaters if not inside(components[name]))
+        check("routed strips", len(boxes) == 2 and ports and not unreached and not outside,
+              f"{len(repeaters)} repeaters on the paths of {ports} bank ports, all in the strips" if not outside else
+              f"{len(outside)} of {len(repeaters)} repeaters outside the strips: {outside[:4]}"
+              + (f"; ports that reach no tile: {unreached[:4]}" if unreached else ""))
 
     if not options.placed:
         print("SKIP placed checks: no placed DEF given (root gates by region only, strips, scan chains)")
