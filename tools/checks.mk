@@ -10,7 +10,7 @@ CHECK_OUT ?= build/checks
 CHECK_JOBS ?= 3
 CHECK_LIBS = $(shell printf 'source flow/common.tcl\nputs [cell_libraries slow]\n' | tclsh)
 
-.PHONY: own-checks own-figures own-utilization own-power own-ir
+.PHONY: own-checks own-figures own-utilization own-power own-ir own-strips
 
 # clock-gated flops and SLVT share of each level, and the top's root gates
 own-figures:
@@ -27,13 +27,18 @@ own-power:
 	python3 scripts/power_final.py --tile-netlist $(CHECK_TILE)/final.v --tile-spef $(CHECK_TILE)/final.spef \
 	  --top-netlist $(CHECK_TOP)/final.v --top-spef $(CHECK_TOP)/final.spef --work $(CHECK_POWER) --jobs $(CHECK_JOBS)
 
+# the repeaters between each bank port and its tile pin stand in the strips
+own-strips:
+	python3 scripts/check_top_floorplan.py $(CHECK_TOP)/1_floorplan.def --tile-lef $(CHECK_TILE)/vlsu_tile.lef \
+	  --routed $(CHECK_TOP)/final.def
+
 own-ir:
 	python3 scripts/ir_levels.py --tile $(CHECK_IR_TILE) --top $(CHECK_IR_TOP) --top-def $(CHECK_TOP)/final.def \
 	  --pictures $(CHECK_OUT)/ir
 
 # Every check runs, so that one miss does not hide the others, and only the
 # summary lines are shown; the whole output stays in the log.
-OWN_CHECKS := own-figures own-utilization own-power own-ir
+OWN_CHECKS := own-figures own-utilization own-strips own-power own-ir
 
 own-checks:
 	@mkdir -p $(CHECK_OUT); rm -f $(CHECK_OUT)/times.txt; failed=0; \

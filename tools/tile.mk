@@ -109,6 +109,17 @@ $(TILE_PNR)/final.gds: $(TILE_PNR)/11_eco.odb scripts/def_to_gds.py
 	  -r scripts/def_to_gds.py > $(TILE_PNR)/logs/gds.log 2>&1 || { tail -20 $(TILE_PNR)/logs/gds.log; exit 1; }
 	@tail -1 $(TILE_PNR)/logs/gds.log
 
+# The same layout must give the same GDS, or the top's levels check loses the
+# tile's passing run: the tile is written again and both hashes compared.
+GDS_REPEAT_SCRIPT ?= scripts/def_to_gds.py
+.PHONY: gds-repeat
+gds-repeat: $(TILE_PNR)/final.gds
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(TILE_PNR)/final.def -rd gds_file=$(TILE_PNR)/final_again.gds \
+	  -r $(GDS_REPEAT_SCRIPT) > $(TILE_PNR)/logs/gds_again.log 2>&1 || { tail -20 $(TILE_PNR)/logs/gds_again.log; exit 1; }
+	@first=$$(sha256sum < $(TILE_PNR)/final.gds); again=$$(sha256sum < $(TILE_PNR)/final_again.gds); rm -f $(TILE_PNR)/final_again.gds; \
+	if [ "$$first" = "$$again" ]; then echo "PASS gds-repeat: the tile's GDS written twice has one hash, $${first%% *}"; \
+	else echo "FAIL gds-repeat: the tile's GDS written twice has two hashes, $${first%% *} and $${again%% *}"; exit 1; fi
+
 # views of the tile for the top, each corner in a session of its own
 $(TILE_PNR)/vlsu_tile.lef: $(TILE_PNR)/$(TILE_VIEW_STAGE).odb flow/tile/abstract.tcl
 	$(call tile_stage,abstract,flow/tile/abstract.tcl,STAGE=$(TILE_VIEW_STAGE))
