@@ -17,6 +17,7 @@ help:
 	@echo "make flat-timing  flat timing of both routed levels (tools/timing.mk)"
 	@echo "make unit         unit tests of the tile, the top and the stream, and the stream beside its surviving mutant (tools/sim.mk)"
 	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the project's own checks"
+	@echo "make gds-repeat   the tile's GDS written twice must give one hash (tools/tile.mk)"
 
 include tools/synth.mk
 include tools/tile.mk
@@ -96,7 +97,7 @@ signoff-top: tile-routed top-routed
 # top's sign-off beside the checks that need only the layouts. The project's
 # own checks read the top's sign-off, so they come after it.
 SIGNOFF_OUT := build/signoff-steps
-SIGNOFF_STEPS := tile-routed signoff-tile top-routed signoff-top own-checks scan-shift xcheck flat-timing
+SIGNOFF_STEPS := tile-routed signoff-tile top-routed signoff-top own-checks scan-shift xcheck flat-timing gds-repeat
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.result; \
@@ -113,7 +114,7 @@ signoff:
 	}; \
 	step tile-routed; \
 	step signoff-tile & step top-routed & wait; \
-	step signoff-top own-checks & step scan-shift xcheck flat-timing & wait; \
+	step signoff-top own-checks & step scan-shift xcheck flat-timing gds-repeat & wait; \
 	passed=$$(cat $(SIGNOFF_OUT)/*.result | grep -c " passed in "); \
 	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	echo "signoff: $$passed passed, $$failed failed"; \

@@ -52,6 +52,26 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - The M7 strap positions over a tile are fixed in the shared layout settings, the same for all eight instances, and the tile's IR analysis is fed only at those crossings.
      - the tile's sign-off IR check with its feed points at the M6 and M7 crossings, and the top's IR check fed at the bumps.
+   * - R9
+     - The tile's ``ins_ready`` register reset to 1111 and stayed high through the tile's reset while admission was masked by ``rst_n``. A port then showed acceptance during a tile reset and dropped the element offered, and the slice cleared its port register on ``ins_ready``. Nothing was lost only because the tile's reset follows the top's by one cycle.
+     - medium
+     - ``ins_ready`` is the registered value gated by ``rst_n`` at the port, and admission follows the port. This is the tile's one path from an input to an output, so the top keeps 800 ps of ``ins_ready`` instead of 900 (Timing budgets).
+     - the tile's assertion ``ready_low_in_reset`` in every bench run, the tile's unit test, and the ``wake`` and reset runs, whose first requests are unchanged.
+   * - R10
+     - The top's sign-off kept +3.0 ps of hold at the fast corner and flat timing +2.4 ps, on ``bank_cpl_tag`` into a tile's completion register. Both levels repaired hold only on placement parasitics with their margins, and routing took most of the margin, so the routed database never met it.
+     - medium
+     - A repair stage on the routed database of each level reads the extraction at the slow and fast corners, repairs every end under the flow's setup and hold margins and every slew, load or fanout miss, routes the changed nets again and writes the final files.
+     - the stage's table of the ends it touched, before and after (``runs/``), and the hold of both sign-offs and of flat timing at the fast corner.
+   * - R11
+     - The hold buffers of the bank completion inputs of the two east tiles stood in the spine's first row, because the strip fences admitted only the port buffers. Each bit crossed its tile twice on M7, 232 wires of 71 um over ``u_tile3`` and ``u_tile7``.
+     - low
+     - Every buffer that repair adds between a bank port and its tile pin joins that port's strip before legalization.
+     - the routed picture of the top, and the top's floorplan check of the routed layout, which holds every buffer on a bank port's path to its strip.
+   * - R12
+     - The GDS writer stamped the time, so every rebuild of a level changed its hash and the top's ``levels`` check lost the tile's passing run.
+     - low
+     - The GDS is written without time stamps.
+     - ``make gds-repeat``, which writes the tile's layout a second time and compares the two hashes.
 
 Checked and found sound
 -----------------------
