@@ -103,7 +103,10 @@ proc eco_round {stage} {
   }
   set moved_set [dict create]
   foreach name $moved { dict set moved_set $name 1 }
-  set removed [expr {[dict size $cells_before] + [llength $moved] - [dict size $cells_after]}]
+  set removed 0
+  foreach name [dict keys $cells_before] {
+    if {![dict exists $cells_after $name]} { incr removed }
+  }
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
