@@ -1,0 +1,106 @@
+# hand-off folder for chip integration: copies of the final files of both levels, the top's abstract and
+# timing views (laypnr), a read-back of every view (laypnr), the top's view against its own timing, a manifest
+
+HANDOFF ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_TILE_PNR ?= $(TILE_PNR)
+HANDOFF_TOP_PNR ?= $(TOP_PNR)
+HANDOFF_TILE_STAGE ?= 11_eco
+HANDOFF_TOP_STAGE ?= 9_eco
+HANDOFF_CHECK_PORTS ?= cmd_valid[0] bank_req_sel[0] bank_cpl_tag[0] ret_valid[0]
+
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_TILE := $(HANDOFF)/vlsu_tile
+HANDOFF_TOP := $(HANDOFF)/vlsu_top
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_WORK := $(HANDOFF)/work
+
+HANDOFF_TILE_COPIES := $(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_STAGE).odb final.gds final.v final.spef vlsu_tile.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),vlsu_tile_$(corner).lib))
+HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_STAGE).odb final.gds final.v final.spef)
+HANDOFF_TILE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE)/vlsu_tile.$(mode).sdc)
+HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/vlsu_top.$(mode).sdc)
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vlsu_top_$(corner).lib)
+HANDOFF_VIEW_CHECK := $(HANDOFF)/vlsu_top_view_check.txt
+
+# each view is read once: every corner's Liberty with the functional constraints, and the shift constraints at slow
+HANDOFF_READS := $(foreach corner,$(HANDOFF_CORNERS),$(corner)_func) slow_shift
+HANDOFF_READ_BACKS := $(foreach level,vlsu_tile vlsu_top,$(foreach read,$(HANDOFF_READS),$(HANDOFF_WORK)/read_back/$(level)_$(read).ok))
+
+HANDOFF_FILES := $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_SDC) \
+  $(HANDOFF_TOP)/vlsu_top.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_VIEW_CHECK)
+
+.PHONY: handoff handoff-clean
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_READ_BACKS)
+	python3 scripts/handoff_manifest.py $(HANDOFF) --require $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
+
+# log name, script, settings, result; a failed run or an error in its log removes the result
+define handoff_run
+	@mkdir -p $(HANDOFF_LOGS)
+	TOP_RESULTS=$(HANDOFF_TOP) TILE_LEF=$(HANDOFF_TILE)/vlsu_tile.lef TILE_LIB=$(HANDOFF_TILE)/vlsu_tile_slow.lib \
+	  TOP_SDC=constraints/vlsu_top.func.sdc STAGE=$(HANDOFF_TOP_STAGE) THREADS=$(HANDOFF_THREADS) FLOW_HOOKS=tools/top_hooks.tcl $(3) \
+	  laypnr -threads $(HANDOFF_THREADS) -exit $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1).log; rm -f $(4); exit 1; }
+	@if grep -inw "error" $(HANDOFF_LOGS)/$(1).log; then rm -f $(4); exit 1; fi
+endef
+
+# copies
+$(HANDOFF_TILE_COPIES): $(HANDOFF_TILE)/%: $(HANDOFF_TILE_PNR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP_COPIES): $(HANDOFF_TOP)/%: $(HANDOFF_TOP_PNR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/vlsu_tile.%.sdc: constraints/vlsu_tile.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/vlsu_top.%.sdc: constraints/vlsu_top.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the top's abstract, with the tiles as blocks
+$(HANDOFF_TOP)/vlsu_top.lef: $(HANDOFF_TOP)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TILE)/vlsu_tile.lef flow/handoff/top_abstract.tcl
+	$(call handoff_run,abstract,flow/handoff/top_abstract.tcl,ABSTRACT=$@,$@)
+	@test -s $@ || { echo "no $@"; exit 1; }
+	@grep -h "^abstract:" $(HANDOFF_LOGS)/abstract.log
+
+# the top's timing views, each corner in a session of its own with the tile's view of that corner
+$(HANDOFF_TOP)/vlsu_top_%.lib: $(HANDOFF_TOP)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP)/final.spef $(HANDOFF_TILE)/vlsu_tile_%.lib \
+  constraints/vlsu_top.func.sdc flow/handoff/top_views.tcl
+	$(call handoff_run,views_$*,flow/handoff/top_views.tcl,CORNER=$* VIEW_FILE=$@ WORK_DIR=$(HANDOFF_WORK)/views/$* \
+	  SPEF_FILE=$(HANDOFF_TOP)/final.spef CHECK_PORTS='$(HANDOFF_CHECK_PORTS)',$@)
+	@test -s $@ || { echo "no $@"; exit 1; }
+
+$(HANDOFF_VIEW_CHECK): $(HANDOFF_TOP_LIBS) scripts/handoff_view_check.py
+	python3 scripts/handoff_view_check.py $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(HANDOFF_TOP)/vlsu_top_$(corner).lib \
+	  --ports $(HANDOFF_WORK)/views/$(corner)/ports.tsv) -o $@
+
+# read-back of each level's views under a wrapper with the abstract's pins
+$(HANDOFF_WORK)/vlsu_tile_wrapper.v: $(HANDOFF_TILE)/vlsu_tile.lef scripts/handoff_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_wrapper.py $< --macro vlsu_tile -o $@
+
+$(HANDOFF_WORK)/vlsu_top_wrapper.v: $(HANDOFF_TOP)/vlsu_top.lef scripts/handoff_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_wrapper.py $< --macro vlsu_top -o $@
+
+# level, corner, mode
+define handoff_read_back
+$(HANDOFF_WORK)/read_back/$(1)_$(2)_$(3).ok: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1).$(3).sdc \
+  $(HANDOFF_WORK)/$(1)_wrapper.v flow/handoff/read_back.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_run,read_back_$(1)_$(2)_$(3),flow/handoff/read_back.tcl,DESIGN=$(1) CORNER=$(2) \
+	  ABSTRACT=$(HANDOFF)/$(1)/$(1).lef VIEW=$(HANDOFF)/$(1)/$(1)_$(2).lib SDC_FILE=$(HANDOFF)/$(1)/$(1).$(3).sdc \
+	  WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v,$$@)
+	@grep -h "^read back:" $(HANDOFF_LOGS)/read_back_$(1)_$(2)_$(3).log > $$@
+endef
+$(foreach level,vlsu_tile vlsu_top,$(foreach read,$(HANDOFF_READS),\
+  $(eval $(call handoff_read_back,$(level),$(word 1,$(subst _, ,$(read))),$(word 2,$(subst _, ,$(read)))))))
+
+handoff-clean:
+	rm -rf $(HANDOFF)
