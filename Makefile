@@ -17,6 +17,7 @@ help:
 	@echo "make flat-timing  flat timing of both routed levels (tools/timing.mk)"
 	@echo "make unit         unit tests of the tile, the top and the stream, and the stream beside its surviving mutant (tools/sim.mk)"
 	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the project's own checks"
+	@echo "make handoff      final files, views and manifest of both levels in build/handoff (tools/handoff.mk)"
 	@echo "make gds-repeat   the tile's GDS written twice must give one hash (tools/tile.mk)"
 
 include tools/synth.mk
@@ -28,6 +29,7 @@ include tools/scan.mk
 include tools/sim.mk
 include tools/power.mk
 include tools/ci.mk
+include tools/handoff.mk
 include model/model.mk
 
 # function checks of each level
