@@ -307,7 +307,7 @@ Top clock tree and routing
 
 ``scan_en`` has a buffer tree of its own, built ahead of the clock tree: its pins are halved along the longer side until no group has more than 16, and each group's ``BUFx4`` stands in the middle of its pins. Its setup into both clocks' flops is taken over the shift period.
 
-Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Each scan chain is then stitched again over its own column of flops, in the order of a depth-first walk of the tree that takes the later branch, and within a leaf the later flop, first. A scan link has no logic between one flop's ``QN`` and the next one's ``SI``, so its hold at the fast corner is about 20 ps plus the skew between the two flops. In this order most links share their clock path down to the leaf and few need a hold buffer (71 of 5,162 in the routed top). Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, on placement parasitics. On the global routes setup is repaired again. Slew, load and hold are repaired again too, but on placement parasitics, with every wire over 100 um buffered. The global routes price the tree's wires about 80 ps later at the top's registers than extraction of the routed tree, and more on the top's long branches than on the tiles', so hold repair on them padded the bank outputs and scan links for skew that routing does not give, and design repair on them buffered thousands of nets into the tiles that met every limit. Wires of 120 to 140 um that the router led along M2 and M3 came out with twice the slew of their placement estimates, which sets the length limit. Detailed routing starts only with hold met on placement parasitics and setup no worse than -25 ps on the global routes. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS.
+Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Each scan chain is then stitched again over its own column of flops, in the order of a depth-first walk of the tree that takes the later branch, and within a leaf the later flop, first. A scan link has no logic between one flop's ``QN`` and the next one's ``SI``, so its hold at the fast corner is about 20 ps plus the skew between the two flops. In this order most links share their clock path down to the leaf and few need a hold buffer (71 of 5,162 in the routed top). Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, on placement parasitics. On the global routes setup is repaired again. Slew, load and hold are repaired again too, but on placement parasitics, with every wire over 100 um buffered, and setup once more on the updated global routes, since the wire-length buffers and hold buffers land on paths that the first repair had closed. Every buffer that these repairs add between a bank port and its tile pin joins the port's strip, so that it stands beside its port buffer and the bit runs straight from strip to tile. The global routes price the tree's wires about 80 ps later at the top's registers than extraction of the routed tree, and more on the top's long branches than on the tiles', so hold repair on them padded the bank outputs and scan links for skew that routing does not give, and design repair on them buffered thousands of nets into the tiles that met every limit. Wires of 120 to 140 um that the router led along M2 and M3 came out with twice the slew of their placement estimates, which sets the length limit. Detailed routing starts only with hold met on placement parasitics and setup no worse than -25 ps on the global routes. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS. It is written without time stamps, so that the same layout gives the same file.
 
 The flow's figures are from its own extraction, and sign-off's from its slack, electrical and clocks groups, which pass.
 
@@ -325,9 +325,18 @@ clock skew, port skew           44 ps, 26 ps
 
 Of the 30,166 cells of the top's own, 2,294 are port buffers, one on every port that switches, and 644 are hold buffers. The thinnest hold is on ``bank_cpl_tag`` through its port buffer into a tile's completion register, which meets its margin on placement parasitics and so gets no hold buffer.
 
+Repair on extracted wires
+-------------------------
+
+The stages before routing repair on placement and global-route parasitics, which price routed wires differently, so each level ends with a repair stage on its routed database (``11_eco`` for the tile, ``9_eco`` for the top). It reads the finish stage's extraction at the slow and fast corners and lists every end under the flow's margins: setup at the slow corner under 20 ps, hold at either corner under the level's hold margin (25 ps in the tile, 15 ps at the top). Slew, load or fanout misses are repaired first, then setup and hold, each only if an end misses it. No placed cell moves: the new and resized cells alone are legalized, only the nets whose pins changed or moved lose their wires and are routed again, and the rest of the routing stays. The stage then fills the rows again, extracts, times both corners once more and writes the final netlist, DEF, SPEF and constraints, from which the GDS, the tile's views and sign-off are made. Its table of the ends that it touched, before and after, and of the cells it added is ``reports/11_eco_ends.txt`` and ``reports/9_eco_ends.txt`` in each level's results.
+
+In the tile, the path from ``rst_n`` through the port's reset gate to ``ins_ready`` cannot reach the setup margin. Its input and output budgets leave 1,250 - 38 - 250 - 800 = 162 ps at the slow corner, less the clock's derate between the two mean-arrival references (about 37 ps), and the hold check at the fast corner asks for a hold buffer on it. The path keeps about 16 ps of setup, and the repair stage leaves it as it is.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 19cd798. The tile at that commit passed its whole sign-off, and the outline that its routed utilization of 54% gives, 105.984 x 70.740 um (7,497.3 um2), is held as a goal of the tile's sign-off. The tile was first signed off on the next larger outline, 107.136 x 71.280 um, at 53.0%, and laid out again on this one with the same netlist (``runs/tile_outline_smaller.rst``). A later change to ``rtl/`` needs a reason from a sign-off report, the design review table or a failing test, given in its commit message, and is followed by the whole flow and sign-off of every level.
 
-One such change was made after the freeze. Commits e0c09b3 and cd34a8c arm the tile's assertions only once the tile has been held in reset at four clock edges in a row. The reason was the top's first whole sign-off, whose gate simulation failed in every run: with the top as a netlist, the tile's reset comes from flops that start at random, and the assertions compared random flops before the first reset. No logic reads the flags that arm them, and the synthesized netlists of both levels are the same, byte for byte, as those of 19cd798. The tile's sixth whole sign-off passed on the changed RTL.
+Two such changes were made after the freeze. First, commits e0c09b3 and cd34a8c arm the tile's assertions only once the tile has been held in reset at four clock edges in a row. The reason was the top's first whole sign-off, whose gate simulation failed in every run: with the top as a netlist, the tile's reset comes from flops that start at random, and the assertions compared random flops before the first reset. No logic reads the flags that arm them, and the synthesized netlists of both levels are the same, byte for byte, as those of 19cd798. The tile's sixth whole sign-off passed on the changed RTL.
+
+Second, commit e9b17c4 holds the tile's ``ins_ready`` low while its ``rst_n`` is low (Design review, R9), and 4e4f569 adds the tile's assertion ``ready_low_in_reset`` on it. The reason was a review of the tile interface: the port showed acceptance during a tile reset. The tile's netlist gains the reset gate on the port, and the tile's budget for ``ins_ready`` changed with it (Timing budgets). Both levels were laid out again and signed off whole on the changed RTL.
