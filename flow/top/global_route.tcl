@@ -37,11 +37,13 @@ global_route -end_incremental
 
 # The wire-length buffers and hold repair above land on paths that the first
 # setup repair had closed (a retire path of stream 3 lost 60 ps), so setup is
-# repaired once more on the updated global routes. Hold is then measured
-# again on placement parasitics.
+# repaired once more on the updated global routes. That repair also pads hold
+# where it took some, so its buffers join the strips too. Hold is then
+# measured again on placement parasitics.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+strip_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -placement
