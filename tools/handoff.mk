@@ -1,5 +1,6 @@
 # hand-off folder for chip integration: copies of the final files of both levels, the top's abstract and
-# timing views (laypnr), a read-back of every view (laypnr), the top's view against its own timing, a manifest
+# timing views (laypnr), a read-back of every view (laypnr), the top's view against its own timing, the
+# timing of scan_en over the shift period (laypnr), power by level and run, drop maps, a manifest
 
 HANDOFF ?= build/handoff
 HANDOFF_THREADS ?= 4
@@ -8,6 +9,12 @@ HANDOFF_TOP_PNR ?= $(TOP_PNR)
 HANDOFF_TILE_STAGE ?= 11_eco
 HANDOFF_TOP_STAGE ?= 9_eco
 HANDOFF_CHECK_PORTS ?= cmd_valid[0] bank_req_sel[0] bank_cpl_tag[0] ret_valid[0]
+HANDOFF_IR_TILE ?= build/signoff/vlsu_tile
+HANDOFF_IR_TOP ?= build/signoff/vlsu_top
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+HANDOFF_POWER_WORK ?= build/power/handoff
+HANDOFF_POWER_JOBS ?= 3
+HANDOFF_POWER_REUSE ?=
 
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -23,15 +30,24 @@ HANDOFF_TILE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE)/vlsu_tile.$(
 HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/vlsu_top.$(mode).sdc)
 HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vlsu_top_$(corner).lib)
 HANDOFF_VIEW_CHECK := $(HANDOFF)/vlsu_top_view_check.txt
+HANDOFF_SCAN_ENABLE := $(HANDOFF)/vlsu_top_scan_enable.txt
+HANDOFF_POWER := $(HANDOFF)/power
+HANDOFF_POWER_RUNS := workload idle one_stream
+HANDOFF_POWER_FILES := $(HANDOFF_POWER)/summary.txt \
+  $(foreach run,$(HANDOFF_POWER_RUNS),$(foreach level,vlsu_top vlsu_tile block,$(HANDOFF_POWER)/$(run)_$(level).txt))
+HANDOFF_IR := $(HANDOFF)/ir
+HANDOFF_IR_FILES := $(HANDOFF_IR)/summary.txt \
+  $(foreach level,vlsu_tile vlsu_top,$(foreach rail,VDD VSS,$(HANDOFF_IR)/$(level)_$(rail).png))
 
 # each view is read once: every corner's Liberty with the functional constraints, and the shift constraints at slow
 HANDOFF_READS := $(foreach corner,$(HANDOFF_CORNERS),$(corner)_func) slow_shift
 HANDOFF_READ_BACKS := $(foreach level,vlsu_tile vlsu_top,$(foreach read,$(HANDOFF_READS),$(HANDOFF_WORK)/read_back/$(level)_$(read).ok))
 
 HANDOFF_FILES := $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_SDC) \
-  $(HANDOFF_TOP)/vlsu_top.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_VIEW_CHECK)
+  $(HANDOFF_TOP)/vlsu_top.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_VIEW_CHECK) $(HANDOFF_SCAN_ENABLE) $(HANDOFF_POWER_FILES) \
+  $(HANDOFF_IR_FILES)
 
-.PHONY: handoff handoff-clean
+.PHONY: handoff handoff-clean handoff-ir
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_READ_BACKS)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --require $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
@@ -101,6 +117,41 @@ $(HANDOFF_WORK)/read_back/$(1)_$(2)_$(3).ok: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)
 endef
 $(foreach level,vlsu_tile vlsu_top,$(foreach read,$(HANDOFF_READS),\
   $(eval $(call handoff_read_back,$(level),$(word 1,$(subst _, ,$(read))),$(word 2,$(subst _, ,$(read)))))))
+
+# scan_en over the shift period, both levels flat, one corner a session
+$(HANDOFF_WORK)/scan_enable/%.txt: $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_TILE)/final.v \
+  $(HANDOFF_TILE)/final.spef constraints/vlsu_top.func.sdc flow/handoff/scan_enable.tcl
+	@mkdir -p $(@D)
+	$(call handoff_run,scan_enable_$*,flow/handoff/scan_enable.tcl,CORNER=$* REPORT_FILE=$@ \
+	  TOP_NETLIST=$(HANDOFF_TOP)/final.v TOP_SPEF=$(HANDOFF_TOP)/final.spef \
+	  TILE_NETLIST=$(HANDOFF_TILE)/final.v TILE_SPEF=$(HANDOFF_TILE)/final.spef,$@)
+	@test -s $@ || { echo "no $@"; exit 1; }
+	@grep -h "^scan_en: \(insertion\|setup\|hold\)" $(HANDOFF_LOGS)/scan_enable_$*.log
+
+$(HANDOFF_SCAN_ENABLE): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/scan_enable/$(corner).txt)
+	cat $^ > $@
+
+# power of each level in the bench's idle, one-stream and workload runs
+# The simulation takes about 40 minutes and the three timer sessions, side by
+# side, another 30. HANDOFF_POWER_REUSE=1 reports on an earlier call's work
+# and fails when the netlists or parasitics have changed since.
+$(HANDOFF_POWER_FILES) &: $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_TILE)/final.v \
+  $(HANDOFF_TILE)/final.spef scripts/power_reports.py flow/handoff/power_levels.tcl
+	python3 scripts/power_reports.py --tile-netlist $(HANDOFF_TILE)/final.v --tile-spef $(HANDOFF_TILE)/final.spef \
+	  --top-netlist $(HANDOFF_TOP)/final.v --top-spef $(HANDOFF_TOP)/final.spef --work $(HANDOFF_POWER_WORK) \
+	  --out $(HANDOFF_POWER) --commit $(HANDOFF_COMMIT) --jobs $(HANDOFF_POWER_JOBS) $(if $(HANDOFF_POWER_REUSE),--reuse)
+
+# drop maps of both levels from their sign-off ir runs, read again on every call
+$(HANDOFF_IR_FILES): handoff-ir
+
+handoff-ir:
+	@mkdir -p $(HANDOFF_IR)
+	@rm -f $(HANDOFF_IR_FILES)
+	python3 scripts/ir_levels.py --tile $(HANDOFF_IR_TILE) --top $(HANDOFF_IR_TOP) --top-def $(HANDOFF_TOP_PNR)/final.def \
+	  --pictures $(HANDOFF_IR) > $(HANDOFF_IR)/levels.log; status=$$?; cat $(HANDOFF_IR)/levels.log; \
+	  { echo "sign-off ir runs $(HANDOFF_IR_TILE) and $(HANDOFF_IR_TOP), layouts of commit $(HANDOFF_COMMIT)"; \
+	    cat $(HANDOFF_IR)/levels.log; } > $(HANDOFF_IR)/summary.txt; rm -f $(HANDOFF_IR)/levels.log; \
+	  if [ $$status -ne 0 ]; then rm -f $(HANDOFF_IR_FILES); exit 1; fi
 
 handoff-clean:
 	rm -rf $(HANDOFF)
