@@ -126,8 +126,8 @@ growth ``g``                 0.142 (routed run nearest the target)
 core area needed             7133 um2
 die                          105.984 x 70.740 um (1.498:1)
 core                         103.788 x 68.580 um, 7117.8 um2
-utilization after placement  51.7%
-utilization after routing    54.1%
+utilization after placement  51.7% (commit 1adbf65)
+utilization after routing    53.9% (closing run, db9510c)
 ===========================  =====================================
 
 The outlines on either side, 105.408 x 70.200 um and 107.136 x 71.280 um, would give 54.8% and 53.1% by the same rule, and the second routed at 53.0%.
@@ -309,21 +309,21 @@ Top clock tree and routing
 
 Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Each scan chain is then stitched again over its own column of flops, in the order of a depth-first walk of the tree that takes the later branch, and within a leaf the later flop, first. A scan link has no logic between one flop's ``QN`` and the next one's ``SI``, so its hold at the fast corner is about 20 ps plus the skew between the two flops. In this order most links share their clock path down to the leaf and few need a hold buffer (71 of 5,162 in the routed top). Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, on placement parasitics. On the global routes setup is repaired again. Slew, load and hold are repaired again too, but on placement parasitics, with every wire over 100 um buffered, and setup once more on the updated global routes, since the wire-length buffers and hold buffers land on paths that the first repair had closed. Every buffer that these repairs add between a bank port and its tile pin joins the port's strip, so that it stands beside its port buffer and the bit runs straight from strip to tile. The global routes price the tree's wires about 80 ps later at the top's registers than extraction of the routed tree, and more on the top's long branches than on the tiles', so hold repair on them padded the bank outputs and scan links for skew that routing does not give, and design repair on them buffered thousands of nets into the tiles that met every limit. Wires of 120 to 140 um that the router led along M2 and M3 came out with twice the slew of their placement estimates, which sets the length limit. Detailed routing starts only with hold met on placement parasitics and setup no worse than -25 ps on the global routes. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS. It is written without time stamps, so that the same layout gives the same file.
 
-The flow's figures are from its own extraction, and sign-off's from its slack, electrical and clocks groups, which pass.
+The flow's figures are from its own extraction after the repair on extracted wires, and sign-off's from the closing run on commit db9510c (``runs/closing_run.rst``).
 
 ==============================  =============================
 figure                          routed top
 ==============================  =============================
-cells, with taps                31,309 (6.1% SLVT without taps)
-setup WNS at SS                 +88.9 ps, TNS 0
-hold WNS at FF                  +0.9 ps
+cells, with taps                31,113 (6.0% SLVT without taps)
+setup WNS at SS                 +130.9 ps, TNS 0
+hold WNS at FF                  +15.0 ps
 router violations, DRC          0, 0
-wire length                     367 mm
-sign-off setup, hold            +87.4 ps, +3.0 ps
-clock skew, port skew           44 ps, 26 ps
+wire length                     355 mm
+sign-off setup, hold            +129.8 ps, +12.9 ps
+clock skew, port skew           38 ps, 23 ps
 ==============================  =============================
 
-Of the 30,166 cells of the top's own, 2,294 are port buffers, one on every port that switches, and 644 are hold buffers. The thinnest hold is on ``bank_cpl_tag`` through its port buffer into a tile's completion register, which meets its margin on placement parasitics and so gets no hold buffer.
+Of the 29,970 cells of the top's own, 2,303 are port buffers and 358 are hold buffers (counted by name in the final DEF). The repair on extracted wires padded 53 ends under 15 ps at the fast corner, most of them ``bank_cpl_tag`` into tiles 0 and 4, with two buffers and 52 resized cells. Sign-off's thinnest hold, +12.9 ps, is on ``scan_in[0]`` into the first flop of chain 0, which the flow's timer puts above the margin.
 
 Repair on extracted wires
 -------------------------
@@ -335,7 +335,7 @@ In the tile, the path from ``rst_n`` through the port's reset gate to ``ins_read
 RTL freeze
 ----------
 
-The RTL is frozen at commit 19cd798. The tile at that commit passed its whole sign-off, and the outline that its routed utilization of 54% gives, 105.984 x 70.740 um (7,497.3 um2), is held as a goal of the tile's sign-off. The tile was first signed off on the next larger outline, 107.136 x 71.280 um, at 53.0%, and laid out again on this one with the same netlist (``runs/tile_outline_smaller.rst``). A later change to ``rtl/`` needs a reason from a sign-off report, the design review table or a failing test, given in its commit message, and is followed by the whole flow and sign-off of every level.
+The RTL is frozen at commit 19cd798. The tile at that commit passed its whole sign-off, and the outline that its routed utilization of 54% gives, 105.984 x 70.740 um (7,497.3 um2), is a goal of the tile in the specification's limits. The tile was first signed off on the next larger outline, 107.136 x 71.280 um, at 53.0%, and laid out again on this one with the same netlist (``runs/tile_outline_smaller.rst``). A later change to ``rtl/`` needs a reason from a sign-off report, the design review table or a failing test, given in its commit message, and is followed by the whole flow and sign-off of every level.
 
 Two such changes were made after the freeze. First, commits e0c09b3 and cd34a8c arm the tile's assertions only once the tile has been held in reset at four clock edges in a row. The reason was the top's first whole sign-off, whose gate simulation failed in every run: with the top as a netlist, the tile's reset comes from flops that start at random, and the assertions compared random flops before the first reset. No logic reads the flags that arm them, and the synthesized netlists of both levels are the same, byte for byte, as those of 19cd798. The tile's sixth whole sign-off passed on the changed RTL.
 
