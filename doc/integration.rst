@@ -1,0 +1,183 @@
+Integration
+===========
+
+The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. The figures below come from the layouts of the closing run on commit db9510c (tile at stage ``11_eco``, top at ``9_eco``), whose sign-off passed at both levels. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 446.976 x 172.800 um and is placed in R0. In any other orientation its bumps would leave the chip's bump grid (Bumps). The tiles stand in two rows, tiles 4 to 7 in the north row and tiles 0 to 3 mirrored in the south row, with the spine between them (Specification, Top floorplan).
+
+==================================  =========  ======  ===========================================================
+pins                                edge       layer   place
+==================================  =========  ======  ===========================================================
+``clk``                             west       M6      y = 93.456 um
+``cfg_clk``                         west       M6      y = 83.088 um
+``rst_n``, ``cfg_rst_n``            west       M4, M6  y = 81.804 um and 82.064 um
+``scan_en``                         west       M4      y = 92.460 um
+``cmd_*``, ``ret_*``, ``cfg_*``     west       M4, M6  y = 73.4 to 99.4 um, across the spine
+``scan_in``, ``scan_out``           west       M4, M6  among the sequencer ports
+``bank_*`` of tiles 4 to 7          north      M5      tile ``t`` from x = 4.608 + 110.592 (t - 4) um
+``bank_*`` of tiles 0 to 3          south      M5      tile ``t`` from x = 4.608 + 110.592 t um
+``VDD``, ``VSS``                    top        M9      the bump straps (Bumps)
+==================================  =========  ======  ===========================================================
+
+Global bank ``b`` belongs to tile ``b mod 8`` (Interface, Top-level ports), and its pins lie on the block's edge in front of that tile over the tile's 105.984 um, in bank order west to east, each bank's request and completion pins together (Specification, Pins). The exact pin shapes are in the abstract (``vlsu_top.lef``).
+
+Layers
+------
+
+The tiles route signals on M2 to M6 and the top on M2 to M7. M1 and M2 carry the rails, M5 to M7 the grid, and M8 and M9 only the supply bands under the bumps (Specification, Top power grid). The abstract blocks M1 to M9 over the whole die, so no layer is left free over the block for the chip's wires, and only the bumps stand above it.
+
+Bumps
+-----
+
+The block takes its supply from bumps on a 50 um grid, 25 um in from its lower left corner in both directions, nine columns by three rows. A bump is VDD where the sum of its column and row index is even, which gives 14 VDD and 13 VSS bumps, each fed through 20 um square pads onto the M9 straps below it. The chip must place the block so that these 27 sites fall on its own grid with the same polarity.
+
+========  ====  ====  ====  ====  ====  ====  ====  ====  ====
+y \\ x    25    75    125   175   225   275   325   375   425
+========  ====  ====  ====  ====  ====  ====  ====  ====  ====
+125 um    VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD
+75 um     VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS
+25 um     VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD
+========  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+Clocks
+------
+
+``clk`` enters at the west end of the spine and drives one tree through the top's group gates and the tiles' root gates to every register of both levels (Specification, Top clock tree and routing). Its insertion delay, from the pin to the registers' clock pins on the extracted layouts of both levels without derate, is:
+
+===========================  ==============  ==============  ==============  ====================
+corner                       clk, min        clk, mean       clk, max        cfg_clk, mean
+===========================  ==============  ==============  ==============  ====================
+slow (SS, 0.63 V, 100 C)     388 ps          411 ps          443 ps          95 ps
+typical (TT, 0.7 V, 25 C)    290 ps          309 ps          332 ps          69 ps
+fast (FF, 0.77 V, 0 C)       234 ps          252 ps          271 ps          54 ps
+===========================  ==============  ==============  ==============  ====================
+
+The port budgets count from the mean arrival at the block's registers (Specification, Top clock tree and routing). The chip's tree must therefore deliver its clock to the sequencer's and the scratchpad's registers about one mean insertion delay after the edge at the block's pin, and any difference comes out of the outside budgets below. The block's timing holds 38 ps of setup and 8 ps of hold uncertainty, with a 5% derate on cells and nets. The jitter of the chip's clock source and the chip tree's skew between this pin and the registers that the block talks to must fit within that uncertainty.
+
+``cfg_clk`` (100 MHz) is asynchronous to ``clk``. Every crossing between the two is synchronized inside the block and bounded there, so the chip must declare the two clocks asynchronous and time no path between them. Scan shift runs both clocks at 100 MHz.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and are synchronized inside, each in its own domain. They may be asserted in any order and at any time, and either may be released first. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles, and both clocks must run while their reset is low (Interface, Resets). The block bounds the path from each reset pin to its synchronizer at 750 ps and needs no timing of the reset at the chip.
+
+Port budgets
+------------
+
+The budgets are the time that the chip may spend outside the block, counted from the clock edge at the block's registers (Specification, Timing budgets). The block was timed with the drivers and loads below at its ports.
+
+=========================================  ======  ==================  ===================  =======
+ports                                      mode    outside, in         outside, out         load
+=========================================  ======  ==================  ===================  =======
+``cmd_*``, ``ret_*``                       func    0.5 ns              0.5 ns               4 fF
+``bank_req_*``                             func                        0.68 ns              10 fF
+``bank_cpl_*``                             func    0.625 ns                                 10 fF
+``cfg_*``                                  func    4.5 ns on cfg_clk   4.5 ns on cfg_clk    4 fF
+``scan_in``, ``scan_out``                  func    40% of the period   40% of the period    4 fF
+every port                                 shift   40% of 10 ns        40% of 10 ns         as in func
+=========================================  ======  ==================  ===================  =======
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` on the ``bank_*`` ports and by a ``BUFx2_ASAP7_75t_R`` on every other port. Scan chain 3 is timed on ``cfg_clk`` and the other chains on ``clk``.
+
+Scratchpad
+----------
+
+Each bank port carries at most one request per cycle. The scratchpad must return every request's tag exactly once, on the same bank, a fixed number of cycles ``L`` after the request, with ``L`` between 1 and 8 and the same for every request (Interface, Bank requests and completions). It must not interpret the tag. After a core reset it must return no completion for a request made before the reset, which the minimum length of ``rst_n`` allows for ``L`` up to 8 (Interface, Resets).
+
+Scan
+----
+
+The block has 52 chains of ``SDFH`` flip-flops. Chain ``4 + 6t + c`` is chain ``c`` of tile ``t`` (Interface, Top-level ports). The lengths are those traced in the final layouts.
+
+==========  ========  =============  ======================================
+chains      clock     length         flip-flops
+==========  ========  =============  ======================================
+0, 1, 2     clk       1694, 1694,    the top's, in three columns west to
+                      1695           east
+3           cfg_clk   79             the control port's configuration side
+4 to 51     clk       583 or 584     chain ``c`` of a tile has 583 for
+                                     ``c`` = 0 and 584 otherwise
+==========  ========  =============  ======================================
+
+Both clocks shift at 100 MHz, so the longest chain loads in 1695 cycles (17.0 us). No chain mixes the clocks and the block has no lockup latch, so a chip chain that joins chain 3 to a ``clk`` chain needs one between them.
+
+``scan_en`` changes only between shift and capture, and neither sign-off mode times that change. The block's own timing script (``vlsu_top_scan_enable.txt`` in the hand-off folder) times it on the extracted layouts of both levels as data launched at the ``clk`` edge at the block's pin, with the shift period of 10 ns for its setup. The pin must have settled by the time given before the capture edge of ``clk``, and must not change until the time given after the last shift edge.
+
+===========================  ====================  ======================  =====================
+corner                       settled before the    settled before the      no change until after
+                             ``clk`` capture edge  ``cfg_clk`` capture     the last ``clk`` shift
+                                                   edge                    edge
+===========================  ====================  ======================  =====================
+slow (SS, 0.63 V, 100 C)     1.13 ns               0.61 ns                 0.15 ns
+typical (TT, 0.7 V, 25 C)    0.75 ns               0.41 ns                 0.13 ns
+fast (FF, 0.77 V, 0 C)       0.56 ns               0.30 ns                 0.12 ns
+===========================  ====================  ======================  =====================
+
+The latest setup is at the test enable of a window clock gate inside a tile (``u_tile2/u_window.g_entry[20].u_gate.u_cell/SE``), behind the tile's own ``scan_en`` buffers. The hold figure is the ``clk`` insertion delay less the shortest ``scan_en`` path, worst at ``u_control_core.ack_q$_DFF_P_/SE``. Over all corners ``scan_en`` must therefore settle 1.13 ns before the capture edge and change no earlier than 0.15 ns after the last shift edge, both at the block's pins. Outside those times it may change at any point of the shift period.
+
+Views
+-----
+
+===============================  ====================================  ===========================================
+file                             corner or mode                        use
+===============================  ====================================  ===========================================
+``vlsu_top.lef``                                                       abstract: outline, pins, obstructions
+``vlsu_top_slow.lib``            SS, 0.63 V, 100 C                     setup
+``vlsu_top_fast.lib``            FF, 0.77 V, 0 C                       hold
+``vlsu_top_typical.lib``         TT, 0.7 V, 25 C                       power and typical timing
+``vlsu_top.func.sdc``            functional mode                       constraints of the block's own sign-off
+``vlsu_top.shift.sdc``           scan shift                            the same in shift
+``final.v``, ``final.spef``      both levels                           netlist and extracted parasitics
+``final.gds``                    the top with the tiles merged         layout
+===============================  ====================================  ===========================================
+
+The tile's own files stand beside them in ``vlsu_tile/`` and are needed only to time or simulate the block flat. The output arcs of the top's Liberty views leave out the 5% derate, which the block's own timing applies: at ``bank_req_sel[0]`` the slow view gives 648.5 ps where the full timing gives 681.0 ps (``vlsu_top_view_check.txt``). The chip must apply its own derate to these arcs. Input arcs agree with the full timing.
+
+Power
+-----
+
+The power runs are the testbench's idle run (clock running, no streams), its one-stream run (one unit-stride stream) and its workload (four streams of mixed strides with every bank port busy). Each is simulated on the final netlists of both levels and reported by the timer at the typical corner, where the power budgets are set, with both levels' extracted parasitics. The clock network is the gates, buffers and inverters between the clock pins and the registers, the root gates of the tiles included in the top's figure, and the other three columns leave it out.
+
+==============  ========================  ========  =========  =======  =======  =======
+run             level                     internal  switching  leakage  clock    total
+==============  ========================  ========  =========  =======  =======  =======
+``idle``        ``vlsu_top``, own cells   0.863     0.957      0.044    0.744    2.608
+``idle``        each tile, mean           0.069     0.026      0.010    0.004    0.110
+``idle``        block                     1.417     1.168      0.128    0.775    3.489
+``one_stream``  ``vlsu_top``, own cells   1.854     1.521      0.042    1.492    4.909
+``one_stream``  each tile, mean           0.752     0.379      0.010    0.872    2.013
+``one_stream``  block                     7.869     4.551      0.122    8.470    21.012
+``workload``    ``vlsu_top``, own cells   4.698     3.744      0.032    2.523    10.997
+``workload``    each tile, mean           2.001     1.570      0.009    1.234    4.814
+``workload``    block                     20.705    16.304     0.108    12.393   49.511
+==============  ========================  ========  =========  =======  =======  =======
+
+All figures are in mW, at the typical corner, on the final netlists of the closing run's layouts (commit db9510c). The eight tiles differ by at most 0.7% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 7.0% of its full-load power in the idle run and 42.4% with one stream.
+
+IR drop
+-------
+
+The static drop of each level comes from its sign-off run at the workload's power, and the two levels' drops are added and scaled to 1.25 times full load. The maps are ``ir/vlsu_top_VDD.png`` and its neighbours in the hand-off folder.
+
+=====  ==============  ===========================  ===============  =====================  =======
+rail   inside a tile   bumps to the tile's pins     the top's worst  both levels at 1.25x   limit
+=====  ==============  ===========================  ===============  =====================  =======
+VDD    1.90 mV         4.11 mV (``u_tile4``)        4.11 mV          1.07%                  3%
+VSS    1.66 mV         3.41 mV (``u_tile4``)        3.69 mV          0.90%                  3%
+=====  ==============  ===========================  ===============  =====================  =======
+
+Both runs are the whole sign-offs of the closing run on commit db9510c, with each tile drawing 4.41 mW in the top's analysis. Each level also meets its own share: the tile 0.27% and 0.24% of its 0.6%, the top 0.59% and 0.53% of its 1.8% (Specification, Top power grid).
+
+Open
+----
+
+One mutant of the top survives its tests: stream 1's control clock gate held open. No test at the block's ports is known to see it, but that is not proved with a tool.
+
+Hold has a small margin at the fast corner: +12.9 ps at worst in the top's sign-off (``scan_in[0]`` into the first flip-flop of chain 0), 8 ps of uncertainty included, and +13.9 ps in flat timing of both levels.
+
+Neither sign-off mode times the change of ``scan_en``. The layout constraints time it over the shift period, and the figures under Scan come from the hand-off's own script.
+
+The delivered constraints take the reference for their port delays (the register nearest the mean clock arrival) from the sign-off command's SDC helper, which they source. The chip needs that helper, or must replace the reference with its own clock latency at the pins, before it reads them.
