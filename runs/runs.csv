@@ -38,3 +38,9 @@ vlsu_top_outline_54,2026-12-24,vlsu_top,final (GDS),0.089,0.000,0.001,0,0,4835.5
 vlsu_top_signoff_fourth,2026-12-24,vlsu_top,whole sign-off,0.087,0.000,0.003,0,0,4802.1,30166,,ed91cc2,"SIGNOFF PASS vlsu_top, 29 checks, --record, 8 jobs, on the new tile; tiles at 4.41 mW; drop 0.588%; mutants 96.7% (29 of 30) / 100%, survivor 18 remains"
 flat_timing_third,2026-12-24,vlsu_top,flat timing,0.094,0.000,0.002,,,,,,ed91cc2,"layouts of the fourth top sign-off: hold +2.42 ps at FF from bank_cpl_tag[213] into tile 6's completion register; inside the tiles flat equals alone; all PASS"
 own_checks_third,2026-12-24,both,final (own checks),,,,,,,,54.11,ed91cc2,"layouts of the fourth top sign-off: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 0.3% / 6.1%, full load 50.259 mW TT, idle 7.3%, one stream 41.1%, drop of both levels at 1.25x VDD 1.08% VSS 0.96%; tile utilization PASS 54.11%; scan shift 52 chains PASS; four-state reset PASS"
+tile_signoff_ninth,2026-12-25,vlsu_tile,whole sign-off,0.049,0.000,0.023,0,0,3803.7,25907,53.86,673323f,"SIGNOFF PASS vlsu_tile, 27 checks, --record, 6 jobs; gated ins_ready, repair on extracted wires; worst setup rst_n to ins_ready[3]; mutants 100% / 100%; layout equal byte for byte to the closing run's"
+vlsu_top_record_partial,2026-12-25,vlsu_top,partial sign-off,0.128,0.000,0.013,0,0,4694.7,,,673323f,"9 checks with --record (drc slack placement power size routing ir electrical clocks), all PASS; renews cell area, wire length and slack in runs/signoff.csv; one hold buffer outside the strips, fixed in db9510c"
+tile_closing,2026-12-25,vlsu_tile,whole sign-off,0.049,0.000,0.023,0,0,3803.7,25907,53.86,db9510c,"closing run (make signoff on a clean clone, empty build): SIGNOFF PASS vlsu_tile, 28 checks with record; repair on extracted wires: 40 ends, 32 buffers, 21 resized (runs/closing_run.rst)"
+vlsu_top_closing,2026-12-25,vlsu_top,whole sign-off,0.130,0.000,0.013,0,0,4694.8,29970,,db9510c,"closing run: SIGNOFF PASS vlsu_top, 30 checks with levels and record; drop 0.588%; mutants 96.7% / 100%, survivor 18 remains; repair on extracted wires: 53 hold ends, 2 buffers, 52 resized; worst hold scan_in[0] into chain 0"
+flat_timing_fourth,2026-12-25,vlsu_top,flat timing,0.051,0.000,0.014,,,,,,db9510c,"closing run: setup +51.1 ps at SS inside tile 2, hold +13.9 ps at FF from cmd_base[9]; bank completions into the tiles +14.4 ps; inside the tiles flat equals alone"
+own_checks_fourth,2026-12-25,both,final (own checks),,,,,,,,53.86,db9510c,"closing run: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 1.5% / 6.0%, repeaters of the bank paths all in the strips, full load 49.510 mW TT, idle 7.0%, one stream 42.4%, drop of both levels at 1.25x VDD 1.07% VSS 0.90%; scan shift 52 chains PASS; four-state reset PASS; gds-repeat PASS"

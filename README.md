@@ -6,50 +6,55 @@ The strided-load bank scheduler of a vector core. Four stream address generators
 
 The routed top: the eight tiles in two rows, bank ports facing out, and the spine between them. The routed tile is in `doc/images/vlsu_tile_routed.png`.
 
-The specification is in `doc/` (`spec.rst` for the structure, floorplan and budgets, `interface.rst` for the ports, registers and ordering rules, `design_review.rst` for the faults found in the plan). The tools and the step each one runs are listed in `tools/README.rst`. Runs that decided something are recorded in `runs/`.
+The specification is in `doc/` (`spec.rst` for the structure, floorplan and budgets, `interface.rst` for the ports, registers and ordering rules, `design_review.rst` for the faults found in the plan and in reviews, `integration.rst` for the team that places the block on the chip). The tools and the step each one runs are listed in `tools/README.rst`. Runs that decided something are recorded in `runs/`.
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the layouts of commit 1adbf65, on which the tile's outline became 105.984 x 70.740 um, the outline nearest the 54% target (`runs/tile_outline_smaller.rst`): the tile's eighth and the top's fourth whole sign-off, both `SIGNOFF PASS` with `--record`, the latter on ed91cc2, which only sets each tile's power in the top's drop analysis to what the tile's run measured. The RTL is frozen at commit 19cd798, with one change after it that arms the tile's assertions after reset and leaves the netlists unchanged (Specification, RTL freeze). The project's own checks (`make own-checks`, `make flat-timing`, `make scan-shift`, `make xcheck`) passed on the same layouts, and the landing checks passed on a clean clone of cdefdc6, which holds these records (9 passed, 0 failed, about 18 minutes on an otherwise idle machine). Nothing is left in `signoff/pending`; one surviving mutant and a thin hold margin stay open (see Open below).
+Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the closing run: one `make signoff TILE_THREADS=8 TOP_THREADS=8 THREADS=8 SIGNOFF_JOBS=6` on a clean clone of commit db9510c with an empty `build/`, which rebuilt both levels from synthesis and gave `SIGNOFF PASS` at both levels, and passed the project's own checks, scan shift, the four-state reset check, flat timing and the GDS repeat (`runs/closing_run.rst`, excerpts in `runs/reports/closing_run.txt`). The commits after db9510c change only documents, records and the hand-off scripts. The landing checks passed on a clean clone of 1eedb97, the last commit that changed a script (9 passed, 0 failed, 18 minutes). The RTL was frozen at 19cd798, with two changes after it: the tile's assertions armed after reset, and the tile's `ins_ready` held low during the tile's reset (Specification, RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.25 ns at SS, 0.63 V, 100 C | tile: setup +73.5 ps at SS, hold +18.6 ps at FF; top: setup +87.4 ps at SS, hold +3.0 ps at FF; flat across both levels: setup +93.7 ps at SS, hold +2.4 ps at FF | tile's eighth whole sign-off; top's fourth whole sign-off; `make flat-timing` on the same layouts |
-| unit-stride throughput | at least 32 elements per cycle | 32.01 | bench `unit_stride`, both levels' sign-off |
-| spread-stride throughput | at least 24 elements per cycle | 31.93 at the worst odd stride | bench `spread_stride`, both levels' sign-off |
+| clock, functional mode | 1.25 ns at SS, 0.63 V, 100 C | tile: setup +48.9 ps at SS, hold +23.0 ps at FF; top: setup +129.8 ps at SS, hold +12.9 ps at FF; flat across both levels: setup +51.1 ps at SS, hold +13.9 ps at FF | closing run: both sign-offs and `make flat-timing` |
+| unit-stride throughput | at least 32 elements per cycle | 32.01 | bench `unit_stride`, both sign-offs |
+| spread-stride throughput | at least 24 elements per cycle | 31.93 at the worst odd stride | bench `spread_stride`, both sign-offs |
 | first request after a command | cycle 7, also from gated tiles | met | bench `wake` |
-| tile size | about 25,000 placed cells (sign-off at most 50,000) | 25,740 placed, window depth 40 | tile's eighth whole sign-off |
-| top size | about 16,000 cells of its own (ceiling 32,000) | 22,228 synthesized, 30,166 placed and routed | top's fourth whole sign-off |
-| tile utilization, routed | 54% | 54.11% on 105.984 x 70.740 um (7,497.3 um2, the goal of the tile's sign-off) | `make own-checks`; `runs/tile_outline_smaller.rst` |
-| flops behind clock gates | at least 92% per level, a root gate per tile | tile 98.2%, top 98.1%, 8 of 8 root gates (routed netlists) | `make own-checks` |
-| SLVT share | at most 25% per level | tile 0.3%, top 6.1% (routed netlists) | `make own-checks` |
-| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.279%; top 0.588% with each tile at its own 4.41 mW | tile's eighth and top's fourth whole sign-off |
-| static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.08%, VSS 0.96% | `make own-checks` on the same runs |
-| idle and one-stream power | at most 15% and 45% of full load | idle 7.3%, one unit-stride stream 41.1% of 50.3 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks` on the same layouts (`runs/own_checks_first.rst` for the method) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile's eighth and top's fourth whole sign-off |
-| mutants | 85% of all, 70% of control | tile 100% and 100%; top 96.7% and 100% (one survivor, see Open) | tile's eighth and top's fourth whole sign-off |
-| DRC, LVS, routing | clean | clean at both levels | tile's eighth and top's fourth whole sign-off |
-| whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS` at both levels, with `--record` (`runs/signoff.csv`) | tile's eighth and top's fourth whole sign-off; `runs/tile_outline_smaller.rst`, `runs/reports/` |
+| tile size | about 25,000 placed cells (sign-off at most 50,000) | 25,907 placed, window depth 40 | tile's sign-off, closing run |
+| top size | about 16,000 cells of its own (ceiling 32,000) | 22,228 synthesized, 29,970 placed and routed | top's sign-off, closing run |
+| tile utilization, routed | 54% | 53.86% on 105.984 x 70.740 um (7,497.3 um2, the goal in the tile's limits) | `make own-checks`, closing run |
+| flops behind clock gates | at least 92% per level, a root gate per tile | tile 98.2%, top 98.1%, 8 of 8 root gates (routed netlists) | `make own-checks`, closing run |
+| SLVT share | at most 25% per level | tile 1.5%, top 6.0% (routed netlists) | `make own-checks`, closing run |
+| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.271%; top 0.588% with each tile at its own 4.41 mW | both sign-offs, closing run |
+| static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.07%, VSS 0.90% | `make own-checks`, closing run |
+| idle and one-stream power | at most 15% and 45% of full load | idle 7.0%, one unit-stride stream 42.4% of 49.5 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks`, closing run |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | both sign-offs, closing run |
+| mutants | 85% of all, 70% of control | tile 100% and 100%; top 96.7% and 100% (one survivor, see Open) | both sign-offs, closing run |
+| DRC, LVS, routing | clean | clean at both levels | both sign-offs, closing run |
+| whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS vlsu_tile` (28 passed) and `SIGNOFF PASS vlsu_top` (30 passed, `levels` and `record` among them) | closing run |
+
+The hand-off folder (`make handoff`, Integration) was built from layouts identical, byte for byte, to the closing run's, with the drop maps of the closing run's sign-offs. Its power table is in `doc/integration.rst`.
 
 ## State
 
 Closed:
 
-- Specification, interface and design review table in `doc/`, with the cases of a second review of the plan (rows R7 and R8).
+- Specification, interface and design review table in `doc/` (rows R1 to R12), and the integration notes (`doc/integration.rst`).
 - Protocol models in Murphi (`make model`): the messages from steering to the retire link, and the tile's admission, grant, release and reorder cycle. Each naive rule that the plan's faults describe is shown failing.
-- Transaction-level reference model (`model/`), RTL of both levels, and a self-checking testbench of twelve runs that passes on the RTL, with coverage of 100% and mutants of both levels above their bars. Unit tests of the tile and the top (`make unit`).
+- Transaction-level reference model (`model/`), RTL of both levels, and a self-checking testbench of twelve runs that passes on the RTL, with coverage of 100% and mutants of both levels above their bars. Unit tests of the tile, the top and one stream, and a side-by-side test of the stream against its surviving mutant (`make unit`).
 - Constraints by mode and level, synthesis, and the equivalence proof of the placed tile's netlist.
-- The tile through routing, finish, GDS and views on the outline nearest 54% (54.11% routed), and its whole sign-off: `SIGNOFF PASS vlsu_tile` with its figures in `runs/signoff.csv`.
-- The top through placement, clock tree with its scan chains stitched again in the tree's order, routing, finish and GDS, at 30,166 cells of its own, and its whole sign-off: `SIGNOFF PASS vlsu_top` with its figures in `runs/signoff.csv` (`runs/vlsu_top_signoff_second.rst`). The first run's misses were fixed: the GDS merge, placement fences, the grid's V6 pitch on the M2 to M7 stacks, and the tile's assertions before the first reset in gate simulation.
-- Scan shift simulation through every chain of the tile and the top (`make scan-shift`), the four-state reset check (`make xcheck`), flat timing across both levels (`make flat-timing`) and the checks of the targets that sign-off does not measure (`make own-checks`). All of them run in `make signoff`.
-- RTL freeze at 19cd798, with the tile's die area of 7,497.3 um2, the outline that 54% gives, as a goal of its sign-off. One change after the freeze, for the top's gate simulation, arms the tile's assertions after four reset edges (commits e0c09b3 and cd34a8c); the netlists of both levels are unchanged by it.
+- Both levels through routing, a repair stage on the extracted wires of each routed level (Specification, Repair on extracted wires), GDS without time stamps (`make gds-repeat`) and views, and the whole sign-off of each from one `make signoff` on a clean clone (above).
+- The tile's `ins_ready` is low while its reset is (review R9), with the tile's assertion `ready_low_in_reset` in every bench run.
+- The bank ports' repair buffers stand in the strips, so no wire crosses a tile from strip to spine (R11, `make own-checks`).
+- Scan shift through every chain of both levels (`make scan-shift`), the four-state reset check (`make xcheck`), flat timing across both levels (`make flat-timing`) and the checks of the targets that sign-off does not measure (`make own-checks`), all in `make signoff`.
+- The hand-off target `make handoff`: final files, the top's abstract and timing views one corner a session, read-backs, the view against the full timing, power by level and run, drop maps, scan_en timing and a manifest.
 
 Open:
 
-- One top mutant survives: stream 1's control clock gate held open (enable term `~rst_n` stuck at 1). An equivalence check of the stream alone finds it different at the stream's own ports, and a side-by-side simulation shows the case: count inputs that complete a command before its elements are handed, which the tiles never give, since a tile counts only requests it was handed. No test at the top's ports can then see it, but that reading is not proved with a tool, and the sign-off's own proof did not finish on the top (`runs/mutant_survivors.rst`). The other two survivors of the second top sign-off are caught by the bank walks of the colliding run: the age-matrix bit of tile 1 in row 35, and tile 3's free-entry prefix term, which the earlier records wrongly called power-only (the same node also selects the entry that an admitted stream takes).
-- Hold across the levels is thin on the new tile: the top's sign-off reads +3.0 ps and flat timing +2.4 ps at the fast corner, from `bank_cpl_tag` through its port buffer into a tile's completion register (8 ps of clock uncertainty included). The path meets the layout's hold margin on placement parasitics, so hold repair leaves it alone.
-- The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only.
-- The GDS writer puts a time stamp in the file, so a GDS written again has a new hash, and a level's passing run no longer counts for the top's `levels` check until it is run again on that file.
+- One top mutant survives: stream 1's control clock gate held open (enable term `~rst_n` stuck at 1). The side-by-side unit test shows the stream and the mutant identical under traffic in which no tile counts an element before it is handed, and apart when counts complete a command first, which the tiles never give. No test at the top's ports can then see it, but that reading is not proved with a tool (`runs/mutant_survivors.rst`).
+- Hold at the fast corner keeps less than the flow's margin at two ends in sign-off: +12.9 ps at the top (`scan_in[0]` into the first flop of chain 0, margin 15 ps), which the flow's own timer puts above the margin, and +23.0 ps in the tile (a scan link that fell to 24.0 ps when its neighbours were routed again, margin 25 ps). The repair stage repairs once and does not time its own result again (`runs/closing_run.rst`).
+- The tile's `ins_ready` outputs keep 16 to 19 ps of setup in the flow's timer against its 20 ps margin (sign-off +48.9 ps), on the path from `rst_n` through the port's reset gate.
+- The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only. The hand-off's own script times it on the final layouts (Integration, Scan).
+- The delivered constraints source the sign-off command's SDC helper for the reference of their port delays (Integration, Open).
+- Release 1.0 is not named yet: `make handoff` has not been run in a clean checkout after `make signoff` there.
 
 ## Test command
 
@@ -59,7 +64,7 @@ make ci
 
 `.ci/run` installs what the checks need beyond the installed tools and runs it. It runs three lanes side by side (about 20 minutes on 15 cores): the function checks of both levels (`signoff run --only lock,design,bench,mutants,coverage`), the synthesis figures (clock-gated flops and SLVT share), the tile's layout through detailed placement with its floorplan check and a check for unmatched constraints, untimed endpoints, illegal placement and loose supplies, the equivalence proof of the placed tile's netlist against the RTL, and the early constraint checks of both levels (`signoff run --early`).
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
+Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks, about 2 hours on 15 cores), `make handoff` (the hand-off folder from the final databases), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
 
 ## Tools needed
 
