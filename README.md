@@ -31,7 +31,7 @@ Each figure names the run that made it, and `runs/runs.csv` with the records bes
 | DRC, LVS, routing | clean | clean at both levels | both sign-offs, closing run |
 | whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS vlsu_tile` (28 passed) and `SIGNOFF PASS vlsu_top` (30 passed, `levels` and `record` among them) | closing run |
 
-The hand-off folder (`make handoff`, Integration) was built from layouts identical, byte for byte, to the closing run's, with the drop maps of the closing run's sign-offs. Its power table is in `doc/integration.rst`.
+`make handoff` passed in the closing run's clone after it was moved to db4b061, on the closing run's databases, with the power simulation of a second build reused (its netlists and parasitics are checked by hash and are the same). Its power table is in `doc/integration.rst`.
 
 ## State
 
@@ -54,7 +54,7 @@ Open:
 - The tile's `ins_ready` outputs keep 16 to 19 ps of setup in the flow's timer against its 20 ps margin (sign-off +48.9 ps), on the path from `rst_n` through the port's reset gate.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only. The hand-off's own script times it on the final layouts (Integration, Scan).
 - The delivered constraints source the sign-off command's SDC helper for the reference of their port delays (Integration, Open).
-- Release 1.0 is not named yet: `make handoff` has not been run in a clean checkout after `make signoff` there.
+- Release 1.0 is not named yet: `make signoff` ran on db9510c and `make handoff` on db4b061 in the same clone, so no one commit has had both from a clean checkout.
 
 ## Test command
 
