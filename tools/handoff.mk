@@ -1,5 +1,6 @@
 # hand-off folder for chip integration: copies of the final files of both levels, the top's abstract and
-# timing views (laypnr), a read-back of every view (laypnr), the top's view against its own timing, the
+# timing views (laypnr), each mode's constraints resolved for each corner (OpenSTA), a read-back of every
+# view (laypnr), the top's view against its own timing, the
 # timing of scan_en over the shift period (laypnr), power by level and run, drop maps, a manifest
 
 HANDOFF ?= build/handoff
@@ -29,6 +30,9 @@ HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_STAGE).odb final
 HANDOFF_TILE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE)/vlsu_tile.$(mode).sdc)
 HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/vlsu_top.$(mode).sdc)
 HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/vlsu_top_$(corner).lib)
+HANDOFF_RESOLVED := $(foreach level,vlsu_tile vlsu_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(level)/resolved/$(level).$(mode).$(corner).sdc)))
+HANDOFF_RESOLVED_CHECKS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_WORK)/resolved/%.ok,$(HANDOFF_RESOLVED))
 HANDOFF_VIEW_CHECK := $(HANDOFF)/vlsu_top_view_check.txt
 HANDOFF_SCAN_ENABLE := $(HANDOFF)/vlsu_top_scan_enable.txt
 HANDOFF_POWER := $(HANDOFF)/power
@@ -43,13 +47,13 @@ HANDOFF_IR_FILES := $(HANDOFF_IR)/summary.txt \
 HANDOFF_READS := $(foreach corner,$(HANDOFF_CORNERS),$(corner)_func) slow_shift
 HANDOFF_READ_BACKS := $(foreach level,vlsu_tile vlsu_top,$(foreach read,$(HANDOFF_READS),$(HANDOFF_WORK)/read_back/$(level)_$(read).ok))
 
-HANDOFF_FILES := $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_SDC) \
+HANDOFF_FILES := $(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_SDC) $(HANDOFF_RESOLVED) \
   $(HANDOFF_TOP)/vlsu_top.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_VIEW_CHECK) $(HANDOFF_SCAN_ENABLE) $(HANDOFF_POWER_FILES) \
   $(HANDOFF_IR_FILES)
 
 .PHONY: handoff handoff-clean handoff-ir
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_READ_BACKS)
+handoff: $(HANDOFF_FILES) $(HANDOFF_READ_BACKS) $(HANDOFF_RESOLVED_CHECKS)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --require $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
 
 # log name, script, settings, result; a failed run or an error in its log removes the result
@@ -78,6 +82,35 @@ $(HANDOFF_TILE)/vlsu_tile.%.sdc: constraints/vlsu_tile.%.sdc
 $(HANDOFF_TOP)/vlsu_top.%.sdc: constraints/vlsu_top.%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# each mode's constraints with the port delays' reference resolved on the final netlist and SPEF by OpenSTA,
+# one corner a session, so that they read without the sign-off command's SDC helper; each is read back in a
+# fresh session and must give the same slack at the same worst endpoints as the delivered constraints
+define handoff_sta
+	@mkdir -p $(HANDOFF_LOGS)
+	$(2) sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/resolved_sdc.tcl \
+	  > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; rm -f $(3); exit 1; }
+	@if grep -inw "error" $(HANDOFF_LOGS)/$(1).log; then rm -f $(3); exit 1; fi
+endef
+handoff_resolved_settings = DESIGN=$(1) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc \
+  NETLIST=$(HANDOFF)/$(1)/final.v SPEF_FILE=$(HANDOFF)/$(1)/final.spef \
+  RESOLVED_FILE=$(HANDOFF)/$(1)/resolved/$(1).$(2).$(3).sdc SLACK_FILE=$(HANDOFF_WORK)/resolved/$(1).$(2).$(3).slack \
+  BLOCK_VIEWS=$(if $(filter vlsu_top,$(1)),$(HANDOFF_TILE)/vlsu_tile_$(3).lib)
+define handoff_resolved
+$(HANDOFF)/$(1)/resolved/$(1).$(2).$(3).sdc: $(HANDOFF)/$(1)/final.v $(HANDOFF)/$(1)/final.spef constraints/$(1).$(2).sdc \
+  $(if $(filter vlsu_top,$(1)),$(HANDOFF_TILE)/vlsu_tile_$(3).lib) flow/handoff/resolved_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_sta,resolved_$(1)_$(2)_$(3),$$(call handoff_resolved_settings,$(1),$(2),$(3)) PHASE=write,$$@)
+	@test -s $$@ || { echo "no $$@"; exit 1; }
+	@grep -h "^resolved:" $(HANDOFF_LOGS)/resolved_$(1)_$(2)_$(3).log
+
+$(HANDOFF_WORK)/resolved/$(1)/resolved/$(1).$(2).$(3).ok: $(HANDOFF)/$(1)/resolved/$(1).$(2).$(3).sdc
+	@mkdir -p $$(@D)
+	$$(call handoff_sta,resolved_check_$(1)_$(2)_$(3),$$(call handoff_resolved_settings,$(1),$(2),$(3)) PHASE=check,$$@)
+	@grep -h "^resolved read back:" $(HANDOFF_LOGS)/resolved_check_$(1)_$(2)_$(3).log > $$@
+endef
+$(foreach level,vlsu_tile vlsu_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_resolved,$(level),$(mode),$(corner))))))
 
 # the top's abstract, with the tiles as blocks
 $(HANDOFF_TOP)/vlsu_top.lef: $(HANDOFF_TOP)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TILE)/vlsu_tile.lef flow/handoff/top_abstract.tcl
