@@ -121,25 +121,28 @@ The latest setup is at the test enable of a window clock gate inside a tile (``u
 Views
 -----
 
-===============================  ====================================  ===========================================
-file                             corner or mode                        use
-===============================  ====================================  ===========================================
-``vlsu_top.lef``                                                       abstract: outline, pins, obstructions
-``vlsu_top_slow.lib``            SS, 0.63 V, 100 C                     setup
-``vlsu_top_fast.lib``            FF, 0.77 V, 0 C                       hold
-``vlsu_top_typical.lib``         TT, 0.7 V, 25 C                       power and typical timing
-``vlsu_top.func.sdc``            functional mode                       constraints of the block's own sign-off
-``vlsu_top.shift.sdc``           scan shift                            the same in shift
-``final.v``, ``final.spef``      both levels                           netlist and extracted parasitics
-``final.gds``                    the top with the tiles merged         layout
-===============================  ====================================  ===========================================
+=====================================  =============================  =======================================
+file                                   corner or mode                 use
+=====================================  =============================  =======================================
+``vlsu_top.lef``                                                      abstract: outline, pins, obstructions
+``vlsu_top_slow.lib``                  SS, 0.63 V, 100 C              setup
+``vlsu_top_fast.lib``                  FF, 0.77 V, 0 C                hold
+``vlsu_top_typical.lib``               TT, 0.7 V, 25 C                power and typical timing
+``vlsu_top.func.sdc``                  functional mode                constraints of the block's own sign-off
+``vlsu_top.shift.sdc``                 scan shift                     the same in shift
+``resolved/vlsu_top.MODE.CORNER.sdc``  each mode at each corner       the same, readable without the helper
+``final.v``, ``final.spef``            both levels                    netlist and extracted parasitics
+``final.gds``                          the top with the tiles merged  layout
+=====================================  =============================  =======================================
+
+The delivered constraints take the reference of their port delays (the register nearest the mean clock arrival) from the sign-off command's SDC helper, which they source. The files in ``resolved/`` are the same constraints written by OpenSTA (``write_sdc``) from the final netlist and SPEF, one corner a session, with that reference resolved to a named register clock pin, so that they read in any SDC reader. Each is read back in a fresh session and gives the same slack as the delivered constraints at the 100 worst endpoints of every path group, setup and hold (``work/resolved/``). Because the reference is chosen at each corner, the pin may differ between corners. Sign-off extracts its own parasitics, so it reads a few ps less than these files on the delivered SPEF (at the top, hold 12.9 ps in sign-off against 15.7 ps here at the fast corner).
 
 The tile's own files stand beside them in ``vlsu_tile/`` and are needed only to time or simulate the block flat. The output arcs of the top's Liberty views leave out the 5% derate, which the block's own timing applies: at ``bank_req_sel[0]`` the slow view gives 648.5 ps where the full timing gives 681.0 ps (``vlsu_top_view_check.txt``). The chip must apply its own derate to these arcs. Input arcs agree with the full timing.
 
 Power
 -----
 
-The power runs are the testbench's idle run (clock running, no streams), its one-stream run (one unit-stride stream) and its workload (four streams of mixed strides with every bank port busy). Each is simulated on the final netlists of both levels and reported by the timer at the typical corner, where the power budgets are set, with both levels' extracted parasitics. The clock network is the gates, buffers and inverters between the clock pins and the registers, the root gates of the tiles included in the top's figure, and the other three columns leave it out.
+The power runs are the testbench's idle run (clock running, no streams), its one-stream run (one unit-stride stream) and its workload (four streams of mixed strides with every bank port busy). Each is simulated on the final netlists of both levels and reported by the timer at the typical corner, where the power budgets are set (Specification, Power targets), with both levels' extracted parasitics. The clock network is the gates, buffers and inverters between the clock pins and the registers, the root gates of the tiles included in the top's figure, and the other three columns leave it out.
 
 ==============  ========================  ========  =========  =======  =======  =======
 run             level                     internal  switching  leakage  clock    total
@@ -179,5 +182,3 @@ One mutant of the top survives its tests: stream 1's control clock gate held ope
 Hold has a small margin at the fast corner: +12.9 ps at worst in the top's sign-off (``scan_in[0]`` into the first flip-flop of chain 0), 8 ps of uncertainty included, and +13.9 ps in flat timing of both levels.
 
 Neither sign-off mode times the change of ``scan_en``. The layout constraints time it over the shift period, and the figures under Scan come from the hand-off's own script.
-
-The delivered constraints take the reference for their port delays (the register nearest the mean clock arrival) from the sign-off command's SDC helper, which they source. The chip needs that helper, or must replace the reference with its own clock latency at the pins, before it reads them.

@@ -70,6 +70,11 @@ Clocks and clock gating
 
 ``cfg_clk`` clocks only the configuration side of the control port.
 
+Power targets
+-------------
+
+The power budgets are set at the typical corner (TT, 0.7 V, 25 C): the block's standard-cell power in the bench's idle run (clock running, no streams) is at most 15% of its power in the full-load workload, and with one unit-stride stream at most 45%. They are measured on the final netlists of both levels with their extracted parasitics and the bench's activity, by the project's own check in ``make signoff``, and the hand-off reports the same runs by level with the clock network apart. The clock gating above is what sets the idle figure.
+
 Timing budgets
 --------------
 
