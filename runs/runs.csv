@@ -44,3 +44,8 @@ tile_closing,2026-12-25,vlsu_tile,whole sign-off,0.049,0.000,0.023,0,0,3803.7,25
 vlsu_top_closing,2026-12-25,vlsu_top,whole sign-off,0.130,0.000,0.013,0,0,4694.8,29970,,db9510c,"closing run: SIGNOFF PASS vlsu_top, 30 checks with levels and record; drop 0.588%; mutants 96.7% / 100%, survivor 18 remains; repair on extracted wires: 53 hold ends, 2 buffers, 52 resized; worst hold scan_in[0] into chain 0"
 flat_timing_fourth,2026-12-25,vlsu_top,flat timing,0.051,0.000,0.014,,,,,,db9510c,"closing run: setup +51.1 ps at SS inside tile 2, hold +13.9 ps at FF from cmd_base[9]; bank completions into the tiles +14.4 ps; inside the tiles flat equals alone"
 own_checks_fourth,2026-12-25,both,final (own checks),,,,,,,,53.86,db9510c,"closing run: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 1.5% / 6.0%, repeaters of the bank paths all in the strips, full load 49.510 mW TT, idle 7.0%, one stream 42.4%, drop of both levels at 1.25x VDD 1.07% VSS 0.90%; scan shift 52 chains PASS; four-state reset PASS; gds-repeat PASS"
+tile_release,2026-12-25,vlsu_tile,whole sign-off,0.049,0.000,0.023,0,0,3803.7,25907,53.86,3ff8ac3,"release run (make signoff on a clean clone, empty build): SIGNOFF PASS vlsu_tile, 28 checks with record, and again with --release; layout byte for byte the closing run's (runs/release_1_0.rst)"
+vlsu_top_release,2026-12-25,vlsu_top,whole sign-off,0.130,0.000,0.013,0,0,4694.8,29970,,3ff8ac3,"release run: SIGNOFF PASS vlsu_top, 30 checks with levels and record, and again with --release; drop 0.588%; mutants 96.7% / 100%, survivor 18 remains; layout byte for byte the closing run's"
+flat_timing_release,2026-12-25,vlsu_top,flat timing,0.051,0.000,0.014,,,,,,3ff8ac3,"release run: setup +51.1 ps at SS, hold +13.9 ps at FF, as in the closing run"
+own_checks_release,2026-12-25,both,final (own checks),,,,,,,,53.86,3ff8ac3,"release run: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 1.5% / 6.0%, repeaters all in the strips, full load 49.510 mW TT, idle 7.0%, one stream 42.4%, drop at 1.25x VDD 1.07% VSS 0.90%; scan shift, four-state reset and gds-repeat PASS"
+handoff_release,2026-12-25,both,hand-off,,,,,,,,,3ff8ac3,"release run's clone: make handoff, 137 files with manifest; own power simulation (3778 s); resolved constraints of 2 levels x 2 modes x 3 corners read back equal; views read back"
