@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. The figures below come from the layouts of the closing run on commit db9510c (tile at stage ``11_eco``, top at ``9_eco``), whose sign-off passed at both levels. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
+The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. This note describes release 1.0, commit 3ff8ac3. The figures below come from its release run, whose sign-off passed at both levels (tile at stage ``11_eco``, top at ``9_eco``); its layouts are those of the closing run on commit db9510c, byte for byte. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
 
 Outline and pins
 ----------------
@@ -158,7 +158,7 @@ run             level                     internal  switching  leakage  clock   
 ``workload``    block                     20.705    16.304     0.108    12.393   49.511
 ==============  ========================  ========  =========  =======  =======  =======
 
-All figures are in mW, at the typical corner, on the final netlists of the closing run's layouts (commit db9510c). The eight tiles differ by at most 0.7% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 7.0% of its full-load power in the idle run and 42.4% with one stream.
+All figures are in mW, at the typical corner, on the final netlists of the release run (commit 3ff8ac3), from ``make handoff`` in that run's clone. The eight tiles differ by at most 0.7% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 7.0% of its full-load power in the idle run and 42.4% with one stream.
 
 IR drop
 -------
@@ -172,7 +172,7 @@ VDD    1.90 mV         4.11 mV (``u_tile4``)        4.11 mV          1.07%      
 VSS    1.66 mV         3.41 mV (``u_tile4``)        3.69 mV          0.90%                  3%
 =====  ==============  ===========================  ===============  =====================  =======
 
-Both runs are the whole sign-offs of the closing run on commit db9510c, with each tile drawing 4.41 mW in the top's analysis. Each level also meets its own share: the tile 0.27% and 0.24% of its 0.6%, the top 0.59% and 0.53% of its 1.8% (Specification, Top power grid).
+Both runs are the whole sign-offs of the release run on commit 3ff8ac3, with each tile drawing 4.41 mW in the top's analysis. Each level also meets its own share: the tile 0.27% and 0.24% of its 0.6%, the top 0.59% and 0.53% of its 1.8% (Specification, Top power grid).
 
 Open
 ----

@@ -132,7 +132,7 @@ core area needed             7133 um2
 die                          105.984 x 70.740 um (1.498:1)
 core                         103.788 x 68.580 um, 7117.8 um2
 utilization after placement  51.7% (commit 1adbf65)
-utilization after routing    53.9% (closing run, db9510c)
+utilization after routing    53.9% (closing run, db9510c, and release run, 3ff8ac3)
 ===========================  =====================================
 
 The outlines on either side, 105.408 x 70.200 um and 107.136 x 71.280 um, would give 54.8% and 53.1% by the same rule, and the second routed at 53.0%.
@@ -314,7 +314,7 @@ Top clock tree and routing
 
 Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Each scan chain is then stitched again over its own column of flops, in the order of a depth-first walk of the tree that takes the later branch, and within a leaf the later flop, first. A scan link has no logic between one flop's ``QN`` and the next one's ``SI``, so its hold at the fast corner is about 20 ps plus the skew between the two flops. In this order most links share their clock path down to the leaf and few need a hold buffer (71 of 5,162 in the routed top). Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, on placement parasitics. On the global routes setup is repaired again. Slew, load and hold are repaired again too, but on placement parasitics, with every wire over 100 um buffered, and setup once more on the updated global routes, since the wire-length buffers and hold buffers land on paths that the first repair had closed. Every buffer that these repairs add between a bank port and its tile pin joins the port's strip, so that it stands beside its port buffer and the bit runs straight from strip to tile. The global routes price the tree's wires about 80 ps later at the top's registers than extraction of the routed tree, and more on the top's long branches than on the tiles', so hold repair on them padded the bank outputs and scan links for skew that routing does not give, and design repair on them buffered thousands of nets into the tiles that met every limit. Wires of 120 to 140 um that the router led along M2 and M3 came out with twice the slew of their placement estimates, which sets the length limit. Detailed routing starts only with hold met on placement parasitics and setup no worse than -25 ps on the global routes. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS. It is written without time stamps, so that the same layout gives the same file.
 
-The flow's figures are from its own extraction after the repair on extracted wires, and sign-off's from the closing run on commit db9510c (``runs/closing_run.rst``).
+The flow's figures are from its own extraction after the repair on extracted wires, and sign-off's from the closing run on commit db9510c (``runs/closing_run.rst``), which the release run on 3ff8ac3 repeated with the same layouts (``runs/release_1_0.rst``).
 
 ==============================  =============================
 figure                          routed top
