@@ -10,7 +10,7 @@ The specification is in `doc/` (`spec.rst` for the structure, floorplan and budg
 
 ## Targets and results
 
-Release 1.0 is commit 3ff8ac3. Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the release run: one `make signoff TILE_THREADS=8 TOP_THREADS=8 THREADS=8 SIGNOFF_JOBS=6` on a clean clone of 3ff8ac3 with an empty `build/`, which rebuilt both levels from synthesis and gave `SIGNOFF PASS` at both levels, and passed the project's own checks, scan shift, the four-state reset check, flat timing and the GDS repeat; `make handoff` then built the hand-off folder in the same clone (`runs/release_1_0.rst`, excerpts in `runs/reports/release_1_0.txt`). Each level was judged again on that build with the sign-off command's release bars (`signoff run ... --release`), under which an open item fails, and passed (`SIGNOFF PASS` at both levels). Its layouts are the closing run's on db9510c, byte for byte in netlist, SPEF and GDS, and so are its figures (`runs/closing_run.rst`). The landing checks passed on a second clean clone of 3ff8ac3 (9 passed, 0 failed, 19 minutes). The commits after 3ff8ac3 change only this file, records and documents. The RTL was frozen at 19cd798, with two changes after it: the tile's assertions armed after reset, and the tile's `ins_ready` held low during the tile's reset (Specification, RTL freeze).
+Release 1.0 is commit 3ff8ac3 (tag `v1.0`). Each figure names the run that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The figures below come from the release run: one `make signoff TILE_THREADS=8 TOP_THREADS=8 THREADS=8 SIGNOFF_JOBS=6` on a clean clone of 3ff8ac3 with an empty `build/`, which rebuilt both levels from synthesis and gave `SIGNOFF PASS` at both levels, and passed the project's own checks, scan shift, the four-state reset check, flat timing and the GDS repeat; `make handoff` then built the hand-off folder in the same clone (`runs/release_1_0.rst`, excerpts in `runs/reports/release_1_0.txt`). Each level was judged again on that build with the sign-off command's release bars (`signoff run ... --release`), under which an open item fails, and passed (`SIGNOFF PASS` at both levels). Its layouts are the closing run's on db9510c, byte for byte in netlist, SPEF and GDS, and so are its figures (`runs/closing_run.rst`). The landing checks passed on a second clean clone of 3ff8ac3 (9 passed, 0 failed, 19 minutes). The commits after 3ff8ac3 change only this file, records and documents. The RTL was frozen at 19cd798, with two changes after it: the tile's assertions armed after reset, and the tile's `ins_ready` held low during the tile's reset (Specification, RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
