@@ -163,7 +163,19 @@ All figures are in mW, at the typical corner, on the final netlists of the relea
 IR drop
 -------
 
-The static drop of each level comes from its sign-off run at the workload's power, and the two levels' drops are added and scaled to 1.25 times full load. The maps are ``ir/vlsu_top_VDD.png`` and its neighbours in the hand-off folder.
+The static drop of each level comes from its sign-off run at the workload's power, and the two levels' drops are added and scaled to 1.25 times full load. The maps are ``ir/vlsu_top_VDD.png`` and its neighbours in the hand-off folder. The same files of the release run are committed in ``doc/images/ir/`` (written by ``scripts/ir_levels.py``): the top's VDD and VSS drop, and the tile's.
+
+.. image:: images/ir/vlsu_top_VDD.png
+   :alt: static VDD drop of the top at the workload
+
+.. image:: images/ir/vlsu_top_VSS.png
+   :alt: static VSS drop of the top at the workload
+
+.. image:: images/ir/vlsu_tile_VDD.png
+   :alt: static VDD drop inside the tile at the workload
+
+.. image:: images/ir/vlsu_tile_VSS.png
+   :alt: static VSS drop inside the tile at the workload
 
 =====  ==============  ===========================  ===============  =====================  =======
 rail   inside a tile   bumps to the tile's pins     the top's worst  both levels at 1.25x   limit
