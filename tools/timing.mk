@@ -36,3 +36,29 @@ flat-timing:
 	cat $(FLAT_OUT)/*.summary > $(FLAT_OUT)/summary.txt 2>/dev/null; \
 	if [ -n "$$failed" ]; then echo "flat timing FAILED:$$failed"; exit 1; fi; \
 	echo "flat timing passed"
+
+# setup to one ins_ready output of the routed tile, in the flow's timer (laypnr) and in OpenSTA
+
+PROBE_OUT ?= build/probe
+PROBE_PNR ?= $(TILE_PNR)
+PROBE_ENDPOINT ?= ins_ready[3]
+PROBE_CORNER ?= slow
+PROBE_THREADS ?= 4
+
+.PHONY: ins-ready-probe
+
+# name, timer and its options; a session that stops shows its FAIL line or the log's tail
+define probe_session
+	PROBE_FIGURES=$(PROBE_OUT)/$(1).txt PROBE_REPORT=$(PROBE_OUT)/$(1).rpt RESULTS_DIR=$(PROBE_PNR) \
+	  ENDPOINT='$(PROBE_ENDPOINT)' CORNER=$(PROBE_CORNER) \
+	  $(2) -threads $(PROBE_THREADS) -exit scripts/ins_ready_probe.tcl > $(PROBE_OUT)/$(1).log 2>&1 \
+	  || { grep -h "^ins_ready_probe: FAIL" $(PROBE_OUT)/$(1).log || tail -20 $(PROBE_OUT)/$(1).log; exit 1; }
+endef
+
+ins-ready-probe:
+	@mkdir -p $(PROBE_OUT)
+	rm -f $(addprefix $(PROBE_OUT)/,flow.txt flow.rpt flow.log opensta.txt opensta.rpt opensta.log comparison.txt)
+	$(call probe_session,flow,laypnr -no_init)
+	$(call probe_session,opensta,sta -no_init -no_splash)
+	python3 scripts/ins_ready_probe.py $(PROBE_OUT)/flow.txt $(PROBE_OUT)/opensta.txt | tee $(PROBE_OUT)/comparison.txt; \
+	  exit $${PIPESTATUS[0]}
