@@ -15,6 +15,7 @@ help:
 	@echo "make power-placed idle and one-stream power of the placed tile (tools/power.mk)"
 	@echo "make model        the protocol models (model/model.mk)"
 	@echo "make flat-timing  flat timing of both routed levels (tools/timing.mk)"
+	@echo "make ins-ready-probe  setup to the tile's ins_ready[3] in the flow's timer and in OpenSTA (tools/timing.mk)"
 	@echo "make unit         unit tests of the tile, the top and the stream, and the stream beside its surviving mutant (tools/sim.mk)"
 	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the project's own checks"
 	@echo "make handoff      final files, views and manifest of both levels in build/handoff (tools/handoff.mk)"

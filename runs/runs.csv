@@ -49,3 +49,4 @@ vlsu_top_release,2026-12-25,vlsu_top,whole sign-off,0.130,0.000,0.013,0,0,4694.8
 flat_timing_release,2026-12-25,vlsu_top,flat timing,0.051,0.000,0.014,,,,,,3ff8ac3,"release run: setup +51.1 ps at SS, hold +13.9 ps at FF, as in the closing run"
 own_checks_release,2026-12-25,both,final (own checks),,,,,,,,53.86,3ff8ac3,"release run: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 1.5% / 6.0%, repeaters all in the strips, full load 49.510 mW TT, idle 7.0%, one stream 42.4%, drop at 1.25x VDD 1.07% VSS 0.90%; scan shift, four-state reset and gds-repeat PASS"
 handoff_release,2026-12-25,both,hand-off,,,,,,,,,3ff8ac3,"release run's clone: make handoff, 137 files with manifest; own power simulation (3778 s); resolved constraints of 2 levels x 2 modes x 3 corners read back equal; views read back"
+ins_ready_probe_release,2026-12-25,vlsu_tile,timing probe,,,,,,,,,3ff8ac3,"make ins-ready-probe at 7f5c1c0 on the release run's tile, ins_ready[3] at SS: flow's timer +15.1 ps (required time from the reference pin's early arrival 168.5 ps, launch 202.1 ps), OpenSTA +48.8 ps (late arrival 201.5 ps at both ends); the two timers take different reference pins"
