@@ -3,7 +3,7 @@ source flow/tile/settings.tcl
 source flow/eco.tcl
 
 eco_load 10_finish
-eco_round 11_eco
+eco_rounds 11_eco 10_finish
 
 write_def $results_dir/final.def
 write_verilog $results_dir/final.v

@@ -5,7 +5,7 @@ source flow/eco.tcl
 set_thread_count $threads
 
 eco_load 8_finish
-eco_round 9_eco
+eco_rounds 9_eco 8_finish
 
 write_def $results_dir/final.def
 write_verilog $results_dir/final.v
