@@ -51,7 +51,7 @@ Closed:
 Open:
 
 - One top mutant survives: stream 1's control clock gate held open (enable term `~rst_n` stuck at 1). The side-by-side unit test shows the stream and the mutant identical under traffic in which no tile counts an element before it is handed, and apart when counts complete a command first, which the tiles never give. No test at the top's ports can then see it, but that reading is not proved with a tool (`runs/mutant_survivors.rst`).
-- Hold at the fast corner keeps less than the flow's margin at two ends in sign-off: +12.9 ps at the top (`scan_in[0]` into the first flop of chain 0, margin 15 ps), which the flow's own timer puts above the margin, and +23.0 ps in the tile (a scan link that fell to 24.0 ps when its neighbours were routed again, margin 25 ps). The repair stage repairs once and does not time its own result again (`runs/closing_run.rst`).
+- Hold at the fast corner keeps less than the flow's margin at two ends in sign-off: +12.9 ps at the top (`scan_in[0]` into the first flop of chain 0, margin 15 ps), which the flow's own timer puts above the margin, and +23.0 ps in the tile (a scan link that fell to 24.0 ps when its neighbours were routed again, margin 25 ps). The release's repair stage repaired once and did not time its own result again. The stage now repeats in rounds (Specification, Repair on extracted wires). On the release tile this lifts that link to +39.3 ps in sign-off, and the tile's thinnest hold becomes +24.1 ps on another scan link, which the flow's timer puts at 25.1 ps (run record, Repair rounds on the release 1.0 layouts). The release figures above stand until both levels are laid out and signed off again.
 - The tile's `ins_ready` outputs keep 16 to 19 ps of setup in the flow's timer against its 20 ps margin, on the path from `rst_n` through the port's reset gate. Sign-off reads +48.9 ps there, and OpenSTA on the delivered netlist and SPEF +48.8 ps. The difference lies in the output delay's reference pin: on the same SPEF, the flow's timer takes that pin's early clock arrival for the required time (168.5 ps after the edge, against 202.1 ps at launch), and OpenSTA its late arrival at both ends (201.5 ps), which is the 33 ps (one path, `ins_ready[3]` at SS, read in both timers on the release run's tile by `make ins-ready-probe`, `runs/reports/ins_ready_probe.txt`).
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only. The hand-off's own script times it on the final layouts (Integration, Scan).
 
