@@ -50,3 +50,5 @@ flat_timing_release,2026-12-25,vlsu_top,flat timing,0.051,0.000,0.014,,,,,,3ff8a
 own_checks_release,2026-12-25,both,final (own checks),,,,,,,,53.86,3ff8ac3,"release run: gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 1.5% / 6.0%, repeaters all in the strips, full load 49.510 mW TT, idle 7.0%, one stream 42.4%, drop at 1.25x VDD 1.07% VSS 0.90%; scan shift, four-state reset and gds-repeat PASS"
 handoff_release,2026-12-25,both,hand-off,,,,,,,,,3ff8ac3,"release run's clone: make handoff, 137 files with manifest; own power simulation (3778 s); resolved constraints of 2 levels x 2 modes x 3 corners read back equal; views read back"
 ins_ready_probe_release,2026-12-25,vlsu_tile,timing probe,,,,,,,,,3ff8ac3,"make ins-ready-probe at 7f5c1c0 on the release run's tile, ins_ready[3] at SS: flow's timer +15.1 ps (required time from the reference pin's early arrival 168.5 ps, launch 202.1 ps), OpenSTA +48.8 ps (late arrival 201.5 ps at both ends); the two timers take different reference pins"
+repair_rounds_tile,2026-12-25,vlsu_tile,repair on extracted wires,0.016,0.000,0.025,,0,3833.5,26928,53.86,a882773,"release 1.0 tile's 10_finish; 3 rounds, round 2 undone; hold link into valid_q[33] 24.0 to 40.6 ps; sign-off timing setup +48.9 ps, hold +24.1 ps"
+repair_rounds_top,2026-12-25,vlsu_top,repair on extracted wires,0.131,0.000,0.015,,0,4728.1,31113,28.83,a882773,"release 1.0 top's 8_finish; 1 round, no end left; files the same as the release's 9_eco"
