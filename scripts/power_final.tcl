@@ -2,6 +2,7 @@ set work_dir $::env(POWER_DIR)
 set run $::env(POWER_RUN)
 set tiles $::env(POWER_TILES)
 set report_dir $work_dir/reports
+if {[info exists ::env(POWER_REPORT_DIR)]} { set report_dir $::env(POWER_REPORT_DIR) }
 
 # typical corner, both levels' final netlists
 set channel [open $work_dir/libraries.txt]
