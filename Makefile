@@ -13,6 +13,7 @@ help:
 	@echo "make scan-shift   scan shift through every chain of both levels (tools/scan.mk)"
 	@echo "make bench-all    every bench run outside sign-off (tools/sim.mk)"
 	@echo "make power-placed idle and one-stream power of the placed tile (tools/power.mk)"
+	@echo "make power-breakdown power by unit of both levels in the own power check's three runs (tools/power.mk)"
 	@echo "make model        the protocol models (model/model.mk)"
 	@echo "make flat-timing  flat timing of both routed levels (tools/timing.mk)"
 	@echo "make ins-ready-probe  setup to the tile's ins_ready[3] in the flow's timer and in OpenSTA (tools/timing.mk)"

@@ -52,3 +52,4 @@ handoff_release,2026-12-25,both,hand-off,,,,,,,,,3ff8ac3,"release run's clone: m
 ins_ready_probe_release,2026-12-25,vlsu_tile,timing probe,,,,,,,,,3ff8ac3,"make ins-ready-probe at 7f5c1c0 on the release run's tile, ins_ready[3] at SS: flow's timer +15.1 ps (required time from the reference pin's early arrival 168.5 ps, launch 202.1 ps), OpenSTA +48.8 ps (late arrival 201.5 ps at both ends); the two timers take different reference pins"
 repair_rounds_tile,2026-12-25,vlsu_tile,repair on extracted wires,0.016,0.000,0.025,,0,3833.5,26928,53.86,a882773,"release 1.0 tile's 10_finish; 3 rounds, round 2 undone; hold link into valid_q[33] 24.0 to 40.6 ps; sign-off timing setup +48.9 ps, hold +24.1 ps"
 repair_rounds_top,2026-12-25,vlsu_top,repair on extracted wires,0.131,0.000,0.015,,0,4728.1,31113,28.83,a882773,"release 1.0 top's 8_finish; 1 round, no end left; files the same as the release's 9_eco"
+power_breakdown_1_0,2026-12-25,both,power by unit,,,,,,,,,3ff8ac3,"make power-breakdown on the release run's own power check (netlists, SPEF and dumps of 3ff8ac3), typical corner: tile clock network 872 of 2013 uW a tile with one stream; top command links 1540 uW idle from fields toggling behind a low cmd_valid; sums equal 3.490 / 21.012 / 49.510 mW"
