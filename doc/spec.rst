@@ -75,6 +75,18 @@ Power targets
 
 The power budgets are set at the typical corner (TT, 0.7 V, 25 C): the block's standard-cell power in the bench's idle run (clock running, no streams) is at most 15% of its power in the full-load workload, and with one unit-stride stream at most 45%. They are measured on the final netlists of both levels with their extracted parasitics and the bench's activity, by the project's own check in ``make signoff``, and the hand-off reports the same runs by level with the clock network apart. The clock gating above is what sets the idle figure.
 
+Release 1.1 sets tighter targets beside those budgets, in the same runs and at the same corner. Release 1.0's figures are 21.0120 mW with one stream (42.4%), 3.4897 mW idle (7.0%) and 49.5101 mW at full load.
+
+==============  ==========================  ====================================
+run             budget (requirements)       release 1.1 target
+==============  ==========================  ====================================
+one stream      at most 45% of full load    at most 38%, and below 21.0120 mW
+idle            at most 15% of full load    at most 6%, and below 3.4897 mW
+full load                                   no higher than 49.5101 mW
+==============  ==========================  ====================================
+
+The own power check fails when a budget is missed and names each release target as met or missed without failing on it.
+
 Timing budgets
 --------------
 

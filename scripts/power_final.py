@@ -23,6 +23,16 @@ ESCAPED = re.compile(r"\\(\S+)(\s)")
 PHYSICAL = re.compile(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\s*\n", re.M)
 
 
+# Release 1.1's targets (Specification, Power targets): a share of full load
+# and release 1.0's figure to stay below, or full load's ceiling. They are
+# reported as met or missed beside the requirements' bars and fail nothing.
+RELEASE_TARGETS = {
+    "one_stream": {"ratio": 0.38, "below_mw": 21.0120},
+    "idle": {"ratio": 0.06, "below_mw": 3.4897},
+    FULL_LOAD: {"at_most_mw": 49.5101},
+}
+
+
 class Failed(Exception):
     pass
 
@@ -230,6 +240,31 @@ def report(work, name, vcd, tiles):
     return result
 
 
+def judge_targets(results):
+    """One line per release target, MET or MISSED, from the runs' results."""
+    full_w = results[FULL_LOAD]["total_w"]
+    lines = []
+    for name, target in RELEASE_TARGETS.items():
+        if name not in results:
+            raise Failed("no result of the run %s for its release target" % name)
+        power_mw = results[name]["total_w"] * 1e3
+        parts = []
+        met = True
+        if "ratio" in target:
+            ratio = results[name]["total_w"] / full_w if full_w > 0.0 else float("inf")
+            met &= ratio <= target["ratio"]
+            parts.append("%.1f%% of full load against at most %.0f%%" % (100 * ratio, 100 * target["ratio"]))
+        if "below_mw" in target:
+            met &= power_mw < target["below_mw"]
+            parts.append("%.4f mW against below %.4f mW" % (power_mw, target["below_mw"]))
+        if "at_most_mw" in target:
+            met &= power_mw <= target["at_most_mw"]
+            parts.append("%.4f mW against at most %.4f mW" % (power_mw, target["at_most_mw"]))
+        lines.append("%s power_target_%s vlsu_top: %s, release 1.1 target, typical corner"
+                     % ("MET" if met else "MISSED", name, ", ".join(parts)))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-netlist", type=Path, default=ROOT / "build/pnr/vlsu_tile/final.v")
@@ -304,6 +339,9 @@ def main():
               "the tiles %.1f%%), limit at most %.0f%%, typical corner"
               % ("PASS" if passed else "FAIL", name, 100 * ratio, results[name]["total_w"] * 1e3,
                  full["total_w"] * 1e3, 100 * top, 100 * tiles, 100 * target))
+
+    for line in judge_targets(results):
+        print(line)
 
     summary = {"layout": layout, "windows": {name: RUNS[name] for name in names}, "results": results,
                "min_annotated_pct": arguments.min_annotated, "failed": problems}
