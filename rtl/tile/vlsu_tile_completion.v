@@ -8,6 +8,17 @@ module vlsu_tile_completion (
   output wire [55:0] completion_tag
 );
 
+  // The assertions below judge the tile only once it has been held in reset
+  // at four edges in a row, as in the other units of the tile. No logic reads
+  // these flops, so synthesis removes them.
+  reg [3:0] reset_edges = 4'b0000;
+  reg       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_edges <= {reset_edges[2:0], !rst_n};
+    if (&reset_edges) reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       completion_valid <= 8'd0;
@@ -29,13 +40,20 @@ module vlsu_tile_completion (
         .gated_clk   (tag_clock)
       );
 
+      // The scratchpad may drive any tag while its valid is low, so the tag
+      // is masked where it enters, which keeps the wires to the register
+      // still between completions.
+      wire [6:0] tag_in = bank_cpl_tag[7*bank +: 7] & {7{bank_cpl_valid[bank]}};
+
       always @(posedge tag_clock) begin
         if (!rst_n) begin
           tag <= 7'd0;
         end else begin
-          tag <= bank_cpl_tag[7*bank +: 7];
+          tag <= tag_in;
         end
       end
+
+      tag_quiet_without_valid: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bank_cpl_valid[bank] || tag_in == 7'd0);
 
       assign completion_tag[7*bank +: 7] = tag;
     end
