@@ -88,6 +88,7 @@ module vlsu_tile #(
     .scan_en      (scan_en),
     .write_select (write_select),
     .write_enable (write_enable),
+    .group_write  (group_write),
     .grant        (grant),
     .lane_bank    (lane_bank),
     .lane_word    (ins_addr),

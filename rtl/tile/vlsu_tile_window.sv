@@ -6,6 +6,7 @@ module vlsu_tile_window #(
   input  wire                       scan_en,
   input  wire [4*WINDOW_DEPTH-1:0]  write_select,
   input  wire [WINDOW_DEPTH-1:0]    write_enable,
+  input  wire [(WINDOW_DEPTH+3)/4-1:0] group_write,
   input  wire [WINDOW_DEPTH-1:0]    grant,
   input  wire [31:0]                lane_bank,
   input  wire [55:0]                lane_word,
@@ -39,6 +40,27 @@ module vlsu_tile_window #(
     end
   end
 
+  localparam GROUPS = (WINDOW_DEPTH + 3) / 4;
+
+  // The entry gates of a group of four take their clock from a group gate
+  // that opens only when the group is written, so that in other cycles the
+  // entry gates' clock pins and the tree to them stay still.
+  wire [GROUPS-1:0] group_clock;
+
+  genvar group;
+  generate
+    for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+      vlsu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_write[group] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (group_clock[group])
+      );
+
+      group_clock_only_when_written: assert property (@(posedge group_clock[group]) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) group_write[group]);
+    end
+  endgenerate
+
   // entry fields, each entry behind its own gate
   wire [6:0] lane_tag0 = {2'd0, lane_slot[4:0]};
   wire [6:0] lane_tag1 = {2'd1, lane_slot[9:5]};
@@ -68,11 +90,13 @@ module vlsu_tile_window #(
                           | ({7{select[3]}} & lane_tag3);
 
       vlsu_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (group_clock[entry / 4]),
         .enable      (write_enable[entry] | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
+
+      entry_clock_only_when_written: assert property (@(posedge entry_clock) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) write_enable[entry]);
 
       always @(posedge entry_clock) begin
         bank <= bank_next;
