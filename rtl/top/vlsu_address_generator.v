@@ -1,5 +1,4 @@
 module vlsu_address_generator (
-  input  wire         clk,
   input  wire         control_clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -72,14 +71,14 @@ module vlsu_address_generator (
   wire stride_clk;
 
   vlsu_clock_gate u_position_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (take | produce | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );
 
   vlsu_clock_gate u_stride_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (take | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (stride_clk)
@@ -101,5 +100,19 @@ module vlsu_address_generator (
     stride_q <= stride;
     stride_three_q <= loaded_stride_three;
   end
+
+  // The assertions below judge the generator only once it has been held in
+  // reset at four edges in a row, because in gate simulation every flop
+  // starts at random. No logic reads these flops, so synthesis removes them.
+  reg [3:0] reset_edges = 4'b0000;
+  reg       reset_seen = 1'b0;
+
+  always @(posedge control_clk) begin
+    reset_edges <= {reset_edges[2:0], !rst_n};
+    if (&reset_edges) reset_seen <= 1'b1;
+  end
+
+  position_clock_only_on_move: assert property (@(posedge position_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) take || produce);
+  stride_clock_only_on_take: assert property (@(posedge stride_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) take);
 
 endmodule

@@ -39,6 +39,17 @@ module vlsu_command_link (
 
   wire [46:0] entry_q [0:7];
 
+  // The assertions below judge the link only once it has been held in reset
+  // at four edges in a row, because in gate simulation every flop starts at
+  // random. No logic reads these flops, so synthesis removes them.
+  reg [3:0] reset_edges = 4'b0000;
+  reg       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_edges <= {reset_edges[2:0], !rst_n};
+    if (&reset_edges) reset_seen <= 1'b1;
+  end
+
   assign cmd_take = cmd_valid & cmd_ready_q;
   assign cmd_ready = cmd_ready_q;
   assign holds_command = held_q != 4'd0;
@@ -74,7 +85,12 @@ module vlsu_command_link (
     end
   end
 
-  // command store, one gate per entry
+  // The core may drive any fields while cmd_valid is low, so they are
+  // masked where they enter, which keeps the store's inputs still between
+  // commands.
+  wire [46:0] cmd_fields = {cmd_last, cmd_stride, cmd_base} & {47{cmd_valid}};
+
+  // command store, one gate per entry, behind the stream's control gate
   genvar e;
   generate
     for (e = 0; e < 8; e = e + 1) begin : g_entry
@@ -82,15 +98,17 @@ module vlsu_command_link (
       reg [46:0] command_q;
 
       vlsu_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (control_clk),
         .enable      ((cmd_take & (write_pointer_q == e)) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        command_q <= {cmd_last, cmd_stride, cmd_base};
+        command_q <= cmd_fields;
       end
+
+      entry_clock_only_on_take: assert property (@(posedge entry_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) cmd_take && write_pointer_q == e);
 
       assign entry_q[e] = command_q;
     end
@@ -105,6 +123,11 @@ module vlsu_command_link (
   always @(posedge control_clk) begin
     retire_descriptor_q <= {retire_entry[46:40], retire_entry[22:20], retire_entry[2:0]};
   end
+
+  fields_quiet_without_valid: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) cmd_valid || cmd_fields == 47'd0);
+
+  // the stream's control clock runs only while it holds or takes a command
+  control_clock_only_with_command: assert property (@(posedge control_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) holds_command || cmd_take);
 
   assign generator_available = generator_pending_q != 4'd0;
   assign generator_base = generator_entry[19:0];

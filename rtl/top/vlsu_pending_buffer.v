@@ -1,5 +1,4 @@
 module vlsu_pending_buffer (
-  input  wire         clk,
   input  wire         control_clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -18,6 +17,17 @@ module vlsu_pending_buffer (
   // elements of a group fall on distinct tiles, so a group adds at most one
   // to each lane. A group enters only where its lanes hold at most one
   // element at the start of the cycle, which keeps ins_ready off this path.
+  // The assertions below judge the buffer only once it has been held in
+  // reset at four edges in a row, because in gate simulation every flop
+  // starts at random. No logic reads these flops, so synthesis removes them.
+  reg [3:0] reset_edges = 4'b0000;
+  reg       reset_seen = 1'b0;
+
+  always @(posedge control_clk) begin
+    reset_edges <= {reset_edges[2:0], !rst_n};
+    if (&reset_edges) reset_seen <= 1'b1;
+  end
+
   wire [7:0] room;
   wire [7:0] targeted;
   wire [7:0] fits;
@@ -75,7 +85,7 @@ module vlsu_pending_buffer (
         reg [16:0] element_q;
 
         vlsu_clock_gate u_gate (
-          .clk         (clk),
+          .clk         (control_clk),
           .enable      ((push & (position == e)) | ~rst_n),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
@@ -84,6 +94,8 @@ module vlsu_pending_buffer (
         always @(posedge entry_clk) begin
           element_q <= element[7];
         end
+
+        entry_clock_only_on_push: assert property (@(posedge entry_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) push && position == e);
 
         assign entry[e] = element_q;
       end

@@ -79,7 +79,6 @@ module vlsu_stream (
   );
 
   vlsu_address_generator u_generator (
-    .clk           (clk),
     .control_clk   (control_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -95,7 +94,6 @@ module vlsu_stream (
   );
 
   vlsu_pending_buffer u_pending (
-    .clk           (clk),
     .control_clk   (control_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

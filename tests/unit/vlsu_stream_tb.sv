@@ -257,6 +257,25 @@ module vlsu_stream_tb;
     end
   end
 
+  // The command store's, the pending lanes' and the generator's gates take
+  // the stream's control clock, so their clock pins stay still in every
+  // cycle in which the stream neither holds nor takes a command.
+  bit     stream_idle = 1'b0;
+  longint idle_cycles = 0;
+  int     idle_gate_edges = 0;
+
+  always @(negedge clk) begin
+    stream_idle = rst_n && dut.rst_n && !holds_command && !(cmd_valid && cmd_ready);
+    if (stream_idle) idle_cycles++;
+  end
+
+  always @(posedge dut.u_link.g_entry[0].u_gate.clk)
+    if (stream_idle) idle_gate_edges++;
+  always @(posedge dut.u_pending.g_lane[0].g_entry[0].u_gate.clk)
+    if (stream_idle) idle_gate_edges++;
+  always @(posedge dut.u_generator.u_position_gate.clk)
+    if (stream_idle) idle_gate_edges++;
+
   task automatic push(input bit [19:0] base, input bit [19:0] stride, input int size);
     command_t c;
     c.base = base;
@@ -386,6 +405,10 @@ module vlsu_stream_tb;
     outside = 1'b0;
     timed_command(20'h3c0f1, 20'd1, 17);
 
+    $display("FIGURE idle_cycles %0d", idle_cycles);
+    $display("FIGURE idle_gate_clock_edges %0d", idle_gate_edges);
+    if (idle_cycles == 0) fail("no idle cycle to check the stream's gates in");
+    if (idle_gate_edges != 0) fail($sformatf("%0d clock edges at the stream's gates while it was idle", idle_gate_edges));
     $display("FIGURE handed %0d", total_handed);
     $display("FIGURE reported %0d", total_reported);
     if (errors == 0) $display("BENCH PASS");
