@@ -69,8 +69,11 @@ xcheck:
 
 # unit tests of the tile against its cycle model, of the top with the tile RTL,
 # of one stream against its port model, and of the stream beside a copy with
-# its control gate held open (the top's surviving mutant). The copy is edited
-# at line 51, so the build stops unless exactly that term has changed.
+# its control gate held open (the top's surviving mutant of release 1.0). The
+# copy is edited at line 51, so the build stops unless exactly that term has
+# changed. The side-by-side run compares the ports with assertions off; a
+# second build with assertions on must stop at the link's assertion on the
+# control clock, which is what now kills that mutant.
 UNIT_OUT ?= $(SIM_OUT)/unit
 TILE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vlsu_tile.json"))["files"]))')
 STREAM_RTL_FILES := rtl/common/vlsu_clock_gate.v rtl/top/vlsu_command_link.v rtl/top/vlsu_address_generator.v \
@@ -93,9 +96,18 @@ unit:
 		-Mdir $(UNIT_OUT)/stream -o vlsu_stream_tb $(CELL_MODELS) $(STREAM_RTL_FILES) tests/unit/vlsu_stream_tb.sv > $(UNIT_OUT)/stream_build.log 2>&1
 	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_stream_pair_tb \
 		-Mdir $(UNIT_OUT)/stream_pair -o vlsu_stream_pair_tb $(CELL_MODELS) $(STREAM_RTL_FILES) $(UNIT_OUT)/vlsu_stream_mutant.v \
-		tests/unit/vlsu_stream_pair_tb.sv > $(UNIT_OUT)/stream_pair_build.log 2>&1
+		--no-assert tests/unit/vlsu_stream_pair_tb.sv > $(UNIT_OUT)/stream_pair_build.log 2>&1
+	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_stream_pair_tb \
+		-Mdir $(UNIT_OUT)/stream_mutant -o vlsu_stream_mutant_tb $(CELL_MODELS) $(STREAM_RTL_FILES) $(UNIT_OUT)/vlsu_stream_mutant.v \
+		tests/unit/vlsu_stream_pair_tb.sv > $(UNIT_OUT)/stream_mutant_build.log 2>&1
 	@failed=0; for test in tile top stream stream_pair; do \
 		$(UNIT_OUT)/$$test/vlsu_$${test}_tb +verilator+quiet > $(UNIT_OUT)/$$test.log 2>&1; status=$$?; \
 		last=$$(grep -v '^- ' $(UNIT_OUT)/$$test.log | tail -n 1); echo "unit $$test: $$last"; \
 		test $$status -eq 0 && test "$$last" = "BENCH PASS" || failed=1; \
-	done; exit $$failed
+	done; \
+	$(UNIT_OUT)/stream_mutant/vlsu_stream_mutant_tb +verilator+quiet > $(UNIT_OUT)/stream_mutant.log 2>&1; status=$$?; \
+	if test $$status -ne 0 && grep -q "mutant.u_link.control_clock_only_with_command: 'assert' failed" $(UNIT_OUT)/stream_mutant.log; then \
+		echo "unit stream_mutant: KILLED by control_clock_only_with_command"; \
+	else \
+		echo "unit stream_mutant: the mutant was not stopped by the control clock's assertion (exit $$status)"; failed=1; \
+	fi; exit $$failed
