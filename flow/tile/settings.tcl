@@ -63,9 +63,6 @@ set repair_corners {slow fast}
 set setup_margin 20
 set hold_margin 25
 set eco_rounds 3
-# Sign-off reads this scan link thinner than the flow's timer, which puts it
-# above the margin, so the repair stage's record times it.
-set eco_watched {{hold {u_matcher.g_bank[0].granted[8]$_SDFF_PP0_/QN} {u_window.g_entry[8].word[11]$_SDFF_PP0_/SI}}}
 
 # routing
 set route_adjustment 0.25
