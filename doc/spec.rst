@@ -68,6 +68,10 @@ Clocks and clock gating
 
 ``clk`` enters at the west end of the spine and passes one root clock gate per tile, in the tile's slice. The root gate's enable comes straight from a flop, because the gate's clock arrives early by the tile's insertion delay. The enable terms are listed in the interface document (Tile interface, clock gating). Inside each level, gates on the window entries, the age-matrix blocks, the reorder buffers, the bank ports, the counters and the top's per-stream and per-slice register groups put at least 92% of the level's flip-flops behind a gate of that level. Clock gates are held open during reset, so that synchronous resets reach gated flip-flops, and their test enable is ``scan_en``.
 
+Some gates stand behind another gate, so that their own clock pins stop when nothing behind them can load. In the tile, the window's entry gates take their clock from a gate per group of four entries, which opens only in a cycle that writes the group. In each stream of the top, the command store's entry gates, the pending lanes' gates and the address generator's gates take the stream's control clock, which runs only while the stream holds or takes a command. Each such gate has an assertion that its clock pulses only in a cycle in which its registers load, and the stream's unit test counts clock edges at the gates behind the control gate while the stream is idle.
+
+Data that the block's neighbours may drive while their valid is low is masked where it enters: the command fields with ``cmd_valid`` before the command store, and each bank's completion tag with its valid before the tile's tag register. The registers behind them load only with the valid, so the masks change no function and keep the fan-out of those inputs still between transfers.
+
 ``cfg_clk`` clocks only the configuration side of the control port.
 
 Power targets
@@ -361,3 +365,5 @@ The RTL is frozen at commit 19cd798. The tile at that commit passed its whole si
 Two such changes were made after the freeze. First, commits e0c09b3 and cd34a8c arm the tile's assertions only once the tile has been held in reset at four clock edges in a row. The reason was the top's first whole sign-off, whose gate simulation failed in every run: with the top as a netlist, the tile's reset comes from flops that start at random, and the assertions compared random flops before the first reset. No logic reads the flags that arm them, and the synthesized netlists of both levels are the same, byte for byte, as those of 19cd798. The tile's sixth whole sign-off passed on the changed RTL.
 
 Second, commit e9b17c4 holds the tile's ``ins_ready`` low while its ``rst_n`` is low (Design review, R9), and 4e4f569 adds the tile's assertion ``ready_low_in_reset`` on it. The reason was a review of the tile interface: the port showed acceptance during a tile reset. The tile's netlist gains the reset gate on the port, and the tile's budget for ``ins_ready`` changed with it (Timing budgets). Both levels were laid out again and signed off whole on the changed RTL.
+
+Release 1.1 changes the RTL for power, each change from a line of the power breakdown of release 1.0 (``runs/power_breakdown_1_0.rst``), with no change of function: the completion tags masked with their valid (02309d5), the window's group gates (0de1f23), and the command fields masked with ``cmd_valid`` with the stream's gates on its control clock (2bf49cd). Both levels were laid out again and signed off whole on the changed RTL (Power targets).
