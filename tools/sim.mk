@@ -73,7 +73,8 @@ xcheck:
 # copy is edited at line 51, so the build stops unless exactly that term has
 # changed. The side-by-side run compares the ports with assertions off; a
 # second build with assertions on must stop at the link's assertion on the
-# control clock, which is what now kills that mutant.
+# control clock. Sign-off's mutants read the RTL without assertions, so its
+# draw still counts that mutant as a survivor.
 UNIT_OUT ?= $(SIM_OUT)/unit
 TILE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vlsu_tile.json"))["files"]))')
 STREAM_RTL_FILES := rtl/common/vlsu_clock_gate.v rtl/top/vlsu_command_link.v rtl/top/vlsu_address_generator.v \
