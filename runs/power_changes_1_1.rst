@@ -20,8 +20,8 @@ store gates on the free clock  entry gates of the store on ``clk`` again        
 control gate, wide            ``~rst_n`` term held at 1 (release 1.0's surviving mutant)        stream unit test  fails (``control_clock_only_with_command``), ``make unit``
 ============================  ==============================================================  ================  ===========================================================
 
-The last row is the mutant that survived release 1.0's draw at the top. ``make unit`` now builds the stream beside that mutant twice: with assertions off the two keep the same ports under the side-by-side traffic, as in release 1.0, and with assertions on the mutant stops at ``control_clock_only_with_command``, which the unit target requires.
+The last row is the mutant that survived release 1.0's draw at the top. ``make unit`` now builds the stream beside that mutant twice: with assertions off the two keep the same ports under the side-by-side traffic, as in release 1.0, and with assertions on the mutant stops at ``control_clock_only_with_command``, which the unit target requires. Sign-off's mutant check reads the RTL without assertions and judges only the bench's runs, so its draw on the changed RTL still counts this mutant as its one survivor at the top (96.7% of all, 100% of control, 29 of 30 caught).
 
 The gates behind the control gate (pending lanes, generator) have their own assertions on their clocks (``entry_clock_only_on_push``, ``position_clock_only_on_move``, ``stride_clock_only_on_take``). Those were not seen to fail on a widened enable here; the idle count in the stream's unit test covers their clock source.
 
-Sign-off's function checks on the changed RTL (``signoff run ... --only lock,design,bench,mutants,coverage``): the tile passed with mutants 100% of all and of control (30 and 20 caught), coverage and the bench's 15 items; the top's bench and coverage passed.
+Sign-off's function checks on the changed RTL at 5011054 (``signoff run ... --only lock,design,bench,mutants,coverage``) passed at both levels: the tile with mutants at 100% of all and of control (30 and 20 caught), the top at 96.7% and 100% (29 of 30 and 20 of 20, the survivor above), coverage, and the bench at 32.01 and 31.93 elements per cycle.
