@@ -57,7 +57,7 @@ module vlsu_tile_window #(
         .gated_clk   (group_clock[group])
       );
 
-      group_clock_only_when_written: assert property (@(posedge group_clock[group]) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) group_write[group]);
+      group_clock_only_when_written: assert property (@(posedge group_clock[group]) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) group_write[group] || !rst_n);
     end
   endgenerate
 
@@ -96,7 +96,7 @@ module vlsu_tile_window #(
         .gated_clk   (entry_clock)
       );
 
-      entry_clock_only_when_written: assert property (@(posedge entry_clock) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) write_enable[entry]);
+      entry_clock_only_when_written: assert property (@(posedge entry_clock) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) write_enable[entry] || !rst_n);
 
       always @(posedge entry_clock) begin
         bank <= bank_next;

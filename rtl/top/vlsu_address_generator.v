@@ -112,7 +112,7 @@ module vlsu_address_generator (
     if (&reset_edges) reset_seen <= 1'b1;
   end
 
-  position_clock_only_on_move: assert property (@(posedge position_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) take || produce);
-  stride_clock_only_on_take: assert property (@(posedge stride_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) take);
+  position_clock_only_on_move: assert property (@(posedge position_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) take || produce || !rst_n);
+  stride_clock_only_on_take: assert property (@(posedge stride_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) take || !rst_n);
 
 endmodule

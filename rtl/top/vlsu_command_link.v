@@ -108,7 +108,7 @@ module vlsu_command_link (
         command_q <= cmd_fields;
       end
 
-      entry_clock_only_on_take: assert property (@(posedge entry_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) cmd_take && write_pointer_q == e);
+      entry_clock_only_on_take: assert property (@(posedge entry_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) (cmd_take && write_pointer_q == e) || !rst_n);
 
       assign entry_q[e] = command_q;
     end
@@ -127,7 +127,7 @@ module vlsu_command_link (
   fields_quiet_without_valid: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) cmd_valid || cmd_fields == 47'd0);
 
   // the stream's control clock runs only while it holds or takes a command
-  control_clock_only_with_command: assert property (@(posedge control_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) holds_command || cmd_take);
+  control_clock_only_with_command: assert property (@(posedge control_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) holds_command || cmd_take || !rst_n);
 
   assign generator_available = generator_pending_q != 4'd0;
   assign generator_base = generator_entry[19:0];

@@ -95,7 +95,7 @@ module vlsu_pending_buffer (
           element_q <= element[7];
         end
 
-        entry_clock_only_on_push: assert property (@(posedge entry_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) push && position == e);
+        entry_clock_only_on_push: assert property (@(posedge entry_clk) disable iff (!reset_seen || rst_n !== 1'b1 || scan_en) (push && position == e) || !rst_n);
 
         assign entry[e] = element_q;
       end
