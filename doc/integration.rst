@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. This note describes release 1.0, commit 3ff8ac3. The figures below come from its release run, whose sign-off passed at both levels (tile at stage ``11_eco``, top at ``9_eco``); its layouts are those of the closing run on commit db9510c, byte for byte. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
+The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. This note describes release 1.1, commit 6a253e7. The figures below come from its release run, whose sign-off passed at both levels (tile at stage ``11_eco``, top at ``9_eco``), also under the release bars. Release 1.1 has the function, ports, outline and views of release 1.0 (commit 3ff8ac3), and draws less power idle and with one stream. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
 
 Outline and pins
 ----------------
@@ -50,9 +50,9 @@ Clocks
 ===========================  ==============  ==============  ==============  ====================
 corner                       clk, min        clk, mean       clk, max        cfg_clk, mean
 ===========================  ==============  ==============  ==============  ====================
-slow (SS, 0.63 V, 100 C)     388 ps          411 ps          443 ps          95 ps
-typical (TT, 0.7 V, 25 C)    290 ps          309 ps          332 ps          69 ps
-fast (FF, 0.77 V, 0 C)       234 ps          252 ps          271 ps          54 ps
+slow (SS, 0.63 V, 100 C)     400 ps          425 ps          466 ps          86 ps
+typical (TT, 0.7 V, 25 C)    296 ps          318 ps          350 ps          63 ps
+fast (FF, 0.77 V, 0 C)       237 ps          259 ps          287 ps          51 ps
 ===========================  ==============  ==============  ==============  ====================
 
 The port budgets count from the mean arrival at the block's registers (Specification, Top clock tree and routing). The chip's tree must therefore deliver its clock to the sequencer's and the scratchpad's registers about one mean insertion delay after the edge at the block's pin, and any difference comes out of the outside budgets below. The block's timing holds 38 ps of setup and 8 ps of hold uncertainty, with a 5% derate on cells and nets. The jitter of the chip's clock source and the chip tree's skew between this pin and the registers that the block talks to must fit within that uncertainty.
@@ -111,12 +111,12 @@ corner                       settled before the    settled before the      no ch
                              ``clk`` capture edge  ``cfg_clk`` capture     the last ``clk`` shift
                                                    edge                    edge
 ===========================  ====================  ======================  =====================
-slow (SS, 0.63 V, 100 C)     1.13 ns               0.61 ns                 0.15 ns
-typical (TT, 0.7 V, 25 C)    0.75 ns               0.41 ns                 0.13 ns
-fast (FF, 0.77 V, 0 C)       0.56 ns               0.30 ns                 0.12 ns
+slow (SS, 0.63 V, 100 C)     1.06 ns               0.62 ns                 0.17 ns
+typical (TT, 0.7 V, 25 C)    0.70 ns               0.41 ns                 0.15 ns
+fast (FF, 0.77 V, 0 C)       0.50 ns               0.31 ns                 0.15 ns
 ===========================  ====================  ======================  =====================
 
-The latest setup is at the test enable of a window clock gate inside a tile (``u_tile2/u_window.g_entry[20].u_gate.u_cell/SE``), behind the tile's own ``scan_en`` buffers. The hold figure is the ``clk`` insertion delay less the shortest ``scan_en`` path, worst at ``u_control_core.ack_q$_DFF_P_/SE``. Over all corners ``scan_en`` must therefore settle 1.13 ns before the capture edge and change no earlier than 0.15 ns after the last shift edge, both at the block's pins. Outside those times it may change at any point of the shift period.
+The latest setup is at the test enable of an age-matrix clock gate inside a tile (``u_tile7/u_age_matrix.g_row_group[3].g_block[0].u_gate.u_cell/SE``), behind the tile's own ``scan_en`` buffers. The hold figure is the ``clk`` insertion delay less the shortest ``scan_en`` path, worst at a pending lane's register (``u_stream0.u_pending.g_lane[4].g_entry[1].element_q[15]$_DFF_P_/SE``). Over all corners ``scan_en`` must therefore settle 1.06 ns before the capture edge and change no earlier than 0.17 ns after the last shift edge, both at the block's pins. Outside those times it may change at any point of the shift period.
 
 Views
 -----
@@ -135,9 +135,9 @@ file                                   corner or mode                 use
 ``final.gds``                          the top with the tiles merged  layout
 =====================================  =============================  =======================================
 
-The delivered constraints take the reference of their port delays (the register nearest the mean clock arrival) from the sign-off command's SDC helper, which they source. The files in ``resolved/`` are the same constraints written by OpenSTA (``write_sdc``) from the final netlist and SPEF, one corner a session, with that reference resolved to a named register clock pin, so that they read in any SDC reader. Each is read back in a fresh session and gives the same slack as the delivered constraints at the 100 worst endpoints of every path group, setup and hold (``work/resolved/``). Because the reference is chosen at each corner, the pin may differ between corners. Sign-off extracts its own parasitics, so it reads a few ps less than these files on the delivered SPEF (at the top, hold 12.9 ps in sign-off against 15.7 ps here at the fast corner).
+The delivered constraints take the reference of their port delays (the register nearest the mean clock arrival) from the sign-off command's SDC helper, which they source. The files in ``resolved/`` are the same constraints written by OpenSTA (``write_sdc``) from the final netlist and SPEF, one corner a session, with that reference resolved to a named register clock pin, so that they read in any SDC reader. Each is read back in a fresh session and gives the same slack as the delivered constraints at the 100 worst endpoints of every path group, setup and hold (``work/resolved/``). Because the reference is chosen at each corner, the pin may differ between corners. Sign-off extracts its own parasitics, so it reads a few ps less than these files on the delivered SPEF (at the top, hold 15.3 ps in sign-off against 15.5 ps here at the fast corner).
 
-The tile's own files stand beside them in ``vlsu_tile/`` and are needed only to time or simulate the block flat. The output arcs of the top's Liberty views leave out the 5% derate, which the block's own timing applies: at ``bank_req_sel[0]`` the slow view gives 648.5 ps where the full timing gives 681.0 ps (``vlsu_top_view_check.txt``). The chip must apply its own derate to these arcs. Input arcs agree with the full timing.
+The tile's own files stand beside them in ``vlsu_tile/`` and are needed only to time or simulate the block flat. The output arcs of the top's Liberty views leave out the 5% derate, which the block's own timing applies: at ``bank_req_sel[0]`` the slow view gives 651.4 ps where the full timing gives 684.0 ps (``vlsu_top_view_check.txt``). The chip must apply its own derate to these arcs. Input arcs agree with the full timing.
 
 Power
 -----
@@ -147,23 +147,23 @@ The power runs are the testbench's idle run (clock running, no streams), its one
 ==============  ========================  ========  =========  =======  =======  =======
 run             level                     internal  switching  leakage  clock    total
 ==============  ========================  ========  =========  =======  =======  =======
-``idle``        ``vlsu_top``, own cells   0.863     0.957      0.044    0.744    2.608
-``idle``        each tile, mean           0.069     0.026      0.010    0.004    0.110
-``idle``        block                     1.417     1.168      0.128    0.775    3.489
-``one_stream``  ``vlsu_top``, own cells   1.854     1.521      0.042    1.492    4.909
-``one_stream``  each tile, mean           0.752     0.379      0.010    0.872    2.013
-``one_stream``  block                     7.869     4.551      0.122    8.470    21.012
-``workload``    ``vlsu_top``, own cells   4.698     3.744      0.032    2.523    10.997
-``workload``    each tile, mean           2.001     1.570      0.009    1.234    4.814
-``workload``    block                     20.705    16.304     0.108    12.393   49.511
+``idle``        ``vlsu_top``, own cells   0.468     0.625      0.048    0.472    1.614
+``idle``        each tile, mean           0.012     0.011      0.013    0.004    0.040
+``idle``        block                     0.562     0.711      0.155    0.501    1.931
+``one_stream``  ``vlsu_top``, own cells   1.581     1.268      0.046    1.242    4.137
+``one_stream``  each tile, mean           0.698     0.374      0.013    0.701    1.786
+``one_stream``  block                     7.167     4.258      0.151    6.849    18.425
+``workload``    ``vlsu_top``, own cells   4.769     3.744      0.036    2.488    11.037
+``workload``    each tile, mean           1.982     1.623      0.013    1.102    4.720
+``workload``    block                     20.628    16.730     0.136    11.304   48.798
 ==============  ========================  ========  =========  =======  =======  =======
 
-All figures are in mW, at the typical corner, on the final netlists of the release run (commit 3ff8ac3), from ``make handoff`` in that run's clone. The eight tiles differ by at most 0.7% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 7.0% of its full-load power in the idle run and 42.4% with one stream.
+All figures are in mW, at the typical corner, on the final netlists of release 1.1's release run, from the hand-off's power simulation in that run's clone. The eight tiles differ by at most 0.8% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 4.0% of its full-load power in the idle run and 37.8% with one stream (release 1.0: 7.0% and 42.4% of 49.51 mW).
 
 IR drop
 -------
 
-The static drop of each level comes from its sign-off run at the workload's power, and the two levels' drops are added and scaled to 1.25 times full load. The maps are ``ir/vlsu_top_VDD.png`` and its neighbours in the hand-off folder. The same files of the release run are committed in ``doc/images/ir/`` (written by ``scripts/ir_levels.py``): the top's VDD and VSS drop, and the tile's.
+The static drop of each level comes from its sign-off run at the workload's power, and the two levels' drops are added and scaled to 1.25 times full load. The maps are ``ir/vlsu_top_VDD.png`` and its neighbours in the hand-off folder. The same files of release 1.1's release run are committed in ``doc/images/ir/`` (written by ``scripts/ir_levels.py``): the top's VDD and VSS drop, and the tile's.
 
 .. image:: images/ir/vlsu_top_VDD.png
    :alt: static VDD drop of the top at the workload
@@ -180,17 +180,17 @@ The static drop of each level comes from its sign-off run at the workload's powe
 =====  ==============  ===========================  ===============  =====================  =======
 rail   inside a tile   bumps to the tile's pins     the top's worst  both levels at 1.25x   limit
 =====  ==============  ===========================  ===============  =====================  =======
-VDD    1.90 mV         4.11 mV (``u_tile4``)        4.11 mV          1.07%                  3%
-VSS    1.66 mV         3.41 mV (``u_tile4``)        3.69 mV          0.90%                  3%
+VDD    1.66 mV         4.12 mV (``u_tile4``)        4.12 mV          1.03%                  3%
+VSS    1.63 mV         3.42 mV (``u_tile4``)        3.80 mV          0.90%                  3%
 =====  ==============  ===========================  ===============  =====================  =======
 
-Both runs are the whole sign-offs of the release run on commit 3ff8ac3, with each tile drawing 4.41 mW in the top's analysis. Each level also meets its own share: the tile 0.27% and 0.24% of its 0.6%, the top 0.59% and 0.53% of its 1.8% (Specification, Top power grid).
+Both runs are the sign-offs of release 1.1's release run, with each tile drawing 4.41 mW in the top's analysis, release 1.0's figure, above the 4.32 mW that the tile now draws in its own sign-off. Each level also meets its own share: the tile 0.24% and 0.23% of its 0.6%, the top 0.59% and 0.54% of its 1.8% (Specification, Top power grid).
 
 Open
 ----
 
-One mutant of the top survives its tests: stream 1's control clock gate held open. No test at the block's ports is known to see it, but that is not proved with a tool.
+One mutant of the top survives sign-off's draw: stream 1's control clock gate held open. The block's own assertion on that gate fires on it, but sign-off's mutant check reads the RTL without assertions, and no test at the block's ports is known to see it.
 
-Hold has a small margin at the fast corner: +12.9 ps at worst in the top's sign-off (``scan_in[0]`` into the first flip-flop of chain 0), 8 ps of uncertainty included, and +13.9 ps in flat timing of both levels.
+Hold has a small margin at the fast corner: +15.3 ps at worst in the top's sign-off, 8 ps of uncertainty included, and +16.1 ps in flat timing of both levels. Setup at the slow corner is thinnest on the command inputs: +22.2 ps from ``cmd_valid[2]`` in the top's sign-off.
 
 Neither sign-off mode times the change of ``scan_en``. The layout constraints time it over the shift period, and the figures under Scan come from the hand-off's own script.
