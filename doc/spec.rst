@@ -353,7 +353,7 @@ The stages before routing repair on placement and global-route parasitics, which
 
 Rounds repeat on the new extraction, at most three, while an end under the margins is left that a round can lift. An end that a round tried without gaining more than 0.05 ps is not tried again. A round is kept only if the worst setup slack and the worst hold slack over both corners each fall by no more than 0.05 ps and the slew, load and fanout misses do not grow. A round that is not kept is undone: the database of the round before is loaded again, and the next round takes only the ends that gained in the undone one. The final netlist, DEF, SPEF and constraints are those of the last kept round, and the GDS, the tile's views and sign-off are made from them.
 
-Each round writes its table of ends, before and after, and the cells it added (``reports/11_eco_round1_ends.txt`` and so on). ``reports/11_eco_ends.txt`` and ``reports/9_eco_ends.txt`` give each end's slack before the first round and after each kept round, and name every end left under the margins with its reason. They also time the paths that sign-off has read thinner than the flow's timer (hold from ``scan_in[0]`` at the top and one scan link in the tile), since the stage cannot list them. The stage's summary (``reports/11_eco_summary.txt``, ``reports/9_eco_summary.txt``) lists the rounds, the ends under the margins after each, the worst slacks, whether the round was kept and why the stage stopped.
+Each round writes its table of ends, before and after, and the cells it added (``reports/11_eco_round1_ends.txt`` and so on). ``reports/11_eco_ends.txt`` and ``reports/9_eco_ends.txt`` give each end's slack before the first round and after each kept round, and name every end left under the margins with its reason. They also time the path that sign-off has read thinner than the flow's timer at the top (hold from ``scan_in[0]``), since the stage cannot list it. The stage's summary (``reports/11_eco_summary.txt``, ``reports/9_eco_summary.txt``) lists the rounds, the ends under the margins after each, the worst slacks, whether the round was kept and why the stage stopped.
 
 In the tile, the path from ``rst_n`` through the port's reset gate to ``ins_ready`` cannot reach the setup margin. Its input and output budgets leave 1,250 - 38 - 250 - 800 = 162 ps at the slow corner, less the clock's derate between the two mean-arrival references (about 37 ps), and the hold check at the fast corner asks for a hold buffer on it. The path keeps about 16 ps of setup, and the repair stage leaves it as it is.
 

@@ -53,3 +53,12 @@ ins_ready_probe_release,2026-12-25,vlsu_tile,timing probe,,,,,,,,,3ff8ac3,"make 
 repair_rounds_tile,2026-12-25,vlsu_tile,repair on extracted wires,0.016,0.000,0.025,,0,3833.5,26928,53.86,a882773,"release 1.0 tile's 10_finish; 3 rounds, round 2 undone; hold link into valid_q[33] 24.0 to 40.6 ps; sign-off timing setup +48.9 ps, hold +24.1 ps"
 repair_rounds_top,2026-12-25,vlsu_top,repair on extracted wires,0.131,0.000,0.015,,0,4728.1,31113,28.83,a882773,"release 1.0 top's 8_finish; 1 round, no end left; files the same as the release's 9_eco"
 power_breakdown_1_0,2026-12-25,both,power by unit,,,,,,,,,3ff8ac3,"make power-breakdown on the release run's own power check (netlists, SPEF and dumps of 3ff8ac3), typical corner: tile clock network 872 of 2013 uW a tile with one stream; top command links 1540 uW idle from fields toggling behind a low cmd_valid; sums equal 3.490 / 21.012 / 49.510 mW"
+make_signoff_1_1,2026-12-25,both,make signoff,,,,,,,,53.76,5011054,"clean clone, 6 of 9 steps passed: both sign-offs failed only at record (figures moved) and the top also at levels; xcheck failed on the new gate assertions (fixed in 0cf3a9c, netlists the same); own checks, scan shift, flat timing, gds-repeat passed; 9,819 s"
+tile_record_1_1,2026-12-25,vlsu_tile,sign-off --record,0.040382,0,0.023681,,0,3796.6,25999,53.76,0cf3a9c,"layouts of make_signoff_1_1; SIGNOFF PASS vlsu_tile, 27 passed; runs/signoff.csv renewed (commit 6a253e7); power 4.315 mW; 3,043 s"
+vlsu_top_record_1_1,2026-12-25,vlsu_top,sign-off --record,0.022211,0,0.01531,,0,4749.3,30865,,0cf3a9c,"layouts of make_signoff_1_1; all checks passed but levels, read at the start while the tile's record run was under way; figures written to runs/signoff.csv; power 45.32 mW; 4,099 s"
+tile_release_1_1,2026-12-25,vlsu_tile,sign-off --release,0.040382,0,0.023681,,0,3796.6,25999,53.76,6a253e7,"release bars, record compared: SIGNOFF PASS vlsu_tile, 28 passed, release true; 2,999 s"
+flat_timing_1_1,2026-12-25,both,flat timing,0.03884,0,0.01605,,,,,,5011054,"make flat-timing in make_signoff_1_1: func_slow setup +38.84 ps from cmd_valid[2]; func_fast hold +16.05 ps"
+own_checks_1_1,2026-12-25,both,final (own checks),,,,,,,,53.76,5011054,"gated 98.2% / 98.1%, 8 of 8 root gates, SLVT 2.4% / 6.0%, 2,324 repeaters in the strips, full load 48.798 mW TT, idle 4.0%, one stream 37.8%, release 1.1 targets met; drop at 1.25x VDD 1.03% VSS 0.90%"
+power_breakdown_1_1,2026-12-25,both,power by unit,,,,,,,,,5011054,"make power-breakdown on the hand-off power simulation of make_signoff_1_1: tile 1,786 uW with one stream, top command links 738 uW idle; 1,789 s"
+handoff_1_1,2026-12-25,both,hand-off,,,,,,,,,5011054,"make -j3 handoff in make_signoff_1_1's clone, 137 files with manifest; own power simulation; resolved constraints read back equal; 464 s"
+ins_ready_probe_1_1,2026-12-25,vlsu_tile,timing probe,,,,,,,,,5011054,"make ins-ready-probe PROBE_ENDPOINT='ins_ready[2]' on make_signoff_1_1's tile: flow's timer +3.7 ps, OpenSTA +39.9 ps, 36.2 ps apart"
