@@ -62,3 +62,5 @@ own_checks_1_1,2026-12-25,both,final (own checks),,,,,,,,53.76,5011054,"gated 98
 power_breakdown_1_1,2026-12-25,both,power by unit,,,,,,,,,5011054,"make power-breakdown on the hand-off power simulation of make_signoff_1_1: tile 1,786 uW with one stream, top command links 738 uW idle; 1,789 s"
 handoff_1_1,2026-12-25,both,hand-off,,,,,,,,,5011054,"make -j3 handoff in make_signoff_1_1's clone, 137 files with manifest; own power simulation; resolved constraints read back equal; 464 s"
 ins_ready_probe_1_1,2026-12-25,vlsu_tile,timing probe,,,,,,,,,5011054,"make ins-ready-probe PROBE_ENDPOINT='ins_ready[2]' on make_signoff_1_1's tile: flow's timer +3.7 ps, OpenSTA +39.9 ps, 36.2 ps apart"
+vlsu_top_release_1_1,2026-12-25,vlsu_top,sign-off --release,0.022211,0,0.01531,,0,4749.3,30865,,6a253e7,"release bars, levels on the tile record run, record compared 18 of 18: SIGNOFF PASS vlsu_top, 30 passed, release true; 3,608 s"
+ci_1_1,2026-12-25,both,landing checks,,,,,,,,,dd4806e,".ci/run on a clean clone with an empty home: 9 passed, 0 failed, 1,288 s"
