@@ -19,9 +19,34 @@ report_stage 6_groute_before_repair
 # the top's registers than the extracted routed tree, and hold repair on
 # them put 2,600 buffers on the bank outputs for skew that routing never
 # gave. Slew, load and hold are repaired on placement estimates instead.
+# Setup repair pads hold as well (buffers named hold<N>), at ends that miss
+# it on the global routes. Behind the streams' control gates, whose clock
+# wires run up to 150 um to the link's counters, that put 7 to 9 hold
+# buffers (up to 270 ps at SS) before the command counts, so the pads of
+# each setup repair are taken out again and hold is repaired on placement
+# estimates.
+proc hold_pads {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} { lappend names [$inst getName] }
+  }
+  return $names
+}
+
+proc remove_new_pads {before} {
+  set pads {}
+  foreach name [hold_pads] {
+    if {$name ni $before} { lappend pads $name }
+  }
+  puts "hold pads of setup repair on global routes: [llength $pads] taken out"
+  if {[llength $pads]} { remove_buffers [get_cells $pads] }
+}
+
 global_route -start_incremental
+set pads [hold_pads]
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
+remove_new_pads $pads
 
 # The tree moves clock gates away from the logic of their enables, and the
 # scan chains stitched behind it join far branches now and then. Nets of
@@ -37,12 +62,16 @@ global_route -end_incremental
 
 # The wire-length buffers and hold repair above land on paths that the first
 # setup repair had closed (a retire path of stream 3 lost 60 ps), so setup is
-# repaired once more on the updated global routes. That repair also pads hold
-# where it took some, so its buffers join the strips too. Hold is then
-# measured again on placement parasitics.
+# repaired once more on the updated global routes. Its hold pads go as above,
+# and hold is repaired on placement parasitics, with these buffers joining
+# the strips too. Hold is then measured again on placement parasitics.
 global_route -start_incremental
 estimate_parasitics -global_routing
+set pads [hold_pads]
 repair_timing -setup -setup_margin $setup_margin
+estimate_parasitics -placement
+remove_new_pads $pads
+repair_timing -hold -hold_margin $hold_margin
 strip_buffers
 detailed_placement
 global_route -end_incremental
