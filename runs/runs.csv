@@ -64,3 +64,4 @@ handoff_1_1,2026-12-25,both,hand-off,,,,,,,,,5011054,"make -j3 handoff in make_s
 ins_ready_probe_1_1,2026-12-25,vlsu_tile,timing probe,,,,,,,,,5011054,"make ins-ready-probe PROBE_ENDPOINT='ins_ready[2]' on make_signoff_1_1's tile: flow's timer +3.7 ps, OpenSTA +39.9 ps, 36.2 ps apart"
 vlsu_top_release_1_1,2026-12-25,vlsu_top,sign-off --release,0.022211,0,0.01531,,0,4749.3,30865,,6a253e7,"release bars, levels on the tile record run, record compared 18 of 18: SIGNOFF PASS vlsu_top, 30 passed, release true; 3,608 s"
 ci_1_1,2026-12-25,both,landing checks,,,,,,,,,dd4806e,".ci/run on a clean clone with an empty home: 9 passed, 0 failed, 1,288 s"
+cmd_valid_path,2026-12-25,vlsu_top,repair on extracted wires,0.097,0.000,0.016,0,0,4728.1,31392,28.83,61430eb,"release 1.1 top from 5_cts with the hold pads of the setup repairs on global routes taken out; OpenSTA +90.6 / +16.2 ps; sign-off slack, electrical and placement +93.5 / +14.6 ps, 30,249 placed cells"
