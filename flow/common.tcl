@@ -41,6 +41,29 @@ foreach vt $vt_flavors {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
 
+# spare cell groups
+# Every group holds these, named spare_<group>_<kind>, in two rows: gates
+# below, flops, clock gate and tie cell above. An AND-OR or OR-AND inverting
+# gate with an inverter stands for the two-to-one mux that the kit lacks, and
+# XOR2x2 is smaller than XOR2x1.
+set spare_prefix spare_
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  xor2 XOR2x2_ASAP7_75t_R
+  inv1 INVx1_ASAP7_75t_R
+  inv3 INVx3_ASAP7_75t_R
+  buf2 BUFx2_ASAP7_75t_R
+  buf4 BUFx4f_ASAP7_75t_R
+  flop0 DFFHQNx1_ASAP7_75t_R
+  flop1 DFFHQNx1_ASAP7_75t_R
+  icg ICGx1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R
+}
+set spare_upper_row {flop0 flop1 icg tie}
+
 # routing
 set min_routing_layer M2
 set min_clock_layer M4

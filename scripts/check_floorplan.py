@@ -20,6 +20,8 @@ SUPPLY_LAYER = "M6"
 SYNC_FIRST_STAGE = re.compile(r"stage1_q")
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
 REPEATERS = re.compile(r"^(BUF|INV|HB)")
+# spare cells stand outside the chains and are judged by the spare-cell check
+SPARE_PREFIX = "spare_"
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -233,7 +235,7 @@ def main():
               f"on {sorted(pin['layers']) if pin else 'nothing'}, target {SUPPLY_LAYER}")
 
     # scan
-    plain = [inst for inst, master in design["components"].items() if master.startswith("DFF")]
+    plain = [inst for inst, master in design["components"].items() if master.startswith("DFF") and not inst.startswith(SPARE_PREFIX)]
     scan = {inst for inst, master in design["components"].items() if master.startswith("SDF")}
     check("scan flops", not plain and scan, f"{len(scan)} scan flops" + (f", {len(plain)} plain flops left" if plain else ""))
     traced = chains(design)

@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import BadInput, read_lefs, read_text
+from check_floorplan import SPARE_PREFIX, BadInput, read_lefs, read_text
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -346,7 +346,7 @@ def main():
             check("floorplan strips", len(strips) == 2, f"fences {strips}")
             continue
 
-        # placed: the strips hold the bank ports' buffers and taps alone
+        # placed: the strips hold the bank ports' buffers, their spare groups and taps alone
         bank_buffers = set()
         for port in design["pins"]:
             if port.split("[")[0] in BANK_PORTS and ("PIN", port) in owner:
@@ -357,7 +357,8 @@ def main():
             return any(box[0] <= entry["x"] < box[2] and box[1] <= entry["y"] < box[3] for box in boxes)
 
         strays = [name for name, entry in components.items() if entry["placed"] and entry["master"] != TILE_MASTER
-                  and not entry["master"].startswith("TAPCELL") and in_strip(entry) and name not in bank_buffers]
+                  and not entry["master"].startswith("TAPCELL") and in_strip(entry) and name not in bank_buffers
+                  and not name.startswith(SPARE_PREFIX)]
         outside = [name for name in bank_buffers if not in_strip(components[name])]
         check("placed strips", len(boxes) == 2 and bank_buffers and not strays and not outside,
               f"{len(bank_buffers)} bank-port buffers in {len(boxes)} strips"
@@ -366,7 +367,7 @@ def main():
 
         # placed: four chains, each on one clock, and the tiles' chains straight to their pins
         scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDF")}
-        plain = [name for name, entry in components.items() if entry["master"].startswith("DFF")]
+        plain = [name for name, entry in components.items() if entry["master"].startswith("DFF") and not name.startswith(SPARE_PREFIX)]
         check("placed scan flops", scan_flops and not plain, f"{len(scan_flops)} scan flops" + (f", {len(plain)} plain flops left" if plain else ""))
         covered = []
         for chain, clock in TOP_CHAINS.items():

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/tile/settings.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 load_stage 5_scan
 
@@ -29,9 +30,15 @@ foreach port [[ord::get_db_block] getBTerms] {
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$port getName] ne $scan_clock} { $net setDoNotTouch 1 }
 }
 
+# spare groups, after the chains so that none joins one
+set core [[ord::get_db_block] getCoreArea]
+spare_grid [$core xMin] [$core yMin] [$core xMax] [$core yMax] $spare_columns $spare_rows 0
+global_connect
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
+spare_fix
 improve_placement
 check_placement
 check_supplies

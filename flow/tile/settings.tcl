@@ -46,6 +46,9 @@ set sync_first_stages {*stage1_q*}
 # placement
 set place_density uniform
 set place_seed 1
+# spare groups, a regular grid over the core
+set spare_columns 4
+set spare_rows 3
 
 # clock tree
 # M5 stands for the clock wires, at 19 ohm/um against the 51 ohm/um that the

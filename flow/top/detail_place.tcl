@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top/settings.tcl
+source flow/spares.tcl
 set_thread_count $threads
 
 read_views slow
@@ -15,6 +16,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement
+spare_fix
 improve_placement
 check_placement
 

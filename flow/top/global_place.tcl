@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/query.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set_thread_count $threads
 
 read_views slow
@@ -52,6 +53,30 @@ foreach chain $scan_chains {
   set box [$port getBBox]
   $buffer setLocation [expr {max([$box xMin], $core_x0)}] [$box yMin]
   $buffer setPlacementStatus PLACED
+}
+
+# spare groups, after the chains so that none joins one
+set strips [dict create]
+foreach edge {south north} {
+  dict set strips $edge [lindex [[$block findRegion strip_$edge] getBoundaries] 0]
+}
+set south_top [[dict get $strips south] yMax]
+set north_bottom [[dict get $strips north] yMin]
+set spine {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { continue }
+  if {$spine eq {}} { set spine [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  lassign $spine x0 y0 x1 y1
+  set spine [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+lassign $spine x0 y0 x1 y1
+set spine_groups [expr {max(1, round([ord::dbu_to_microns [expr {$x1 - $x0}]] / $spare_spine_pitch))}]
+set next [spare_grid $x0 $y0 $x1 $y1 $spine_groups 1 0]
+foreach edge {south north} {
+  set box [dict get $strips $edge]
+  set next [spare_grid [$box xMin] [$box yMin] [$box xMax] [$box yMax] $spare_strip_groups 1 $next strip_$edge]
 }
 global_connect
 

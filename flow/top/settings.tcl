@@ -92,6 +92,9 @@ set ir_activity 0.15
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set place_seed 1
+# spare groups along the middle of the spine, and evenly in each strip
+set spare_spine_pitch 25.0
+set spare_strip_groups 8
 
 # clock tree, and the buffer tree of scan_en
 set clock_wire_layer M5
