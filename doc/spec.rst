@@ -357,6 +357,67 @@ Each round writes its table of ends, before and after, and the cells it added (`
 
 In the tile, the path from ``rst_n`` through the port's reset gate to ``ins_ready`` cannot reach the setup margin. Its input and output budgets leave 1,250 - 38 - 250 - 800 = 162 ps at the slow corner, less the clock's derate between the two mean-arrival references (about 37 ps), and the hold check at the fast corner asks for a hold buffer on it. The path keeps about 16 ps of setup, and the repair stage leaves it as it is.
 
+Spare cells
+-----------
+
+Each level carries groups of spare cells in its base layers, so that a small change of logic or timing after the base masks can be made in the metal and via layers alone. Every group holds the same thirteen RVT cells, 1.8225 um2 in all by their LEF sizes. The kinds come from the changes made after the RTL freeze (RTL freeze): the masks of release 1.1 on the command fields and completion tags, the window's group gates and the stream's gates on its control clock, which narrow an enable or mask a field with a valid, and the reset gate on ``ins_ready``, which masks a registered output with an inverted term. Each of these needed a two-input gate, an inverted term, a wider AND-OR term or a clock gate with its enable, and the masks added loads that a buffer may have to carry.
+
+=====  ====================  ========  ==================================================================
+kind   cell                  um2       use in a change
+=====  ====================  ========  ==================================================================
+nand2  NAND2x1_ASAP7_75t_R   0.0875    masks and enable terms, with ``inv1`` for an AND
+nor2   NOR2x1_ASAP7_75t_R    0.0875    masks and enable terms on active-low signals
+aoi22  AOI22x1_ASAP7_75t_R   0.1458    with ``inv1``, the two-to-one mux that the kit lacks, or a wider enable term
+oai22  OAI22x1_ASAP7_75t_R   0.1458    the same for inverted terms
+xor2   XOR2x2_ASAP7_75t_R    0.1604    a compare or a polarity change (smaller than ``XOR2x1``)
+inv1   INVx1_ASAP7_75t_R     0.0437    inverted terms, and a logic 1 from the tie
+inv3   INVx3_ASAP7_75t_R     0.0729    an inverted term with a larger load
+buf2   BUFx2_ASAP7_75t_R     0.0729    a new load on a net, or hold delay
+buf4   BUFx4f_ASAP7_75t_R    0.1166    a long or heavily loaded net
+flop0  DFFHQNx1_ASAP7_75t_R  0.2916    a new registered term
+flop1  DFFHQNx1_ASAP7_75t_R  0.2916    a new registered term
+icg    ICGx1_ASAP7_75t_R     0.2624    clocks the group's two flops
+tie    TIELOx1_ASAP7_75t_R   0.0437    ties every input of the group
+=====  ====================  ========  ==================================================================
+
+The tie cell drives every input of its group on the net ``spare_NN_tie_lo``: each gate input, both flops' ``D``, and the clock gate's ``CLK``, ``ENA`` and ``SE``. The clock gate's ``GCLK`` drives the ``CLK`` of the group's two flops and nothing else, on ``spare_NN_gclk``. Every output (gate ``Y``, flop ``QN``) is left open. With its clock pin tied, the clock gate never pulses, so a group draws only leakage and puts no load on the clock tree. The spare flops are plain ``DFFHQN``, not scan flops, so they are in no chain and the floorplan checks leave them out of the scan count.
+
+Instances are named ``spare_NN_kind`` (``spare_03_nand2``, ``spare_03_flop1``), with the group number in two digits from 00. The kind suffix names the cell's function, so that a change can be mapped onto the nearest unused spare of that function. The tile's groups are numbered row by row from the south-west. The top's are numbered west to east along the spine (00 to 17), then along the south strip (18 to 25) and the north strip (26 to 33).
+
+Placement. The groups are created after global placement and after scan stitching, each at its grid point, with the gates in one row and the flops, clock gate and tie cell in the row above, both centred on the point. They are legalized with the other cells and then set FIRM, so that later placement and the repair on extracted wires leave them where they are. The gates, the clock gate, the tie cell and the tie net are dont_touch, so that repair, buffer removal and tie repair leave them alone. The flops are not, because the clock tree builder stops on a dont_touch register (ODB-0370).
+
+=============  ======  =========  ==========  =======
+level          groups  grid       grid reach  reach
+=============  ======  =========  ==========  =======
+``vlsu_tile``  12      4 x 3      24.4 um     27.4 um
+``vlsu_top``   34      18, 8, 8   28.6 um     31.6 um
+=============  ======  =========  ==========  =======
+
+The reach of a kind is the largest distance, along x plus y, from the centre of any standard cell of the level (taps and fill aside) to the nearest spare of that kind. With a group at the centre of each cell of an ``a`` by ``b`` grid, the farthest point is a corner of a cell, ``a / 2 + b / 2`` from its group. The tile's core of 103.788 x 68.580 um is cut into 4 x 3 cells of 25.947 x 22.860 um, which gives 12.97 + 11.43 = 24.40 um. At the top, the spine's rows (444.798 x 24.840 um) take 18 groups along their middle, one every 24.71 um, which gives 12.36 + 12.42 = 24.78 um, and each strip (444.798 x 1.620 um) takes 8, one every 55.60 um, which gives 27.80 + 0.81 = 28.61 um, so the strips set the top's reach. A group's cells stand up to about 2 um from its point, since its two rows are about 4 um wide, and legalization moves them a little further (2.4 um at most in the routed layouts). The reach therefore allows 3 um beyond the grid's.
+
+The tile's spares take what the utilization band leaves. The band ends at about 3,879 um2 of cells (54.5% of the core's 7,117.8 um2), and layouts of this outline have carried 3,826 to 3,852 um2, so the spares and the margin fixes of release 1.2 share about 25 um2. Twelve groups take 21.9 um2 and leave about 5 um2 at the heaviest layout seen. At that count, 4 x 3 is the regular grid whose cells are nearest square. Ten groups as 5 x 2 would leave 9 um2 with a reach of 27.5 um. The top has no band. Its 34 groups take 442 cells and keep it under its ceiling of 32,000 cells.
+
+Cost, measured on the routed layouts of both levels with their spares. Leakage is OpenSTA's at the typical corner from the kit's state tables. The clock network carries no spare pin.
+
+==========================================  ======================  ======================
+figure                                      tile                    top
+==========================================  ======================  ======================
+spare cells                                 156                     442
+spare area                                  21.9 um2                62.0 um2
+routed utilization, tile                    54.28% (3,863.6 um2)
+cells of the level, without taps            26,331                  30,699
+leakage of the spares                       24 nW                   68 nW
+clock power of the spares                   none                    none
+flops behind clock gates, spares counted    98.2% of 3,527          98.1% of 5,230
+SLVT share                                  2.2%                    4.0%
+==========================================  ======================  ======================
+
+The whole block carries 8 x 24 + 68 = 260 nW of spare leakage in every run, about a tenth of one percent of the 0.19 mW that the one-stream target of release 1.1 leaves (Power targets). A clock pin of each group on the tree would cost 0.2 to 1.0 mW instead (Design review, S5).
+
+A change that uses a spare flop connects its group's clock gate ``CLK`` to the nearest leaf net of the clock tree and its ``ENA`` to the new enable, or to a logic 1 from the group's ``inv1``. ``SE`` stays tied, since the spare flops are outside the chains. The spare flop's clock then arrives one clock gate later than the leaf's own registers, and the change must meet setup and hold at both corners with that skew, using spare buffers for any hold delay. The change stage lifts dont_touch from each spare that it connects, because the database refuses to reconnect a dont_touch cell's pins.
+
+The spare-cell check (``scripts/spare_check.py``, in ``make own-checks``) reads each routed level's DEF and holds it to the tables above: the number of groups and the content of each, the reach of every kind, every spare input on its group's tie net and each spare flop's clock on its group's clock gate, every output open, and no net that joins a spare pin to anything outside its group, so that no spare is in a scan chain or on a functional net.
+
 RTL freeze
 ----------
 
