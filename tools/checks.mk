@@ -10,7 +10,7 @@ CHECK_OUT ?= build/checks
 CHECK_JOBS ?= 3
 CHECK_LIBS = $(shell printf 'source flow/common.tcl\nputs [cell_libraries slow]\n' | tclsh)
 
-.PHONY: own-checks own-figures own-utilization own-power own-ir own-strips
+.PHONY: own-checks own-figures own-utilization own-power own-ir own-strips own-spares
 
 # clock-gated flops and SLVT share of each level, and the top's root gates
 own-figures:
@@ -32,13 +32,19 @@ own-strips:
 	python3 scripts/check_top_floorplan.py $(CHECK_TOP)/1_floorplan.def --tile-lef $(CHECK_TILE)/vlsu_tile.lef \
 	  --routed $(CHECK_TOP)/final.def
 
+# spare groups of both levels: count, reach, ties, open outputs, no net beyond the group
+own-spares:
+	python3 scripts/spare_check.py $(CHECK_TILE)/final.def --level vlsu_tile; tile=$$?; \
+	python3 scripts/spare_check.py $(CHECK_TOP)/final.def --level vlsu_top --lef $(CHECK_TILE)/vlsu_tile.lef; top=$$?; \
+	test $$tile -eq 0 -a $$top -eq 0
+
 own-ir:
 	python3 scripts/ir_levels.py --tile $(CHECK_IR_TILE) --top $(CHECK_IR_TOP) --top-def $(CHECK_TOP)/final.def \
 	  --pictures $(CHECK_OUT)/ir
 
 # Every check runs, so that one miss does not hide the others, and only the
 # summary lines are shown; the whole output stays in the log.
-OWN_CHECKS := own-figures own-utilization own-strips own-power own-ir
+OWN_CHECKS := own-figures own-utilization own-strips own-spares own-power own-ir
 
 own-checks:
 	@mkdir -p $(CHECK_OUT); rm -f $(CHECK_OUT)/times.txt; failed=0; \
