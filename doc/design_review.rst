@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. The last column names the test or run that covers the fix.
+The plan was reviewed against the requirements by working concrete cases through it. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. The last column names the test or run that covers the fix. The plan of release 1.2 for spare cells and metal-only changes was reviewed in the same way before its work began (rows S1 to S5).
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,31 @@ The plan was reviewed against the requirements by working concrete cases through
      - low
      - The GDS is written without time stamps.
      - ``make gds-repeat``, which writes the tile's layout a second time and compares the two hashes.
+   * - S1
+     - The plan took the tile's ``ins_ready`` straight from its flop, without the port's reset gate. The tile's ``rst_n`` comes from the slice's reset flop, so in the first cycle with ``rst_n`` low the ``ins_ready`` flop still holds 1111. ``ready_low_in_reset`` then fires in the core reset, both-resets and wake runs, and the tile's unit test fails. The flop cannot know at the last reset edge that the reset ends there, so it cannot give 1111 in the first cycle after it either.
+     - high
+     - The tile keeps its path from ``rst_n`` through the port's reset gate to ``ins_ready``, and the budgets of that path are set from what the top spends on it (Timing budgets). The tile's unit test, which stays as it is, drives ``rst_n`` at the falling edge and checks ``ins_ready`` against it in the same half cycle, which a port driven from a flop cannot follow.
+     - the locked bench's reset runs, the assertion ``ready_low_in_reset``, the tile's unit test, and flat timing of the path from ``rst_n`` to ``ins_ready``.
+   * - S2
+     - The plan gave the tile about 40 um2 of spares. The utilization band ends at about 3,879 um2 of cells in the locked outline, and layouts of that outline have carried 3,826 to 3,852 um2, so the tile would route at 54.3 to 54.7%, over the band at the heavy end before any margin fix is added.
+     - high
+     - The spares take what the band leaves, about 25 um2 shared with the margin fixes of release 1.2: twelve groups of 1.82 um2 in a 4 x 3 grid, with the reach derived from that grid (Specification, Spare cells).
+     - the own utilization check on the routed tile (54.28% with the spares), and the spare-cell check's count and reach on the routed tile.
+   * - S3
+     - ``make signoff`` applies and signs off every patch in ``eco/``. A dry run's change of the tile's logic placed there would be built into the release, and a dry run whose change is meant to be refused would stop the release run.
+     - high
+     - ``eco/`` holds only a change that a release carries. The dry runs of the metal-only change stage stand with the project's tests under a target of their own. The tile's dry run keeps the function at the block's ports, so that the locked bench runs on it unpatched.
+     - the release run, which applies nothing from the dry runs, and the dry runs' own sign-off reports.
+   * - S4
+     - The tile's equivalence check leaves six compare points resting on random simulation. Closing them with an equivalence run of the project's own would repeat sign-off's ``rtl`` check, which the project may not copy.
+     - medium
+     - The points are closed so that sign-off's ``rtl`` check proves them itself: state that maps one to one, or a synthesis that keeps those registers' names and encoding.
+     - the tile's sign-off report, with no point resting on simulation, or with the remaining points listed and their reason.
+   * - S5
+     - With one stream at 18.425 of 48.798 mW, less than 0.19 mW may be added to every run if one stream is to stay at or below 38%. About 190 spare clock gates with their clock pins on the tree, at 1 to 5 uW each (the slices' 48 gates draw 242.6 uW idle with their enables low), would add 0.2 to 1.0 mW, and one stream would land at 38.0 to 39.0%.
+     - high
+     - The spare clock gate's clock pin is tied, so a group draws only leakage, about 2 nW. A change that uses a spare flop connects that pin to the nearest leaf of the clock tree and meets the skew that this gives (Specification, Spare cells).
+     - the power by unit of both levels, the own power check's release 1.1 targets on the final netlists, and the spare-cell check, which requires every spare clock gate's clock pin on its tie net.
 
 Checked and found sound
 -----------------------
