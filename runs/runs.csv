@@ -64,3 +64,8 @@ handoff_1_1,2026-12-25,both,hand-off,,,,,,,,,5011054,"make -j3 handoff in make_s
 ins_ready_probe_1_1,2026-12-25,vlsu_tile,timing probe,,,,,,,,,5011054,"make ins-ready-probe PROBE_ENDPOINT='ins_ready[2]' on make_signoff_1_1's tile: flow's timer +3.7 ps, OpenSTA +39.9 ps, 36.2 ps apart"
 vlsu_top_release_1_1,2026-12-25,vlsu_top,sign-off --release,0.022211,0,0.01531,,0,4749.3,30865,,6a253e7,"release bars, levels on the tile record run, record compared 18 of 18: SIGNOFF PASS vlsu_top, 30 passed, release true; 3,608 s"
 ci_1_1,2026-12-25,both,landing checks,,,,,,,,,dd4806e,".ci/run on a clean clone with an empty home: 9 passed, 0 failed, 1,288 s"
+tile_spares,2026-12-25,vlsu_tile,final (GDS),0.0124,0,0.0174,0,0,3863.6,27351,54.28,ecc8dad,"12 spare groups in 4 x 3 (156 cells, 21.9 um2), TILE_THREADS=4; the same netlist and flow without spares gave release 1.1's tile exactly (3826.4 um2, +9.0 ps, +25.1 ps); ends under the margins only on ins_ready (setup +12.4 ps at SS, hold +17.4 ps at FF); spare check PASS, reach 25.8 um of 27.4; gating 98.2%, SLVT 2.2%"
+top_spares,2026-12-25,vlsu_top,final (GDS),0.0555,0,0.0151,0,0,4789.3,31842,29.20,ecc8dad,"34 spare groups, 18 along the spine and 8 in each strip (442 cells), on tile_spares, TOP_THREADS=4; 30,699 cells without taps; no end under the margins after the repair stage; spare check PASS, reach 28.9 um of 31.6; gating 98.1%, SLVT 4.0%, 8 of 8 root gates"
+tile_spares_signoff_design_rtl,2026-12-25,vlsu_tile,sign-off --only design rtl,,,,,,,,,7bb91d7,"layout tile_spares with no entry for the spares: design 14 of 14, rtl 6 of 6 (150 s); rtl still rests 6 of 10714 compare points (u_insert.pointer and ready_q) on random cycles, as before the spares"
+top_spares_signoff_design,2026-12-25,vlsu_top,sign-off --only design,,,,,,,,,7bb91d7,"layout top_spares: design 14 of 14 (40 s)"
+tile_spares_signoff_structure,2026-12-25,vlsu_tile,sign-off --only structure constrained,,,,,,,,,7bb91d7,"layout tile_spares with no entry for the spares: structure 6 of 6 (33 s), constrained 19 of 19 (1,091 s), 14,790 timed endpoints"
