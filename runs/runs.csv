@@ -69,3 +69,5 @@ top_spares,2026-12-25,vlsu_top,final (GDS),0.0555,0,0.0151,0,0,4789.3,31842,29.2
 tile_spares_signoff_design_rtl,2026-12-25,vlsu_tile,sign-off --only design rtl,,,,,,,,,7bb91d7,"layout tile_spares with no entry for the spares: design 14 of 14, rtl 6 of 6 (150 s); rtl still rests 6 of 10714 compare points (u_insert.pointer and ready_q) on random cycles, as before the spares"
 top_spares_signoff_design,2026-12-25,vlsu_top,sign-off --only design,,,,,,,,,7bb91d7,"layout top_spares: design 14 of 14 (40 s)"
 tile_spares_signoff_structure,2026-12-25,vlsu_tile,sign-off --only structure constrained,,,,,,,,,7bb91d7,"layout tile_spares with no entry for the spares: structure 6 of 6 (33 s), constrained 19 of 19 (1,091 s), 14,790 timed endpoints"
+tile_spares_signoff_slack,2026-12-25,vlsu_tile,sign-off --only slack electrical,0.050497,,0.01962,,,,,,5d5c4f7,"layout tile_spares: slack 30 of 30, electrical 13 of 13 (412 s); thinnest hold at FF from ins_addr[24] into the window (release 1.1: +40.4 ps, +23.7 ps)"
+top_spares_signoff_slack,2026-12-25,vlsu_top,sign-off --only slack electrical,0.066823,,0.013117,,,,,,5d5c4f7,"layout top_spares on the tile_spares views: slack 36 of 36, electrical 13 of 13 (320 s); hold +13.1 ps at FF, under the flow's 15 ps margin (release 1.1: +22.2 ps, +15.3 ps)"
