@@ -29,6 +29,22 @@ module vlsu_tile_insert #(
     end
   endfunction
 
+  // bit k of a thermometer: at least k + 1
+  function [6:0] saturating_sum7;
+    input [6:0] low;
+    input [6:0] high;
+    integer i;
+    integer j;
+    begin
+      saturating_sum7 = low | high;
+      for (i = 0; i < 6; i = i + 1) begin
+        for (j = 0; i + j < 6; j = j + 1) begin
+          saturating_sum7[i+j+1] = saturating_sum7[i+j+1] | (low[i] & high[j]);
+        end
+      end
+    end
+  endfunction
+
   wire [WINDOW_DEPTH-1:0] free = ~valid_q;
 
   // The registered promise is shown at the port only while the tile is out
@@ -113,25 +129,57 @@ module vlsu_tile_insert #(
     end
   endgenerate
 
-  // ready for the next cycle
-  reg [5:0] free_count;
-  integer index;
-  always @* begin
-    free_count = 6'd0;
-    for (index = 0; index < WINDOW_DEPTH; index = index + 1) begin
-      free_count = free_count + free[index];
+  // Free entries of the window as a thermometer that saturates at 7, the most
+  // that four admissions and the fourth place of the rotation ask for. It is
+  // summed from the exact counts of the groups of four in the prefix tree.
+  // Sixteen groups cover every legal depth up to 64.
+  localparam SLOTS = 16;
+  localparam SPAN = 7;
+
+  wire [SPAN*(2*SLOTS-1)-1:0] free_tree;
+  wire [SPAN-1:0]             free_at_least = free_tree[SPAN-1:0];
+
+  genvar node;
+  generate
+    for (group = 0; group < SLOTS; group = group + 1) begin : g_count
+      localparam integer LEAF = SPAN*(SLOTS - 1 + group);
+      if (group < GROUPS) begin : g_used
+        localparam integer LAST = (4*group + 3 < WINDOW_DEPTH) ? 4*group + 3 : WINDOW_DEPTH - 1;
+        assign free_tree[LEAF +: SPAN] = {{(SPAN-4){1'b0}}, prefix[4*(2*WINDOW_DEPTH + LAST) +: 4]};
+      end else begin : g_unused
+        assign free_tree[LEAF +: SPAN] = {SPAN{1'b0}};
+      end
     end
-  end
+
+    for (node = 0; node < SLOTS - 1; node = node + 1) begin : g_sum
+      assign free_tree[SPAN*node +: SPAN] = saturating_sum7(free_tree[SPAN*(2*node+1) +: SPAN], free_tree[SPAN*(2*node+2) +: SPAN]);
+    end
+  endgenerate
+
+  // entries still free after this cycle's admissions, at least 0 to 3
+  wire [3:0] left_at_least;
+  assign left_at_least[0] = (~admitted_at_least[0] | free_at_least[0]) & (~admitted_at_least[1] | free_at_least[1]) & (~admitted_at_least[2] | free_at_least[2]) & (~admitted_at_least[3] | free_at_least[3]);
+  assign left_at_least[1] = free_at_least[0] & (~admitted_at_least[0] | free_at_least[1]) & (~admitted_at_least[1] | free_at_least[2]) & (~admitted_at_least[2] | free_at_least[3]) & (~admitted_at_least[3] | free_at_least[4]);
+  assign left_at_least[2] = free_at_least[1] & (~admitted_at_least[0] | free_at_least[2]) & (~admitted_at_least[1] | free_at_least[3]) & (~admitted_at_least[2] | free_at_least[4]) & (~admitted_at_least[3] | free_at_least[5]);
+  assign left_at_least[3] = free_at_least[2] & (~admitted_at_least[0] | free_at_least[3]) & (~admitted_at_least[1] | free_at_least[4]) & (~admitted_at_least[2] | free_at_least[5]) & (~admitted_at_least[3] | free_at_least[6]);
 
   // Every bank that holds a valid entry grants one of them in this cycle, and
   // the grant frees the entry for the next, so a window with any valid entry
   // frees at least one. Counting that one keeps the highest entry in use:
-  // without it the window never admitted into its last free entry.
+  // without it the window never admitted into its last free entry. An empty
+  // window needs no such count at a depth of 8 or more, so the release is
+  // taken as one in every cycle, and the room for the next cycle is the free
+  // entries left after admission plus one.
+  //
+  // Admissions cannot outnumber the free entries plus one, since ready is a
+  // promise. Such a state still gets the decision of a 6-bit room count that
+  // wraps below zero (every stream with a slot ready, the pointer held), so
+  // that this logic equals that count in every state, not only reachable ones.
+  wire       overdrawn = (admitted_at_least[1] & ~free_at_least[0]) | (admitted_at_least[2] & ~free_at_least[1]) | (admitted_at_least[3] & ~free_at_least[2]);
+  wire [3:0] room_at_least = left_at_least | {4{overdrawn}};
+
   reg  [1:0] pointer;
-  wire [2:0] admitted = {2'd0, admit[0]} + admit[1] + admit[2] + admit[3];
-  wire       releasing = |valid_q;
-  wire [5:0] guaranteed_free = free_count - {3'd0, admitted} + {5'd0, releasing};
-  wire       rotate = guaranteed_free < 6'd4;
+  wire       rotate = ~room_at_least[3];
 
   wire [1:0] offset0 = 2'd0 - pointer;
   wire [1:0] offset1 = 2'd1 - pointer;
@@ -139,10 +187,10 @@ module vlsu_tile_insert #(
   wire [1:0] offset3 = 2'd3 - pointer;
 
   wire [3:0] ready_next;
-  assign ready_next[0] = slot_available[0] & (guaranteed_free > {4'd0, offset0});
-  assign ready_next[1] = slot_available[1] & (guaranteed_free > {4'd0, offset1});
-  assign ready_next[2] = slot_available[2] & (guaranteed_free > {4'd0, offset2});
-  assign ready_next[3] = slot_available[3] & (guaranteed_free > {4'd0, offset3});
+  assign ready_next[0] = slot_available[0] & room_at_least[offset0];
+  assign ready_next[1] = slot_available[1] & room_at_least[offset1];
+  assign ready_next[2] = slot_available[2] & room_at_least[offset2];
+  assign ready_next[3] = slot_available[3] & room_at_least[offset3];
 
   always @(posedge clk) begin
     if (!rst_n) begin
