@@ -156,12 +156,15 @@ module vlsu_tile_insert #(
     end
   endgenerate
 
+  // admissions of this cycle, exactly 0 to 4
+  wire [4:0] admitted_exactly = {admitted_at_least[3], admitted_at_least[2:0] & ~admitted_at_least[3:1], ~admitted_at_least[0]};
+
   // entries still free after this cycle's admissions, at least 0 to 3
   wire [3:0] left_at_least;
-  assign left_at_least[0] = (~admitted_at_least[0] | free_at_least[0]) & (~admitted_at_least[1] | free_at_least[1]) & (~admitted_at_least[2] | free_at_least[2]) & (~admitted_at_least[3] | free_at_least[3]);
-  assign left_at_least[1] = free_at_least[0] & (~admitted_at_least[0] | free_at_least[1]) & (~admitted_at_least[1] | free_at_least[2]) & (~admitted_at_least[2] | free_at_least[3]) & (~admitted_at_least[3] | free_at_least[4]);
-  assign left_at_least[2] = free_at_least[1] & (~admitted_at_least[0] | free_at_least[2]) & (~admitted_at_least[1] | free_at_least[3]) & (~admitted_at_least[2] | free_at_least[4]) & (~admitted_at_least[3] | free_at_least[5]);
-  assign left_at_least[3] = free_at_least[2] & (~admitted_at_least[0] | free_at_least[3]) & (~admitted_at_least[1] | free_at_least[4]) & (~admitted_at_least[2] | free_at_least[5]) & (~admitted_at_least[3] | free_at_least[6]);
+  assign left_at_least[0] = admitted_exactly[0] | (admitted_exactly[1] & free_at_least[0]) | (admitted_exactly[2] & free_at_least[1]) | (admitted_exactly[3] & free_at_least[2]) | (admitted_exactly[4] & free_at_least[3]);
+  assign left_at_least[1] = (admitted_exactly[0] & free_at_least[0]) | (admitted_exactly[1] & free_at_least[1]) | (admitted_exactly[2] & free_at_least[2]) | (admitted_exactly[3] & free_at_least[3]) | (admitted_exactly[4] & free_at_least[4]);
+  assign left_at_least[2] = (admitted_exactly[0] & free_at_least[1]) | (admitted_exactly[1] & free_at_least[2]) | (admitted_exactly[2] & free_at_least[3]) | (admitted_exactly[3] & free_at_least[4]) | (admitted_exactly[4] & free_at_least[5]);
+  assign left_at_least[3] = (admitted_exactly[0] & free_at_least[2]) | (admitted_exactly[1] & free_at_least[3]) | (admitted_exactly[2] & free_at_least[4]) | (admitted_exactly[3] & free_at_least[5]) | (admitted_exactly[4] & free_at_least[6]);
 
   // Every bank that holds a valid entry grants one of them in this cycle, and
   // the grant frees the entry for the next, so a window with any valid entry
