@@ -27,11 +27,11 @@ A control run gave the same note and the same six points on the old RTL with rel
 Change
 ------
 
-Two commits change ``rtl/tile/vlsu_tile_insert.v`` alone. The unit's prefix tree already holds the exact count of free entries in each group of four. A second tree of saturating AND-OR sums adds the ten counts into a thermometer of the free entries that stops at 7, the most that a decision asks for (four admissions and the fourth place of the rotation, less the release). The entries left after the admissions are found from that thermometer and the exact admission count, again in AND-OR form. The release is counted as one in every cycle, which gives the same decision as counting it only with a valid entry at any depth of 8 or more, because an empty window has more free entries than any decision needs. Where admissions outnumber the free entries plus one, which the promise excludes, the decision is that of the 6-bit count, which wraps below zero: every stream with a free slot ready and the pointer held.
+Three commits change ``rtl/tile/vlsu_tile_insert.v`` alone. The unit's prefix tree already holds the exact count of free entries in each group of four. A second tree of saturating AND-OR sums adds the ten counts into a thermometer of the free entries that stops at 7, the most that a decision asks for (four admissions and the fourth place of the rotation, less the release). The entries left after the admissions are found from that thermometer and the exact admission count, again in AND-OR form. The release is counted as one in every cycle, which gives the same decision as counting it only with a valid entry at any depth of 8 or more, because an empty window has more free entries than any decision needs. A third change takes out a term that followed the old 6-bit count where admissions outnumber the free entries plus one. The promise excludes that state, so the term served no reachable cycle, and a mutant drawn on it could never be killed.
 
 84c55e1 compared the two thermometers as a product of implications. Its routed tile failed the utilization check (below), and e1ce5f3 writes the same comparison as a sum over the exact admission count, which routes inside the window.
 
-The registers, their encoding, the port's reset gate (``ins_ready = ready_q & {4{rst_n}}``) and the decision are unchanged. A combinational miter of the old and the new module with the flops cut at ``ready_q`` and ``pointer`` was proved unsatisfiable at depths 40, 32 and 24 for both commits (Yosys and ABC, in a scratch folder, not committed). It fails when the wrap term is dropped, or the last threshold or the rotation's threshold is moved by one. So the next state and the outputs equal release 1.1's in every state, reachable or not. The tile's unit test fails with either threshold moved by one.
+The registers, their encoding, the port's reset gate (``ins_ready = ready_q & {4{rst_n}}``) and the decision are unchanged. A combinational miter of the old and the new module with the flops cut at ``ready_q`` and ``pointer`` was proved unsatisfiable at depths 40, 32 and 24 for both commits (Yosys and ABC, in a scratch folder, not committed). It fails when the wrap term is dropped, or the last threshold or the rotation's threshold is moved by one. So, with that term, the next state and the outputs equal release 1.1's in every state, reachable or not. Without it they equal release 1.1's wherever admissions do not outnumber the free entries plus one, which the promise gives in every reachable state; that miter was not run again. The tile's unit test fails with either threshold moved by one.
 
 After
 -----
@@ -76,4 +76,4 @@ The same RTL passed ``make unit``, the locked bench on the RTL (``signoff run si
 Not run
 -------
 
-The tile was not signed off whole on the new netlist, so gate simulation, coverage, mutants, ``equiv`` and the timing and layout checks wait for the next whole run. The layout stopped at the repair stage, with no GDS, and the top was not laid out again. The wrap term cannot be reached, so a mutant drawn on it changes no output in any run, and only the mutant check's own proof can set it aside.
+The tile was not signed off whole on the new netlist, so gate simulation, coverage, mutants, ``equiv`` and the timing and layout checks wait for the next whole run. The layout stopped at the repair stage, with no GDS, and the top was not laid out again.

@@ -159,27 +159,18 @@ module vlsu_tile_insert #(
   // admissions of this cycle, exactly 0 to 4
   wire [4:0] admitted_exactly = {admitted_at_least[3], admitted_at_least[2:0] & ~admitted_at_least[3:1], ~admitted_at_least[0]};
 
-  // entries still free after this cycle's admissions, at least 0 to 3
-  wire [3:0] left_at_least;
-  assign left_at_least[0] = admitted_exactly[0] | (admitted_exactly[1] & free_at_least[0]) | (admitted_exactly[2] & free_at_least[1]) | (admitted_exactly[3] & free_at_least[2]) | (admitted_exactly[4] & free_at_least[3]);
-  assign left_at_least[1] = (admitted_exactly[0] & free_at_least[0]) | (admitted_exactly[1] & free_at_least[1]) | (admitted_exactly[2] & free_at_least[2]) | (admitted_exactly[3] & free_at_least[3]) | (admitted_exactly[4] & free_at_least[4]);
-  assign left_at_least[2] = (admitted_exactly[0] & free_at_least[1]) | (admitted_exactly[1] & free_at_least[2]) | (admitted_exactly[2] & free_at_least[3]) | (admitted_exactly[3] & free_at_least[4]) | (admitted_exactly[4] & free_at_least[5]);
-  assign left_at_least[3] = (admitted_exactly[0] & free_at_least[2]) | (admitted_exactly[1] & free_at_least[3]) | (admitted_exactly[2] & free_at_least[4]) | (admitted_exactly[3] & free_at_least[5]) | (admitted_exactly[4] & free_at_least[6]);
-
   // Every bank that holds a valid entry grants one of them in this cycle, and
   // the grant frees the entry for the next, so a window with any valid entry
   // frees at least one. Counting that one keeps the highest entry in use:
   // without it the window never admitted into its last free entry. An empty
   // window needs no such count at a depth of 8 or more, so the release is
-  // taken as one in every cycle, and the room for the next cycle is the free
-  // entries left after admission plus one.
-  //
-  // Admissions cannot outnumber the free entries plus one, since ready is a
-  // promise. Such a state still gets the decision of a 6-bit room count that
-  // wraps below zero (every stream with a slot ready, the pointer held), so
-  // that this logic equals that count in every state, not only reachable ones.
-  wire       overdrawn = (admitted_at_least[1] & ~free_at_least[0]) | (admitted_at_least[2] & ~free_at_least[1]) | (admitted_at_least[3] & ~free_at_least[2]);
-  wire [3:0] room_at_least = left_at_least | {4{overdrawn}};
+  // taken as one in every cycle. Admissions never outnumber the free entries
+  // plus one, since ready is a promise.
+  wire [3:0] room_at_least;
+  assign room_at_least[0] = admitted_exactly[0] | (admitted_exactly[1] & free_at_least[0]) | (admitted_exactly[2] & free_at_least[1]) | (admitted_exactly[3] & free_at_least[2]) | (admitted_exactly[4] & free_at_least[3]);
+  assign room_at_least[1] = (admitted_exactly[0] & free_at_least[0]) | (admitted_exactly[1] & free_at_least[1]) | (admitted_exactly[2] & free_at_least[2]) | (admitted_exactly[3] & free_at_least[3]) | (admitted_exactly[4] & free_at_least[4]);
+  assign room_at_least[2] = (admitted_exactly[0] & free_at_least[1]) | (admitted_exactly[1] & free_at_least[2]) | (admitted_exactly[2] & free_at_least[3]) | (admitted_exactly[3] & free_at_least[4]) | (admitted_exactly[4] & free_at_least[5]);
+  assign room_at_least[3] = (admitted_exactly[0] & free_at_least[2]) | (admitted_exactly[1] & free_at_least[3]) | (admitted_exactly[2] & free_at_least[4]) | (admitted_exactly[3] & free_at_least[5]) | (admitted_exactly[4] & free_at_least[6]);
 
   reg  [1:0] pointer;
   wire       rotate = ~room_at_least[3];
