@@ -7,6 +7,43 @@ proc eco_load {stage} {
   foreach corner $::repair_corners { read_spef -corner $corner $::results_dir/$stage.spef }
 }
 
+# Sign-off extracts the routed DEF with OpenROAD's extractor and the kit's via
+# resistances, whose hold figures differ from the layout tool's own extraction
+# by a picosecond or two. Each database that repair times is extracted the
+# same way, so that the margins are held where sign-off measures.
+set extractor [setting EXTRACTOR openroad]
+
+proc eco_extract {name} {
+  set vias {}
+  set stream [open $::rc_script]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      lappend vias $layer [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $stream
+  if {![llength $vias]} { error "no via resistance in $::rc_script" }
+
+  set spef $::results_dir/$name.spef
+  set script $::results_dir/logs/${name}_extract.tcl
+  set log $::results_dir/logs/${name}_extract.log
+  file delete -force $spef
+  file mkdir $::results_dir/logs
+  set stream [open $script w]
+  foreach lef [concat $::tech_lef $::cell_lefs $::extraction_blocks] { puts $stream [list read_lef $lef] }
+  puts $stream [list read_def $::results_dir/$name.def]
+  foreach {layer ohms} $vias { puts $stream "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms" }
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream [list extract_parasitics -ext_model_file $::rcx_rules]
+  puts $stream [list write_spef $spef]
+  close $stream
+
+  if {[catch {exec $::extractor -no_init -no_splash -threads 1 -exit $script >& $log} message]} {
+    error "extraction of $name failed ($message), see $log"
+  }
+  if {![file isfile $spef] || [file size $spef] == 0} { error "extraction of $name wrote no $spef, see $log" }
+}
+
 # endpoints under the margins: setup at the first corner, hold at each
 proc eco_short_ends {} {
   set ends {}
@@ -135,8 +172,7 @@ proc eco_round {stage round ends electrical_before} {
 
   # timed again on the new extraction, at each corner
   save_stage $round_stage
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $::results_dir/$round_stage.spef
+  eco_extract $round_stage
   foreach corner $::repair_corners { read_spef -corner $corner $::results_dir/$round_stage.spef }
   report_stage $round_stage
   set electrical_after [eco_electrical $reports/${round_stage}_electrical.txt]
@@ -200,8 +236,14 @@ proc eco_watched_lines {} {
 
 # A copy keeps its source's time, which can be older than the stage's input,
 # so the copies are stamped now to keep make from running the stage again.
+# The input's own parasitics come from another extraction, so the stage's
+# copy of the input is extracted again.
 proc eco_take {stage kept} {
   foreach suffix {odb def v spef} {
+    if {$suffix eq "spef" && ![string match ${stage}_round* $kept]} {
+      eco_extract $stage
+      continue
+    }
     file copy -force $::results_dir/$kept.$suffix $::results_dir/$stage.$suffix
     file mtime $::results_dir/$stage.$suffix [clock seconds]
   }

@@ -2,7 +2,8 @@ source flow/common.tcl
 source flow/tile/settings.tcl
 source flow/eco.tcl
 
-eco_load 10_finish
+eco_take 11_eco 10_finish
+eco_load 11_eco
 eco_rounds 11_eco 10_finish
 
 write_def $results_dir/final.def

@@ -63,6 +63,7 @@ set repair_corners {slow fast}
 set setup_margin 20
 set hold_margin 25
 set eco_rounds 3
+set extraction_blocks {}
 
 # routing
 set route_adjustment 0.25

@@ -4,7 +4,8 @@ source flow/top/query.tcl
 source flow/eco.tcl
 set_thread_count $threads
 
-eco_load 8_finish
+eco_take 9_eco 8_finish
+eco_load 9_eco
 eco_rounds 9_eco 8_finish
 
 write_def $results_dir/final.def

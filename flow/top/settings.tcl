@@ -110,6 +110,7 @@ set repair_corners {slow fast}
 set setup_margin 20
 set hold_margin 15
 set eco_rounds 3
+set extraction_blocks [list $tile_lef]
 # Sign-off reads the hold from scan_in[0] into the first flop of chain 0 under
 # the margin, where the flow's timer reads it above, so the repair stage
 # cannot see it. Its record times the path for comparison.
