@@ -22,17 +22,20 @@ set outside [at_mean_arrival clk]
 # spine side
 # The slice registers sit beside these pins. 250 ps covers their clock-to-output
 # (about 90 ps at the slow corner), the wire, and up to 130 ps between the
-# slice's clock and the tile's mean arrival. rst_n comes from the slice's
-# tile-reset flop, so it is timed like the insertion ports.
-set_input_delay {*}$outside -max 250 [get_ports {rst_n ins_valid ins_bank ins_addr}]
+# slice's clock and the tile's mean arrival.
+set_input_delay {*}$outside -max 250 [get_ports {ins_valid ins_bank ins_addr}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n ins_valid ins_bank ins_addr}]
 
-# ins_ready steers the top's port registers and pending buffers in the same
-# cycle, across up to four tiles of spine. The top keeps 800 ps of it, which
-# leaves the tile's path from rst_n through the port's reset gate its share.
+# rst_n passes the port's reset gate to ins_ready within the cycle, so both
+# budgets are the routed top's own figures at the slow corner, each with the
+# top's 20 ps setup margin, rounded up to 5 ps (Specification, Timing budgets).
+# the slice's tile-reset flop reaches the tile 190 ps after the tile's mean clock arrival
+set_input_delay {*}$outside -max 215 [get_ports rst_n]
+# ins_ready needs 719 ps from the tile's output buffer to the top's port registers
+set_output_delay {*}$outside -max 740 [get_ports ins_ready]
+
 # busy and the counts go to slice registers and keep 900 ps, which a
 # flop-driven output meets in its 312 ps.
-set_output_delay {*}$outside -max 800 [get_ports ins_ready]
 set_output_delay {*}$outside -max 900 [get_ports {cnt_retired busy}]
 set_output_delay {*}$outside -min 0 [get_ports {ins_ready cnt_retired busy}]
 
