@@ -139,7 +139,8 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # the specification's margins, whatever a mode's constraints set
-set_clock_uncertainty -setup 38 [all_clocks]
+set setup_uncertainty 38
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
@@ -221,6 +222,113 @@ if {[llength $tiles]} {
   }
 }
 
+# reset gate path of each tile
+# The tile's port budgets count from the mean clock arrival at its own
+# registers, so each instance's rst_n arrival and the time that its ins_ready
+# outputs need outside it are given against that mean, as the tile's input and
+# output delays state them. rst_n is read at the first pin inside the tile and
+# ins_ready at the last, so the wires inside the tile count as outside.
+proc path_points {args} {
+  with_output_to_variable text { report_checks -format full -fields input_pin -digits 2 {*}$args }
+  if {[string match "*No paths found.*" $text]} { return {} }
+  set points {}
+  foreach {- time pin} [regexp -all -inline -line {^\s*-?[\d.]+\s+(-?[\d.]+)\s+[v^]\s+(\S+)} $text] {
+    lappend points [list $pin $time]
+  }
+  set edges [regexp -all -inline -line {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock \S+ \(rise edge\)$} $text]
+  if {![regexp -line {^\s+(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack] || ![llength $points]
+      || ![llength $edges]} {
+    fail "$::session: path $args not understood"
+  }
+  return [list $points $slack [lindex $edges end]]
+}
+
+# midway between early and late arrival of clk's rising edge, or empty
+proc clock_midway {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} { return {} }
+  return [expr {($early + $late) / 2}]
+}
+
+proc tile_point {points tile side} {
+  set found {}
+  foreach point $points {
+    if {[string match $tile/* [lindex $point 0]]} {
+      set found $point
+      if {$side eq "first"} { break }
+    }
+  }
+  if {![llength $found]} { fail "$::session: the path has no pin inside $tile" }
+  return $found
+}
+
+set reset_gate {}
+if {[llength $tiles]} {
+  set register_pins [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {1 in [lmap out [get_pins -of_objects [$pin instance] -filter "direction == output"] { sta::is_clock $out }]} continue
+    set name [get_full_name $pin]
+    foreach tile $tiles {
+      if {[string match $tile/* $name]} { dict lappend register_pins $tile $pin; break }
+    }
+  }
+  set rows {}
+  foreach tile $tiles {
+    if {![dict exists $register_pins $tile]} { fail "$session: no registers found in $tile" }
+    set sum 0.0
+    foreach pin [dict get $register_pins $tile] {
+      set time [clock_midway $pin]
+      if {$time eq ""} { fail "$session: no clock arrival at [get_full_name $pin]" }
+      set sum [expr {$sum + $time}]
+    }
+    set mean [expr {$sum / [llength [dict get $register_pins $tile]]}]
+    set clock_arrival {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $tile/clk] -filter "direction == input"] {
+      lappend clock_arrival {*}[clock_midway $pin]
+    }
+    if {![llength $clock_arrival]} { fail "$session: no clock arrival at the clock pin of $tile" }
+    set clock_arrival [tcl::mathfunc::min {*}$clock_arrival]
+
+    set path [path_points -path_delay max -through [get_pins $tile/rst_n] -through [get_pins $tile/ins_ready*]]
+    if {![llength $path]} { fail "$session: no path from $tile/rst_n to its ins_ready outputs" }
+    lassign $path points setup
+    lassign [tile_point $points $tile first] first_pin reset_arrival
+    set hold_path [path_points -path_delay min -through [get_pins $tile/rst_n] -through [get_pins $tile/ins_ready*]]
+    if {![llength $hold_path]} { fail "$session: no hold path from $tile/rst_n to its ins_ready outputs" }
+    set hold [lindex $hold_path 1]
+
+    set outside {}
+    foreach pin [get_pins $tile/ins_ready*] {
+      set path [path_points -path_delay max -through $pin]
+      if {![llength $path]} { fail "$session: no path through [get_full_name $pin]" }
+      lassign $path points slack period
+      lassign [tile_point $points $tile last] last_pin arrival
+      lappend outside [list [expr {$mean + $period - $::setup_uncertainty - ($arrival + $slack)}] [get_full_name $pin]]
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $outside] 0] output_need output_pin
+
+    lappend rows [list $tile $setup $hold [expr {$mean - $clock_arrival}] [expr {$reset_arrival - $mean}] \
+      [expr {$reset_arrival - $clock_arrival}] $output_need $output_pin]
+  }
+  set header [format "%-8s %9s %9s %10s %10s %10s %10s  %s" tile setup hold insertion rst_n rst_n_pin ins_ready output]
+  puts $report "\nreset gate path, rst_n to ins_ready through each tile, in ps: end-to-end slack, the tile's\
+    insertion (clock pin to mean register arrival), rst_n at the tile against the mean and against the clock\
+    pin, and the time that the worst ins_ready output needs outside the tile against the mean\n$header"
+  foreach row $rows {
+    puts $report [format "%-8s %+9.2f %+9.2f %10.2f %10.2f %10.2f %10.2f  %s" {*}$row]
+  }
+  set thinnest_setup [lindex [lsort -real -index 1 $rows] 0]
+  set thinnest_hold [lindex [lsort -real -index 2 $rows] 0]
+  set latest_reset [lindex [lsort -real -decreasing -index 4 $rows] 0]
+  set longest_output [lindex [lsort -real -decreasing -index 6 $rows] 0]
+  set reset_gate [list \
+    [format "reset gate path (rst_n to ins_ready through each tile): setup %+.2f ps at %s, hold %+.2f ps at %s" \
+      [lindex $thinnest_setup 1] [lindex $thinnest_setup 0] [lindex $thinnest_hold 2] [lindex $thinnest_hold 0]] \
+    [format "tile budgets used: rst_n %.2f ps after the mean register arrival at %s, ins_ready %.2f ps outside at %s" \
+      [lindex $latest_reset 4] [lindex $latest_reset 0] [lindex $longest_output 6] [lindex $longest_output 7]]]
+}
+
 # hold from register to register inside a tile
 # The tile alone lists its worst endpoints, and the flat run times the same
 # endpoints in every instance, so that the two can be set side by side.
@@ -297,6 +405,7 @@ lappend lines "  worst hold [path_text $worst_hold]"
 dict for {class sides} $boundary {
   lappend lines "  $class: setup [path_text [dict get $sides max]]; hold [path_text [dict get $sides min]]"
 }
+foreach line $reset_gate { lappend lines "  $line" }
 if {[info exists inside_text]} { lappend lines "  $inside_text" }
 if {[llength $negative]} { lappend lines "  negative slack: [join $negative {, }]" }
 lappend lines "$session: $verdict"
