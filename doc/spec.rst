@@ -102,12 +102,15 @@ Timing budgets
    * - tile ports
      - outside delay
      - derivation
-   * - ``rst_n``, ``ins_valid``, ``ins_bank``, ``ins_addr`` (in)
+   * - ``ins_valid``, ``ins_bank``, ``ins_addr`` (in)
      - 250 ps
      - slice flop clock-to-output (about 90 ps at the slow corner), the short wire, and up to 130 ps between the slice's clock and the tile's mean clock arrival
+   * - ``rst_n`` (in)
+     - 215 ps
+     - the routed top's latest arrival from the slice's tile-reset flop, 190 ps, with the top's 20 ps setup margin
    * - ``ins_ready`` (out)
-     - 800 ps
-     - ``ins_ready`` drives the port-register load and the pending lanes in the same cycle across the spine. The routed top used 684 ps of it at the slow corner (216 ps of slack against 900 ps, on the layout of commit 1adbf65), so 100 ps go to the tile's path from ``rst_n`` through the port's reset gate (Interface, Tile interface)
+     - 740 ps
+     - the routed top's longest path from the tile's output buffer to the port registers and pending lanes, 719 ps, with the top's 20 ps setup margin
    * - ``cnt_retired``, ``busy`` (out)
      - 900 ps
      - they go to slice registers, and the tile keeps 312 ps for a flop-driven output
@@ -120,6 +123,8 @@ Timing budgets
    * - scan ports in ``func``, every port in ``shift``
      - 40% of the period
      - the rule for other ports
+
+The tile's only path from an input to an output runs from ``rst_n`` through the port's reset gate to ``ins_ready`` (Interface, Tile interface), so the two budgets on it are taken from the routed top instead of from a rule. They were measured by flat timing of release 1.1's layouts (commit 6a253e7, run folder ``build/study/flat_r11``, recorded in ``runs/ins_ready_budget.rst``) at the slow corner, with both levels extracted as sign-off extracts them. Each figure is counted from the mean clock arrival at the tile's own registers, which is the reference of the tile's budgets and lies 179 ps after the tile's clock pin. Over the eight tiles, ``rst_n`` arrives 137 to 190 ps after that mean, and an ``ins_ready`` output must leave the tile's output buffer 680 to 719 ps, plus the 38 ps of setup uncertainty, before the next mean arrival. Each budget is the worst figure with the top's 20 ps setup margin added, rounded up to 5 ps. The budgets then leave 1,250 - 38 - 215 - 740 = 257 ps for the tile's own path at the slow corner, less the clock's derate between the two mean-arrival references (about 35 ps), and the tile rebuilt on these budgets keeps +67.2 ps of setup on the path in the flow's timer. A top layout that spends more than these figures must be measured again and the budgets set anew.
 
 The resets are asynchronous at the top's pins and reach only two-flop synchronizers, so they have no input delay, a bound of 750 ps (``set_max_delay -ignore_clock_latency``) and no hold check. The control port's crossings between ``clk`` and ``cfg_clk`` are bounded at 1.25 ns in the same way. The held request words and read data are stable for two destination cycles before the synchronized flag that qualifies them arrives. Scan chain 3 holds the configuration side's flip-flops alone, so its ports are timed on ``cfg_clk``.
 
@@ -349,13 +354,11 @@ Of the 29,970 cells of the top's own, 2,303 are port buffers and 358 are hold bu
 Repair on extracted wires
 -------------------------
 
-The stages before routing repair on placement and global-route parasitics, which price routed wires differently, so each level ends with a repair stage on its routed database (``11_eco`` for the tile, ``9_eco`` for the top). It reads the finish stage's extraction at the slow and fast corners and lists every end under the flow's margins: setup at the slow corner under 20 ps, hold at either corner under the level's hold margin (25 ps in the tile, 15 ps at the top). Slew, load or fanout misses are repaired first, then setup and hold, each only if an end misses it. No placed cell moves: the new and resized cells alone are legalized, only the nets whose pins changed or moved lose their wires and are routed again, and the rest of the routing stays. The stage then fills the rows again, extracts and times both corners once more, which ends a round.
+The stages before routing repair on placement and global-route parasitics, which price routed wires differently, so each level ends with a repair stage on its routed database (``11_eco`` for the tile, ``9_eco`` for the top). It extracts the routed DEF again as sign-off does, with OpenROAD's extractor, the kit's rules and the kit's via resistances, times the slow and fast corners on that extraction and lists every end under the flow's margins: setup at the slow corner under 20 ps, hold at either corner under the level's hold margin (25 ps in the tile, 15 ps at the top). Slew, load or fanout misses are repaired first, then setup and hold, each only if an end misses it. No placed cell moves: the new and resized cells alone are legalized, only the nets whose pins changed or moved lose their wires and are routed again, and the rest of the routing stays. The stage then fills the rows again, extracts and times both corners once more, which ends a round.
 
 Rounds repeat on the new extraction, at most three, while an end under the margins is left that a round can lift. An end that a round tried without gaining more than 0.05 ps is not tried again. A round is kept only if the worst setup slack and the worst hold slack over both corners each fall by no more than 0.05 ps and the slew, load and fanout misses do not grow. A round that is not kept is undone: the database of the round before is loaded again, and the next round takes only the ends that gained in the undone one. The final netlist, DEF, SPEF and constraints are those of the last kept round, and the GDS, the tile's views and sign-off are made from them.
 
 Each round writes its table of ends, before and after, and the cells it added (``reports/11_eco_round1_ends.txt`` and so on). ``reports/11_eco_ends.txt`` and ``reports/9_eco_ends.txt`` give each end's slack before the first round and after each kept round, and name every end left under the margins with its reason. They also time the path that sign-off has read thinner than the flow's timer at the top (hold from ``scan_in[0]``), since the stage cannot list it. The stage's summary (``reports/11_eco_summary.txt``, ``reports/9_eco_summary.txt``) lists the rounds, the ends under the margins after each, the worst slacks, whether the round was kept and why the stage stopped.
-
-In the tile, the path from ``rst_n`` through the port's reset gate to ``ins_ready`` cannot reach the setup margin. Its input and output budgets leave 1,250 - 38 - 250 - 800 = 162 ps at the slow corner, less the clock's derate between the two mean-arrival references (about 37 ps), and the hold check at the fast corner asks for a hold buffer on it. The path keeps about 16 ps of setup, and the repair stage leaves it as it is.
 
 RTL freeze
 ----------
