@@ -64,3 +64,6 @@ handoff_1_1,2026-12-25,both,hand-off,,,,,,,,,5011054,"make -j3 handoff in make_s
 ins_ready_probe_1_1,2026-12-25,vlsu_tile,timing probe,,,,,,,,,5011054,"make ins-ready-probe PROBE_ENDPOINT='ins_ready[2]' on make_signoff_1_1's tile: flow's timer +3.7 ps, OpenSTA +39.9 ps, 36.2 ps apart"
 vlsu_top_release_1_1,2026-12-25,vlsu_top,sign-off --release,0.022211,0,0.01531,,0,4749.3,30865,,6a253e7,"release bars, levels on the tile record run, record compared 18 of 18: SIGNOFF PASS vlsu_top, 30 passed, release true; 3,608 s"
 ci_1_1,2026-12-25,both,landing checks,,,,,,,,,dd4806e,".ci/run on a clean clone with an empty home: 9 passed, 0 failed, 1,288 s"
+tile_hold_signoff,2026-12-25,vlsu_tile,repair stage + partial sign-off,0.040382,0,0.02507,,0,3828.8,27049,53.79,076534b,"release 1.1's 10_finish repaired on OpenROAD's extraction: flow hold +25.1 ps, sign-off --only timing hold +25.07 ps (was +23.68 ps), build/so/tile_timing"
+top_hold_signoff,2026-12-25,vlsu_top,repair stage + partial sign-off,0.013709,0,0.01531,,0,4782.6,32008,29.16,076534b,"release 1.1's 8_finish on the new tile views: flow hold +15.4 ps, sign-off hold +15.31 ps; setup cmd_valid[2] to held_q[3] +13.71 ps in sign-off against +21.1 ps in the flow (port reference register), build/so/top_timing"
+ins_ready_budget,2026-12-25,vlsu_tile,synthesis to repair stage + partial sign-off,0.080094,0,0.02476,,0,3883.1,27529,54.55,685490b,"rst_n 215 ps, ins_ready 740 ps: ins_ready[2] +67.2 ps in the flow's timer, +104.6 ps in OpenSTA; flat end to end +143.11 ps at SS, +91.97 ps hold at FF; build/so/tile_timing_budget, build/timing/flat"
