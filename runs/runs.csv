@@ -72,3 +72,6 @@ top_spares_signoff_design,2026-12-25,vlsu_top,sign-off --only design,,,,,,,,,7bb
 tile_spares_signoff_structure,2026-12-25,vlsu_tile,sign-off --only structure constrained,,,,,,,,,7bb91d7,"layout tile_spares with no entry for the spares: structure 6 of 6 (33 s), constrained 19 of 19 (1,091 s), 14,790 timed endpoints"
 tile_spares_signoff_slack,2026-12-25,vlsu_tile,sign-off --only slack electrical,0.050497,,0.01962,,,,,,5d5c4f7,"layout tile_spares: slack 30 of 30, electrical 13 of 13 (412 s); thinnest hold at FF from ins_addr[24] into the window (release 1.1: +40.4 ps, +23.7 ps)"
 top_spares_signoff_slack,2026-12-25,vlsu_top,sign-off --only slack electrical,0.066823,,0.013117,,,,,,5d5c4f7,"layout top_spares on the tile_spares views: slack 36 of 36, electrical 13 of 13 (320 s); hold +13.1 ps at FF, under the flow's 15 ps margin (release 1.1: +22.2 ps, +15.3 ps)"
+tile_hold_signoff,2026-12-25,vlsu_tile,repair stage + partial sign-off,0.040382,0,0.02507,,0,3828.8,27049,53.79,076534b,"release 1.1's 10_finish repaired on OpenROAD's extraction: flow hold +25.1 ps, sign-off --only timing hold +25.07 ps (was +23.68 ps), build/so/tile_timing"
+top_hold_signoff,2026-12-25,vlsu_top,repair stage + partial sign-off,0.013709,0,0.01531,,0,4782.6,32008,29.16,076534b,"release 1.1's 8_finish on the new tile views: flow hold +15.4 ps, sign-off hold +15.31 ps; setup cmd_valid[2] to held_q[3] +13.71 ps in sign-off against +21.1 ps in the flow (port reference register), build/so/top_timing"
+ins_ready_budget,2026-12-25,vlsu_tile,synthesis to repair stage + partial sign-off,0.080094,0,0.02476,,0,3883.1,27529,54.55,685490b,"rst_n 215 ps, ins_ready 740 ps: ins_ready[2] +67.2 ps in the flow's timer, +104.6 ps in OpenSTA; flat end to end +143.11 ps at SS, +91.97 ps hold at FF; build/so/tile_timing_budget, build/timing/flat"
