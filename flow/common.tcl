@@ -33,6 +33,10 @@ proc read_views {corner} {
 
 # cells
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+# The hold buffers of the kit are freed again after the tree. Each gives more
+# delay in less area than BUFx2, which hold repair took some 1,700 times in
+# the tile, where the area is held to the utilization band.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 # a filler of every threshold flavour, so that each gap can match its neighbours' implant

@@ -50,6 +50,7 @@ proc load_stage {stage {corners slow}} {
   source $::rc_script
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
+  if {[stage_has_tree $stage]} { unset_dont_use $::hold_delay_cells }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_layer-$::max_routing_layer
 }

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/tile/settings.tcl
 
 load_stage 6_place $repair_corners
+unset_dont_use $hold_delay_cells
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
