@@ -251,8 +251,8 @@ proc eco_take {stage kept} {
 
 # Rounds of repair, each on the extraction of the one before, up to
 # eco_rounds. An end that a round tried without gain is not tried again. A
-# round that lowers the worst setup or hold slack, or adds electrical
-# violations, is not kept: the session and the stage files go back to the
+# round that lowers the worst setup or hold slack below its margin, or adds
+# electrical violations, is not kept: the session and the stage files go back to the
 # round before it, and the next round takes only the ends that gained in it.
 proc eco_rounds {stage input} {
   set reports $::reports_dir
@@ -301,8 +301,8 @@ proc eco_rounds {stage input} {
     set left [eco_short_ends]
 
     set worse {}
-    if {$setup_after < $setup - $resolution} { lappend worse [format "worst setup %.1f to %.1f ps" $setup $setup_after] }
-    if {$hold_after < $hold - $resolution} { lappend worse [format "worst hold %.1f to %.1f ps" $hold $hold_after] }
+    if {$setup_after < $setup - $resolution && $setup_after < $::setup_margin} { lappend worse [format "worst setup %.1f to %.1f ps" $setup $setup_after] }
+    if {$hold_after < $hold - $resolution && $hold_after < $::hold_margin} { lappend worse [format "worst hold %.1f to %.1f ps" $hold $hold_after] }
     if {$electrical_after > $electrical} { lappend worse "electrical violations $electrical to $electrical_after" }
     set state [expr {[llength $worse] ? "no, [join $worse {, }]" : "yes"}]
     lappend rows [format "%-5s %6d %6d %9.1f %9.1f %10d  %s" $round [llength $ends] [llength $left] \
