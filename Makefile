@@ -99,9 +99,13 @@ signoff-top: tile-routed top-routed
 # Every step runs, so that one failure does not hide the others. The tile is
 # laid out first; its sign-off then runs beside the top's layout, and the
 # top's sign-off beside the checks that need only the layouts. The project's
-# own checks read the top's sign-off, so they come after it.
+# own checks read the top's sign-off, so they come after it and after the
+# short checks, alone on the machine: the power simulation and its timer
+# sessions take every processor (SIGNOFF_CHECK_JOBS).
 SIGNOFF_OUT := build/signoff-steps
 SIGNOFF_STEPS := tile-routed signoff-tile top-routed signoff-top own-checks scan-shift xcheck flat-timing gds-repeat
+PROCESSORS := $(shell nproc)
+SIGNOFF_CHECK_JOBS ?= $(PROCESSORS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.result; \
@@ -118,7 +122,10 @@ signoff:
 	}; \
 	step tile-routed; \
 	step signoff-tile & step top-routed & wait; \
-	step signoff-top own-checks & step scan-shift xcheck flat-timing gds-repeat & wait; \
+	step signoff-top & step scan-shift xcheck flat-timing gds-repeat & wait; \
+	echo "signoff: own-checks on $(SIGNOFF_CHECK_JOBS) jobs, $(PROCESSORS) processors, no other step running" \
+	  | tee $(SIGNOFF_OUT)/own-checks.jobs; \
+	CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) step own-checks; \
 	passed=$$(cat $(SIGNOFF_OUT)/*.result | grep -c " passed in "); \
 	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	echo "signoff: $$passed passed, $$failed failed"; \

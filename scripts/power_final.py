@@ -284,6 +284,12 @@ def main():
     work = arguments.work.resolve()
     (work / "logs").mkdir(parents=True, exist_ok=True)
     (work / "reports").mkdir(exist_ok=True)
+    if arguments.jobs < 1:
+        print("FAIL power_ratio: --jobs %d" % arguments.jobs)
+        return 1
+    side_by_side = min(arguments.jobs, len(names))
+    print("power: %d jobs, the simulation built on %d, %d runs simulated and reported side by side, "
+          "one timer thread a run" % (arguments.jobs, arguments.jobs, side_by_side))
     try:
         layout = prepare(arguments, work)
         dumps = {name: work / ("%s.vcd" % name) for name in names}
@@ -293,11 +299,15 @@ def main():
                     fail("%s: no dump %s" % (name, dump))
         else:
             binary = build_simulation(work, arguments.jobs)
-            dumps = {name: simulate(binary, work, name) for name in names}
+            with ThreadPoolExecutor(max_workers=side_by_side) as pool:
+                futures = {name: pool.submit(simulate, binary, work, name) for name in names}
+                dumps = {name: future.result() for name, future in futures.items()}
 
-        # The timer spends minutes on each run in one thread, so the runs are
-        # reported side by side.
-        with ThreadPoolExecutor(max_workers=min(arguments.jobs, len(names))) as pool:
+        # The timer spends half an hour on each run, so the runs are reported
+        # side by side. Each session keeps one thread whatever the job count,
+        # and the results are taken in the runs' order, not as they finish,
+        # so that the reports do not change with the number of jobs.
+        with ThreadPoolExecutor(max_workers=side_by_side) as pool:
             futures = {name: pool.submit(report, work, name, dumps[name], layout["tiles"]) for name in names}
             results = {name: future.result() for name, future in futures.items()}
     except Failed as error:
