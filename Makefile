@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 
 .PHONY: help ci function function-top function-tile early early-tile early-top \
-  floorplan-check signoff signoff-tile signoff-top
+  floorplan-check signoff signoff-tile signoff-top pre-release locked-bench-tile locked-bench-top \
+  drc-seeds drc-seeds-tile drc-seeds-top
 
 help:
 	@echo "make ci           the checks that run on every landing"
@@ -19,6 +20,8 @@ help:
 	@echo "make ins-ready-probe  setup to the tile's ins_ready[3] in the flow's timer and in OpenSTA (tools/timing.mk)"
 	@echo "make unit         unit tests of the tile, the top and the stream, and the stream beside its surviving mutant (tools/sim.mk)"
 	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the project's own checks"
+	@echo "make pre-release  the short steps of make signoff on the candidate commit, before a release run"
+	@echo "make drc-seeds    DRC of both levels on four more draws of windows, and the windows covered"
 	@echo "make handoff      final files, views and manifest of both levels in build/handoff (tools/handoff.mk)"
 	@echo "make gds-repeat   the tile's GDS written twice must give one hash (tools/tile.mk)"
 
@@ -130,4 +133,55 @@ signoff:
 	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	grep -h "SIGNOFF " $(SIGNOFF_OUT)/signoff-tile.log $(SIGNOFF_OUT)/signoff-top.log 2>/dev/null; \
+	test $$failed -eq 0
+
+# The short steps of make signoff, run on the candidate commit before its
+# release run, so that none of them runs there for the first time. Every
+# step runs and counts as in make signoff; the locked bench of each level
+# is the sign-off's own, and scan shift reads the latest layouts in build/pnr.
+PRE_RELEASE_OUT := build/pre-release
+PRE_RELEASE_STEPS := xcheck unit locked-bench-tile locked-bench-top scan-shift
+PRE_RELEASE_JOBS ?= $(PROCESSORS)
+
+locked-bench-tile locked-bench-top: locked-bench-%:
+	signoff run signoff/vlsu_$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(PRE_RELEASE_OUT)/vlsu_$*.bench
+
+pre-release:
+	@mkdir -p $(PRE_RELEASE_OUT); rm -f $(PRE_RELEASE_OUT)/*.result; \
+	echo "pre-release: $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes'), $(PRE_RELEASE_JOBS) jobs a step"; \
+	for target in $(PRE_RELEASE_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory SIGNOFF_JOBS=$(PRE_RELEASE_JOBS) SIM_JOBS=$(PRE_RELEASE_JOBS) $$target \
+	      > $(PRE_RELEASE_OUT)/$$target.log 2>&1; then \
+	    echo "pre-release: $$target passed in $$((SECONDS - start)) s" | tee $(PRE_RELEASE_OUT)/$$target.result; \
+	  else \
+	    echo "pre-release: $$target FAILED after $$((SECONDS - start)) s" | tee $(PRE_RELEASE_OUT)/$$target.result; \
+	    tail -n 20 $(PRE_RELEASE_OUT)/$$target.log | sed "s/^/  $$target: /"; \
+	  fi; \
+	done; \
+	passed=$$(cat $(PRE_RELEASE_OUT)/*.result | grep -c " passed in "); \
+	failed=$$(( $(words $(PRE_RELEASE_STEPS)) - passed )); \
+	echo "pre-release: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off's DRC on ASAP7 checks a draw of the die's windows. Each seed is
+# another draw; the table counts the windows that the release run's draw
+# (build/signoff) and these draws cover between them, and what each found.
+DRC_SEEDS ?= 101 102 103 104
+DRC_SEEDS_OUT := build/drc-seeds
+DRC_SEEDS_RELEASE ?= build/signoff
+
+drc-seeds: drc-seeds-tile drc-seeds-top
+
+drc-seeds-tile drc-seeds-top: drc-seeds-%:
+	@mkdir -p $(DRC_SEEDS_OUT); failed=0; \
+	for seed in $(DRC_SEEDS); do \
+	  start=$$SECONDS; \
+	  signoff run signoff/vlsu_$*.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out $(DRC_SEEDS_OUT)/vlsu_$*-$$seed \
+	    > $(DRC_SEEDS_OUT)/vlsu_$*-$$seed.log 2>&1 || failed=1; \
+	  echo "drc-seeds: vlsu_$* seed $$seed, $$(tail -n 1 $(DRC_SEEDS_OUT)/vlsu_$*-$$seed.log) in $$((SECONDS - start)) s"; \
+	done; \
+	python3 scripts/drc_draws.py --level vlsu_$* --output $(DRC_SEEDS_OUT)/vlsu_$*.txt \
+	  --draw release=$(DRC_SEEDS_RELEASE)/vlsu_$* $(foreach seed,$(DRC_SEEDS),--draw seed-$(seed)=$(DRC_SEEDS_OUT)/vlsu_$*-$(seed)) \
+	  || failed=1; \
 	test $$failed -eq 0
