@@ -186,6 +186,25 @@ VSS    1.63 mV         3.42 mV (``u_tile4``)        3.80 mV          0.90%      
 
 Both runs are the sign-offs of release 1.1's release run, with each tile drawing 4.41 mW in the top's analysis, release 1.0's figure, above the 4.32 mW that the tile now draws in its own sign-off. Each level also meets its own share: the tile 0.24% and 0.23% of its 0.6%, the top 0.59% and 0.54% of its 1.8% (Specification, Top power grid).
 
+Layout checks
+-------------
+
+Both levels passed sign-off's routing, DRC and LVS checks in release 1.1's release run. The kit has no sign-off decks, so these checks are narrower than the chip's own. The DRC runs the flow's KLayout deck (258 rules) on a draw of windows 10 um across, a fifth of the die's or 36, whichever is more, and does not judge the rules that the kit's own cells break. The LVS holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, supplies included. It extracts no device, so no transistor is compared, and in the top each tile is traced to its pins only.
+
+===========================================  ==================  ===================
+figure                                       ``vlsu_tile``       ``vlsu_top``
+===========================================  ==================  ===================
+DRC windows checked                          36 of 88            162 of 810
+DRC markers judged                           0                   0
+DRC markers in the cells' rules, not judged  16,220 in 10 rules  137,510 in 16 rules
+nets open, LVS                               0 of 26,208         0 of 34,898
+shorts, LVS                                  0                   0
+ports without their label                    0 of 358            0 of 2,346
+router violations                            0                   0
+===========================================  ==================  ===================
+
+Most of the unjudged markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing. The rest of each die was not checked in that run. The chip's DRC and LVS must therefore run over the whole block with the merged tiles, and its LVS must compare the devices.
+
 Open
 ----
 

@@ -344,6 +344,8 @@ sign-off setup, hold            +129.8 ps, +12.9 ps
 clock skew, port skew           38 ps, 23 ps
 ==============================  =============================
 
+Sign-off's DRC counts only markers in rules that the kit's own cells keep, and only in a draw of 162 of the die's 810 windows. In release 1.0 it left 137,745 markers of the cells' rules unjudged. Its LVS traces the metal and vias to every pin and extracts no device (Integration, Layout checks).
+
 Of the 29,970 cells of the top's own, 2,303 are port buffers and 358 are hold buffers (counted by name in the final DEF). The repair on extracted wires padded 53 ends under 15 ps at the fast corner, most of them ``bank_cpl_tag`` into tiles 0 and 4, with two buffers and 52 resized cells. Sign-off's thinnest hold, +12.9 ps, is on ``scan_in[0]`` into the first flop of chain 0, which the flow's timer puts above the margin.
 
 Repair on extracted wires

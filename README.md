@@ -40,8 +40,12 @@ The figures below are release 1.1's. Each names the run that made it, and `runs/
 | release 1.1 power targets | one stream at most 38% and below 21.0120 mW, idle at most 6% and below 3.4897 mW, full load at most 49.5101 mW (Specification, Power targets) | all met: one stream 37.8% and 18.425 mW, idle 4.0% and 1.931 mW, full load 48.798 mW | `make own-checks`, release run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | both sign-offs, release run |
 | mutants | 85% of all, 70% of control | tile 100% and 100%; top 96.7% and 100% (one survivor, see Open) | both sign-offs, release run |
-| DRC, LVS, routing | clean | clean at both levels | both sign-offs, release run |
+| routing | no router violation, open or short | 0 violations; 0 of 26,206 signal nets open in the tile and 0 of 34,896 at the top; no short | both sign-offs, release run |
+| DRC | no marker in a rule that the kit's own cells keep | none in the draw of 36 of the tile's 88 windows and 162 of the top's 810; 16,220 markers in the tile and 137,510 at the top lie in the 10 and 16 rules that the kit's cells break, and are not judged | both sign-offs, release run |
+| LVS | every pin reached, no short | the GDS's metal and vias reach every pin (0 of 26,208 nets open in the tile, 0 of 34,898 at the top, no short, every port labelled); no device is extracted, and in the top the tile is traced to its pins only | both sign-offs, release run |
 | whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS vlsu_tile` (28 passed) and `SIGNOFF PASS vlsu_top` (30 passed, `levels` and `record` among them), both under the release bars | release run |
+
+DRC and LVS say less here than in a foundry's sign-off, because the kit has no sign-off decks. Sign-off's DRC runs the flow's KLayout deck (258 rules) on a draw of windows 10 um across, a fifth of the die's or 36, whichever is more, and does not judge the rules that the kit's own cells break, since every block breaks them. Most of those markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing, and some of them may lie in the block's own wires. Sign-off's LVS holds each cell's layout to its library's and traces the metal and vias to every pin, supplies included, but extracts no device, so no transistor is compared. The chip's own DRC and LVS must cover the whole block. `make drc-seeds` runs the DRC of each level on four more draws and counts the windows that the five draws cover between them.
 
 Power at the typical corner, with the final netlists of both levels and their parasitics, from the hand-off's power simulation and the own check on the same layouts:
 
