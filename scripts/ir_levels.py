@@ -4,6 +4,7 @@
 Each level's drop comes from its sign-off ir check at the workload's power.
 The worst drop inside the tile is added to the top's worst drop at any tile's
 supply pins, and the sum is scaled from the workload to the target's load.
+Every tile must draw in the top's run what the tile's own sign-off measured.
 """
 
 import argparse
@@ -70,6 +71,19 @@ def read_voltages(folder, rail):
     if not rows:
         raise Failed("%s is empty" % path)
     return rows
+
+
+def measured_power(folder):
+    """The tile's power at the workload in its own sign-off run, in W."""
+    report = folder / "report.json"
+    data = json.loads(report.read_text())
+    check = data.get("checks", {}).get("power")
+    if not check or check.get("status") != "pass":
+        raise Failed("%s has no passed power check, so the tile's power is unknown" % report)
+    try:
+        return float(check["figures"]["power_mw"]["value"]) / 1000
+    except (KeyError, TypeError, ValueError):
+        raise Failed("%s: no power_mw in the power check" % report)
 
 
 def tile_power(folder, tiles):
@@ -168,6 +182,15 @@ def main():
         top = read_level(arguments.top)
         tiles = tile_instances(arguments.top_def)
         watts = tile_power(arguments.top, tiles)
+        # A fixed figure in the top's configuration would leave the drop at
+        # an old power while the tile changes, so both must agree.
+        measured = measured_power(arguments.tile)
+        apart = {name: value for name, value in watts.items() if abs(value - measured) > 1e-3 * measured}
+        if apart:
+            figures = sorted({"%.3f" % (1000 * value) for value in apart.values()})
+            raise Failed("the top's ir run gave %d of its %d tiles %s mW, and the tile's own sign-off measured "
+                         "%.3f mW; a fixed power.macro_mw in the top's configuration?"
+                         % (len(apart), len(tiles), " or ".join(figures), 1000 * measured))
         results = {}
         for rail in RAILS:
             supply = top["rails"][rail]["supply"] or tile["rails"][rail]["supply"]
@@ -199,7 +222,8 @@ def main():
         passed = result["percent"] <= arguments.limit
         failed |= not passed
         print("%s ir_drop_levels %s: %.2f%% at %.2f times the workload (tile %.2f mV inside, plus %.2f mV from the "
-              "bumps to the pins of %s at %.2f mW; the top's own worst %.2f mV), limit at most %.1f%%"
+              "bumps to the pins of %s at %.3f mW, the tile's own sign-off's figure; the top's own worst %.2f mV), "
+              "limit at most %.1f%%"
               % ("PASS" if passed else "FAIL", rail, result["percent"], arguments.scale, result["tile_mv"],
                  result["top_at_tile_pins_mv"], result["worst_tile"], result["tile_mw"], result["top_worst_mv"],
                  arguments.limit))
