@@ -180,11 +180,11 @@ The static drop of each level comes from its sign-off run at the workload's powe
 =====  ==============  ===========================  ===============  =====================  =======
 rail   inside a tile   bumps to the tile's pins     the top's worst  both levels at 1.25x   limit
 =====  ==============  ===========================  ===============  =====================  =======
-VDD    1.66 mV         4.12 mV (``u_tile4``)        4.12 mV          1.03%                  3%
-VSS    1.63 mV         3.42 mV (``u_tile4``)        3.80 mV          0.90%                  3%
+VDD    1.66 mV         4.03 mV (``u_tile4``)        4.03 mV          1.02%                  3%
+VSS    1.63 mV         3.34 mV (``u_tile4``)        3.80 mV          0.89%                  3%
 =====  ==============  ===========================  ===============  =====================  =======
 
-Both runs are the sign-offs of release 1.1's release run, with each tile drawing 4.41 mW in the top's analysis, release 1.0's figure, above the 4.32 mW that the tile now draws in its own sign-off. Each level also meets its own share: the tile 0.24% and 0.23% of its 0.6%, the top 0.59% and 0.54% of its 1.8% (Specification, Top power grid).
+The tile's figures come from its sign-off in release 1.1's release run. In the top's analysis each tile draws the power that the tile's own sign-off measured at the workload, 4.315 mW. The top's figures come from its ir check run again on the release run's layouts, because the release run itself gave each tile release 1.0's 4.41 mW and read 4.12 mV (0.59%) on VDD. Each level also meets its own share: the tile 0.24% and 0.23% of its 0.6%, the top 0.58% and 0.54% of its 1.8% (Specification, Top power grid). The maps above are those of the release run.
 
 Layout checks
 -------------

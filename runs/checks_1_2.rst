@@ -1,0 +1,26 @@
+Checks ahead of release 1.2
+===========================
+
+These runs use copies of release 1.1's build (synthesis, both layouts and the tile's sign-off folder), with the flow and configuration at the commits named in each section. The machine was shared with other work, and these runs were held to four processors between them, so their times are longer than on a quiet machine.
+
+Tile power in the top's drop
+----------------------------
+
+Release 1.1's top configuration gave each tile a fixed 4.41 mW (``power.macro_mw.vlsu_tile``), release 1.0's figure, in the top's power and drop analysis. The tile's own sign-off in release 1.1 measured 4.315 mW at the workload (``power_mw`` in its ``report.json``). Without the entry, sign-off takes a hardened block's power from that block's own run. The top's ir check does not name the figure in its report, but its drop script lists every instance's watts, and each tile there reads 0.004315365853752851 W, the tile's ``power_mw`` exactly.
+
+The own drop check (``scripts/ir_levels.py``) now reads the tile's ``power_mw`` and fails when the top's run gave any tile another power. On the top's run with the fixed figure it fails::
+
+    FAIL ir_drop_levels: the top's ir run gave 8 of its 8 tiles 4.410 mW, and the tile's own sign-off measured 4.315 mW; a fixed power.macro_mw in the top's configuration?
+
+Both top runs were ``signoff run signoff/vlsu_top.toml --only ir -j 4`` on the copied layouts and the tile's copied sign-off, the first with the entry (``build/so/top_ir_before``, 677 s) and the second without it at 02fc81a (``build/so/top_ir``, 1,002 s). The first repeats the release run's figures exactly. ``make own-ir CHECK_IR_TOP=...`` read each. The first column's figures of both levels come from the check as it was before 02fc81a, since the new one fails there.
+
+=========================================  ====================  ====================
+figure                                     tiles at 4.41 mW      tiles at 4.315 mW
+=========================================  ====================  ====================
+top, VDD                                   0.588%, 4.12 mV       0.576%, 4.03 mV
+top, VSS (a spine cell)                    0.543%, 3.80 mV       0.542%, 3.80 mV
+bumps to the worst tile's pins, VDD, VSS   4.12, 3.42 mV         4.03, 3.34 mV
+both levels at 1.25 times full load        1.03%, 0.90%          1.02%, 0.89%
+=========================================  ====================  ====================
+
+The worst tile stays ``u_tile4`` in the north row. The drop maps in ``doc/images/ir/`` were not redrawn.

@@ -34,8 +34,8 @@ The figures below are release 1.1's. Each names the run that made it, and `runs/
 | tile utilization, routed | 54% | 53.76% on 105.984 x 70.740 um (7,497.3 um2, the goal in the tile's limits) | `make own-checks`, release run |
 | flops behind clock gates | at least 92% per level, a root gate per tile | tile 98.2%, top 98.1%, 8 of 8 root gates (routed netlists) | `make own-checks`, release run |
 | SLVT share | at most 25% per level | tile 2.4%, top 6.0% (routed netlists) | `make own-checks`, release run |
-| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.238%; top 0.588% with each tile at 4.41 mW (release 1.0's figure; the tile now draws 4.32 mW in its sign-off) | both sign-offs, release run |
-| static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.03%, VSS 0.90% (tiles at 4.41 mW) | `make own-checks`, release run |
+| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.238%; top 0.576% with each tile at the 4.315 mW of the tile's own sign-off (the release run took release 1.0's 4.41 mW and read 0.588%) | tile's sign-off, release run; the top's ir check again on its layouts (`runs/checks_1_2.rst`) |
+| static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.02%, VSS 0.89% (tiles at 4.315 mW) | `make own-ir` on those runs |
 | idle and one-stream power | at most 15% and 45% of full load | idle 4.0%, one unit-stride stream 37.8% of 48.80 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks`, release run |
 | release 1.1 power targets | one stream at most 38% and below 21.0120 mW, idle at most 6% and below 3.4897 mW, full load at most 49.5101 mW (Specification, Power targets) | all met: one stream 37.8% and 18.425 mW, idle 4.0% and 1.931 mW, full load 48.798 mW | `make own-checks`, release run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | both sign-offs, release run |
