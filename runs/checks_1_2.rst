@@ -24,3 +24,20 @@ both levels at 1.25 times full load        1.03%, 0.90%          1.02%, 0.89%
 =========================================  ====================  ====================
 
 The worst tile stays ``u_tile4`` in the north row. The drop maps in ``doc/images/ir/`` were not redrawn.
+
+Pre-release steps
+-----------------
+
+``make pre-release PRE_RELEASE_JOBS=4`` ran at cba92d0 on the copied layouts (tile at ``final``, top at ``9_eco``) and passed all five steps in 1,515 s, while the power simulation and a DRC draw shared the same four processors.
+
+==========================  ========  ==========================================================
+step                        seconds   result
+==========================  ========  ==========================================================
+``xcheck``                  3         ``XCHECK PASS``
+``unit``                    275       tile, top, stream and stream pair pass, the mutant stopped
+``locked-bench-tile``       415       lock, design and bench (15 of 15 items) pass
+``locked-bench-top``        781       lock, design and bench (16 of 16 items) pass
+``scan-shift``              40        ``SCAN PASS``, 6 chains in the tile and 52 at the top
+==========================  ========  ==========================================================
+
+With ``PRE_RELEASE_STEPS="xcheck scan-shift-tile" SCAN_BREAK=2`` the target counts the broken chain as a failed step and fails (1 passed, 1 failed).

@@ -12,6 +12,8 @@ The specification is in `doc/` (`spec.rst` for the structure, floorplan and budg
 
 A release is named by its commit. Each is built from a clean clone of that commit, with `build/` linked to an empty folder, by `make signoff TILE_THREADS=8 TOP_THREADS=8 THREADS=8 SIGNOFF_JOBS=6` and then `make handoff` (`git checkout COMMIT` first in a clone of main).
 
+Before that run, `make pre-release` runs the short steps of `make signoff` on the candidate commit, in a build folder that holds the latest layouts of both levels: the four-state reset check (`make xcheck`), the unit tests (`make unit`), the locked bench of each level in sign-off (`signoff run --only lock,design,bench`, in `build/pre-release/`) and scan shift (`make scan-shift`). None of them then runs for the first time in the release run. Every step runs and is counted, and the target fails if one does. Each step takes `PRE_RELEASE_JOBS` processors, all of the machine's by default. The five took 25 minutes on four shared processors (`runs/checks_1_2.rst`).
+
 | release | commit | what changed | run that gave its figures |
 |---|---|---|---|
 | 1.0 | 3ff8ac3 | first hand-off: both levels signed off, own checks, hand-off folder | release run of 1.0 (`runs/release_1_0.rst`) |
@@ -94,7 +96,7 @@ make ci
 
 `.ci/run` installs what the checks need beyond the installed tools and runs it. It runs three lanes side by side (about 20 minutes on 15 cores): the function checks of both levels (`signoff run --only lock,design,bench,mutants,coverage`), the synthesis figures (clock-gated flops and SLVT share), the tile's layout through detailed placement with its floorplan check and a check for unmatched constraints, untimed endpoints, illegal placement and loose supplies, the equivalence proof of the placed tile's netlist against the RTL, and the early constraint checks of both levels (`signoff run --early`).
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks, 2 h 41 min on 15 cores in release 1.0's release run), `make handoff` (the hand-off folder from the final databases, about 70 minutes, most of it the power simulation), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
+Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks, 2 h 41 min on 15 cores in release 1.0's release run; the own checks run last, alone, with the power simulation on every processor), `make pre-release` (above), `make drc-seeds` (the DRC of each level on four more draws of windows, `DRC_SEEDS`, and a table of the windows covered in `build/drc-seeds/`; the top's DRC takes about an hour a draw), `make handoff` (the hand-off folder from the final databases, about 70 minutes, most of it the power simulation), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
 
 ## Tools needed
 
