@@ -7,6 +7,7 @@ CHECK_IR_TILE ?= build/signoff/vlsu_tile
 CHECK_IR_TOP ?= build/signoff/vlsu_top
 CHECK_POWER ?= build/power/final
 CHECK_OUT ?= build/checks
+# make signoff sets CHECK_JOBS to the processor count, since the own checks run alone there
 CHECK_JOBS ?= 3
 CHECK_LIBS = $(shell printf 'source flow/common.tcl\nputs [cell_libraries slow]\n' | tclsh)
 
