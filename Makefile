@@ -179,7 +179,8 @@ drc-seeds-tile drc-seeds-top: drc-seeds-%:
 	  start=$$SECONDS; \
 	  signoff run signoff/vlsu_$*.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out $(DRC_SEEDS_OUT)/vlsu_$*-$$seed \
 	    > $(DRC_SEEDS_OUT)/vlsu_$*-$$seed.log 2>&1 || failed=1; \
-	  echo "drc-seeds: vlsu_$* seed $$seed, $$(tail -n 1 $(DRC_SEEDS_OUT)/vlsu_$*-$$seed.log) in $$((SECONDS - start)) s"; \
+	  echo "drc-seeds: vlsu_$* seed $$seed in $$((SECONDS - start)) s: $$(grep -h "^[A-Z]* *drc " $(DRC_SEEDS_OUT)/vlsu_$*-$$seed.log \
+	    || echo "no drc result")"; \
 	done; \
 	python3 scripts/drc_draws.py --level vlsu_$* --output $(DRC_SEEDS_OUT)/vlsu_$*.txt \
 	  --draw release=$(DRC_SEEDS_RELEASE)/vlsu_$* $(foreach seed,$(DRC_SEEDS),--draw seed-$(seed)=$(DRC_SEEDS_OUT)/vlsu_$*-$(seed)) \

@@ -203,7 +203,7 @@ ports without their label                    0 of 358            0 of 2,346
 router violations                            0                   0
 ===========================================  ==================  ===================
 
-Most of the unjudged markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing. The rest of each die was not checked in that run. The chip's DRC and LVS must therefore run over the whole block with the merged tiles, and its LVS must compare the devices.
+Most of the unjudged markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing. The rest of each die was not checked in that run. A second draw on the same tile layout checked 24 more of its windows, 60 of the 88 in all, and found no judged marker. The top was not drawn again. The chip's DRC and LVS must therefore run over the whole block with the merged tiles, and its LVS must compare the devices.
 
 Open
 ----

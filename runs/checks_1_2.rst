@@ -41,3 +41,18 @@ step                        seconds   result
 ==========================  ========  ==========================================================
 
 With ``PRE_RELEASE_STEPS="xcheck scan-shift-tile" SCAN_BREAK=2`` the target counts the broken chain as a failed step and fails (1 passed, 1 failed).
+
+DRC draws
+---------
+
+``make drc-seeds-tile DRC_SEEDS=101 SIGNOFF_JOBS=4`` ran the tile's DRC once more on the copied layout at cba92d0 (``build/drc-seeds/vlsu_tile-101``) and counted the windows against the release run's draw (the copied ``build/signoff/vlsu_tile``). It took 2,983 s at a lower priority than the power simulation and the pre-release steps on the same four processors, against 2,322 s for the release run's DRC on six. Its table (``build/drc-seeds/vlsu_tile.txt``)::
+
+    vlsu_tile: die 105.984 x 70.740 um, 88 windows (11 x 8)
+
+    draw        windows    new     so far   judged  stock (rules)  status
+    release          36     36   36 (41%)        0     16220 (10)    pass
+    seed-101         36     24   60 (68%)        0     16224 (10)    pass
+
+    60 of 88 windows drawn over 2 draws, 28 never drawn
+
+A window is placed by the layers that cover it in its own GDS (each file holds every shape that touches the window), on the die's grid of 11 by 8 windows. The release run's draw and that of the record run before it gave the same 36 windows at both levels, and the top's release draw placed its 162 windows on its 45 by 18 grid without a clash. The script fails on a folder without a report, a report whose drc note it cannot read, and a folder with fewer window files than the report counts, each seen on a doctored copy. The top was not drawn again: its DRC took 3,248 s on six processors in the release run, and the machine was not quiet.

@@ -47,7 +47,7 @@ The figures below are release 1.1's. Each names the run that made it, and `runs/
 | LVS | every pin reached, no short | the GDS's metal and vias reach every pin (0 of 26,208 nets open in the tile, 0 of 34,898 at the top, no short, every port labelled); no device is extracted, and in the top the tile is traced to its pins only | both sign-offs, release run |
 | whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS vlsu_tile` (28 passed) and `SIGNOFF PASS vlsu_top` (30 passed, `levels` and `record` among them), both under the release bars | release run |
 
-DRC and LVS say less here than in a foundry's sign-off, because the kit has no sign-off decks. Sign-off's DRC runs the flow's KLayout deck (258 rules) on a draw of windows 10 um across, a fifth of the die's or 36, whichever is more, and does not judge the rules that the kit's own cells break, since every block breaks them. Most of those markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing, and some of them may lie in the block's own wires. Sign-off's LVS holds each cell's layout to its library's and traces the metal and vias to every pin, supplies included, but extracts no device, so no transistor is compared. The chip's own DRC and LVS must cover the whole block. `make drc-seeds` runs the DRC of each level on four more draws and counts the windows that the five draws cover between them.
+DRC and LVS say less here than in a foundry's sign-off, because the kit has no sign-off decks. Sign-off's DRC runs the flow's KLayout deck (258 rules) on a draw of windows 10 um across, a fifth of the die's or 36, whichever is more, and does not judge the rules that the kit's own cells break, since every block breaks them. Most of those markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing, and some of them may lie in the block's own wires. Sign-off's LVS holds each cell's layout to its library's and traces the metal and vias to every pin, supplies included, but extracts no device, so no transistor is compared. The chip's own DRC and LVS must cover the whole block. `make drc-seeds` runs the DRC of each level on four more draws and counts the windows that the five draws cover between them. One more draw of release 1.1's tile (seed 101) checked 24 windows that the release run had not, 60 of the 88 in all, and found no judged marker (`runs/checks_1_2.rst`).
 
 Power at the typical corner, with the final netlists of both levels and their parasitics, from the hand-off's power simulation and the own check on the same layouts:
 
