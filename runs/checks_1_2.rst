@@ -3,6 +3,37 @@ Checks ahead of release 1.2
 
 These runs use copies of release 1.1's build (synthesis, both layouts and the tile's sign-off folder), with the flow and configuration at the commits named in each section. The machine was shared with other work, and these runs were held to four processors between them, so their times are longer than on a quiet machine.
 
+Power step on more jobs
+-----------------------
+
+The own power check (``make own-power``) builds one simulation of the bench on both final netlists, runs the idle, one-stream and workload runs, and reports each in a timer session of its own. Release 1.1's release run gave it three jobs, and it took 4,005 s of the own checks' 4,066 s, the last step of ``make signoff``. From 895b8f6 ``make signoff`` runs the own checks alone after both sign-offs and the short checks, with ``CHECK_JOBS`` set to the processor count, and the three runs are simulated side by side as they were already reported.
+
+Nothing in the reports follows the job count. The results are taken in the runs' order, not as the sessions finish, and each run's files carry the run's name alone. Every timer session keeps one thread whatever the count, and the simulation runs in one thread. The dumps carry no date. The job count reaches only the build folder: the generated C++ is grouped into one compile unit per job.
+
+``make own-power CHECK_JOBS=4`` ran at 895b8f6 on the copied final netlists and parasitics of release 1.1 (``build/power/final``) in 3,793 s, against the release run's 4,005 s on three jobs. Its reports were compared with the release run's (``cmp``):
+
+===================================  ===========================================
+file                                 against the release run's
+===================================  ===========================================
+``reports/idle.figures.txt``         equal
+``reports/one_stream.figures.txt``   equal
+``reports/workload.figures.txt``     equal
+``summary.json``                     equal
+===================================  ===========================================
+
+The timer logs, the three dumps, the cell models, the plain netlists and both renamed SPEF files are equal too, and so are the tables and verdicts that the check prints. The bench logs and the build folder differ only in the checkout's path and, in the build, in the number of compile units.
+
+=====================  ================  ===========================
+phase                  three jobs        four jobs (shared)
+=====================  ================  ===========================
+simulation build       1,801 s           1,999 s
+three simulations      389 s, in turn    164 s, side by side
+three timer sessions   1,801 s           1,616 s
+whole check            4,005 s           3,793 s
+=====================  ================  ===========================
+
+The build's conversion to C++ runs mostly in one thread and each timer session in one, so more jobs shorten only the compilation and the simulations. The timer sessions were not tried with more threads, and it is not known whether their reports would stay equal.
+
 Tile power in the top's drop
 ----------------------------
 
