@@ -96,7 +96,7 @@ make ci
 
 `.ci/run` installs what the checks need beyond the installed tools and runs it. It runs three lanes side by side (about 20 minutes on 15 cores): the function checks of both levels (`signoff run --only lock,design,bench,mutants,coverage`), the synthesis figures (clock-gated flops and SLVT share), the tile's layout through detailed placement with its floorplan check and a check for unmatched constraints, untimed endpoints, illegal placement and loose supplies, the equivalence proof of the placed tile's netlist against the RTL, and the early constraint checks of both levels (`signoff run --early`).
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks, 2 h 41 min on 15 cores in release 1.0's release run; the own checks run last, alone, with the power simulation on every processor), `make pre-release` (above), `make drc-seeds` (the DRC of each level on four more draws of windows, `DRC_SEEDS`, and a table of the windows covered in `build/drc-seeds/`; the top's DRC takes about an hour a draw), `make handoff` (the hand-off folder from the final databases, about 70 minutes, most of it the power simulation), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
+Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks, 2 h 41 min on 15 cores in release 1.0's release run; the own checks run last, alone, with the power simulation on every processor), `make pre-release` (above), `make drc-seeds` (the DRC of each level on four more draws of windows, `DRC_SEEDS`, and a table of the windows covered in `build/drc-seeds/`; the top's DRC takes about an hour a draw on six processors), `make handoff` (the hand-off folder from the final databases, about 70 minutes, most of it the power simulation), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
 
 ## Tools needed
 
