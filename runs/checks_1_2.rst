@@ -32,7 +32,7 @@ three timer sessions   1,801 s           1,616 s
 whole check            4,005 s           3,793 s
 =====================  ================  ===========================
 
-The build's conversion to C++ runs mostly in one thread and each timer session in one, so more jobs shorten only the compilation and the simulations. The timer sessions were not tried with more threads, and it is not known whether their reports would stay equal.
+The build's conversion to C++ runs mostly in one thread and each timer session in one, so more jobs shorten only the compilation and the simulations. One idle session was tried with three timer threads on the same inputs: it gave the same ``idle.figures.txt``, byte for byte, in 1,398 s, using 1.2 processors on average, so the walk over the cells stays in one thread and more threads would gain little. Only the idle run was tried.
 
 Tile power in the top's drop
 ----------------------------
