@@ -12,6 +12,8 @@ The specification is in `doc/` (`spec.rst` for the structure, floorplan and budg
 
 A release is named by its commit. Each is built from a clean clone of that commit, with `build/` linked to an empty folder, by `make signoff TILE_THREADS=8 TOP_THREADS=8 THREADS=8 SIGNOFF_JOBS=6` and then `make handoff` (`git checkout COMMIT` first in a clone of main).
 
+Before that run, `make pre-release` runs the short steps of `make signoff` on the candidate commit, in a build folder that holds the latest layouts of both levels: the four-state reset check (`make xcheck`), the unit tests (`make unit`), the locked bench of each level in sign-off (`signoff run --only lock,design,bench`, in `build/pre-release/`) and scan shift (`make scan-shift`). None of them then runs for the first time in the release run. Every step runs and is counted, and the target fails if one does. Each step takes `PRE_RELEASE_JOBS` processors, all of the machine's by default. The five took 25 minutes on four shared processors (`runs/checks_1_2.rst`).
+
 | release | commit | what changed | run that gave its figures |
 |---|---|---|---|
 | 1.0 | 3ff8ac3 | first hand-off: both levels signed off, own checks, hand-off folder | release run of 1.0 (`runs/release_1_0.rst`) |
@@ -34,14 +36,18 @@ The figures below are release 1.1's. Each names the run that made it, and `runs/
 | tile utilization, routed | 54% | 53.76% on 105.984 x 70.740 um (7,497.3 um2, the goal in the tile's limits) | `make own-checks`, release run |
 | flops behind clock gates | at least 92% per level, a root gate per tile | tile 98.2%, top 98.1%, 8 of 8 root gates (routed netlists) | `make own-checks`, release run |
 | SLVT share | at most 25% per level | tile 2.4%, top 6.0% (routed netlists) | `make own-checks`, release run |
-| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.238%; top 0.588% with each tile at 4.41 mW (release 1.0's figure; the tile now draws 4.32 mW in its sign-off) | both sign-offs, release run |
-| static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.03%, VSS 0.90% (tiles at 4.41 mW) | `make own-checks`, release run |
+| static drop at full load | tile 0.6%, bumps to tile pins 1.8% | tile 0.238%; top 0.576% with each tile at the 4.315 mW of the tile's own sign-off (the release run took release 1.0's 4.41 mW and read 0.588%) | tile's sign-off, release run; the top's ir check again on its layouts (`runs/checks_1_2.rst`) |
+| static drop of both levels at 1.25 times full load | 3% per rail | VDD 1.02%, VSS 0.89% (tiles at 4.315 mW) | `make own-ir` on those runs |
 | idle and one-stream power | at most 15% and 45% of full load | idle 4.0%, one unit-stride stream 37.8% of 48.80 mW, typical corner, final netlists of both levels with their parasitics | `make own-checks`, release run |
 | release 1.1 power targets | one stream at most 38% and below 21.0120 mW, idle at most 6% and below 3.4897 mW, full load at most 49.5101 mW (Specification, Power targets) | all met: one stream 37.8% and 18.425 mW, idle 4.0% and 1.931 mW, full load 48.798 mW | `make own-checks`, release run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | both sign-offs, release run |
 | mutants | 85% of all, 70% of control | tile 100% and 100%; top 96.7% and 100% (one survivor, see Open) | both sign-offs, release run |
-| DRC, LVS, routing | clean | clean at both levels | both sign-offs, release run |
+| routing | no router violation, open or short | 0 violations; 0 of 26,206 signal nets open in the tile and 0 of 34,896 at the top; no short | both sign-offs, release run |
+| DRC | no marker in a rule that the kit's own cells keep | none in the draw of 36 of the tile's 88 windows and 162 of the top's 810; 16,220 markers in the tile and 137,510 at the top lie in the 10 and 16 rules that the kit's cells break, and are not judged | both sign-offs, release run |
+| LVS | every pin reached, no short | the GDS's metal and vias reach every pin (0 of 26,208 nets open in the tile, 0 of 34,898 at the top, no short, every port labelled); no device is extracted, and in the top the tile is traced to its pins only | both sign-offs, release run |
 | whole sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS vlsu_tile` (28 passed) and `SIGNOFF PASS vlsu_top` (30 passed, `levels` and `record` among them), both under the release bars | release run |
+
+DRC and LVS say less here than in a foundry's sign-off, because the kit has no sign-off decks. Sign-off's DRC runs the flow's KLayout deck (258 rules) on a draw of windows 10 um across, a fifth of the die's or 36, whichever is more, and does not judge the rules that the kit's own cells break, since every block breaks them. Most of those markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing, and some of them may lie in the block's own wires. Sign-off's LVS holds each cell's layout to its library's and traces the metal and vias to every pin, supplies included, but extracts no device, so no transistor is compared. The chip's own DRC and LVS must cover the whole block. `make drc-seeds` runs the DRC of each level on four more draws and counts the windows that the five draws cover between them. One more draw of release 1.1's tile (seed 101) checked 24 windows that the release run had not, 60 of the 88 in all, and found no judged marker (`runs/checks_1_2.rst`).
 
 Power at the typical corner, with the final netlists of both levels and their parasitics, from the hand-off's power simulation and the own check on the same layouts:
 
@@ -90,7 +96,7 @@ make ci
 
 `.ci/run` installs what the checks need beyond the installed tools and runs it. It runs three lanes side by side (about 20 minutes on 15 cores): the function checks of both levels (`signoff run --only lock,design,bench,mutants,coverage`), the synthesis figures (clock-gated flops and SLVT share), the tile's layout through detailed placement with its floorplan check and a check for unmatched constraints, untimed endpoints, illegal placement and loose supplies, the equivalence proof of the placed tile's netlist against the RTL, and the early constraint checks of both levels (`signoff run --early`).
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks, 2 h 41 min on 15 cores in release 1.0's release run), `make handoff` (the hand-off folder from the final databases, about 70 minutes, most of it the power simulation), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
+Other targets: `make signoff` (both levels from a clean checkout to GDS, their whole sign-off and the project's own checks, 2 h 41 min on 15 cores in release 1.0's release run; the own checks run last, alone, with the power simulation on every processor), `make pre-release` (above), `make drc-seeds` (the DRC of each level on four more draws of windows, `DRC_SEEDS`, and a table of the windows covered in `build/drc-seeds/`; the top's DRC takes about an hour a draw on six processors), `make handoff` (the hand-off folder from the final databases, about 70 minutes, most of it the power simulation), `make synth`, `make tile-routed`, `make top-routed`, `make scan-shift`, `make flat-timing`, `make own-checks`, `make unit`, `make bench-all`, `make model` (needs Debian's `rumur`), and `make help`.
 
 ## Tools needed
 
