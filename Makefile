@@ -21,6 +21,9 @@ help:
 	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the project's own checks"
 	@echo "make handoff      final files, views and manifest of both levels in build/handoff (tools/handoff.mk)"
 	@echo "make gds-repeat   the tile's GDS written twice must give one hash (tools/tile.mk)"
+	@echo "make tile-change CHANGE_RUN=name CHANGE_FILE=file  a metal-only change of the routed tile (tools/change.mk)"
+	@echo "make top-change CHANGE_RUN=name CHANGE_FILE=file   a metal-only change of the routed top (tools/change.mk)"
+	@echo "make eco-dry-runs the dry runs of the metal-only change stage in tests/eco (tools/change.mk)"
 
 include tools/synth.mk
 include tools/tile.mk
@@ -32,6 +35,7 @@ include tools/sim.mk
 include tools/power.mk
 include tools/ci.mk
 include tools/handoff.mk
+include tools/change.mk
 include model/model.mk
 
 # function checks of each level

@@ -68,6 +68,16 @@ set eco_rounds 3
 set route_adjustment 0.25
 set route_setup_floor -25
 
+# metal-only change
+# A new cell takes a spare no farther than the reach from the pins it joins,
+# and an inverter or buffer its stronger drive above the load limit, counted
+# from pin capacitance and the platform's signal wire estimate.
+set spare_reach 25.0
+set change_clock clk
+set change_weak_load 8.0
+set change_wire_capacitance 0.173
+set change_route_tries 3
+
 # stages
 set stages {1_floorplan 2_pins 3_grid 4_taps 5_scan 6_place 7_cts 8_groute 9_droute 10_finish 11_eco}
 set first_tree_stage 7_cts

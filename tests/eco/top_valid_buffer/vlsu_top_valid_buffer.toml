@@ -1,0 +1,61 @@
+# dry run of the metal-only change stage on the top: a spare buffer takes the
+# far loads of a net on the worst path from the command valids. Never part of
+# a release.
+include = ["signoff/vlsu_top.limits.toml", "signoff/vlsu_top.power.toml"]
+design = "design.json"
+patience = 4
+
+# each tile draws what its own sign-off measured at the workload (4.408 mW,
+# runs/signoff.csv), so that the top's drop carries the tiles' current
+power.macro_mw.vlsu_tile = 4.41
+
+[files]
+synth = "build/synth/vlsu_top/synth.v"
+def = "build/eco/top_valid_buffer/final.def"
+gds = "build/eco/top_valid_buffer/final.gds"
+
+# a change of timing alone: one spare buffer is connected in the signal layers,
+# so the logic and the base layers of the routed top stay
+[frozen]
+start = "build/eco/top_valid_buffer/base.def"
+keep = ["base_layers", "placement", "logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "a metal-only change: a spare buffer is connected in the signal layers of the top, M1 to M7 and their vias"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vlsu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlsu_top.shift.sdc"]
+
+# the tile, hardened once and placed eight times
+[[macro]]
+name = "vlsu_tile"
+lef = "build/pnr/vlsu_tile/vlsu_tile.lef"
+gds = "build/pnr/vlsu_tile/final.gds"
+lib = { slow = "build/pnr/vlsu_tile/vlsu_tile_slow.lib", typical = "build/pnr/vlsu_tile/vlsu_tile_typical.lib", fast = "build/pnr/vlsu_tile/vlsu_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# clock-domain crossings of the control port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset is an outside pin, synchronized by two flops in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_cfg.request_q", "u_control_core.ack_q"]
+reason = "the four-phase request and acknowledge flags, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_cfg.we_q", "u_control_cfg.addr_q", "u_control_cfg.wdata_q", "u_control_core.rdata_q"]
+reason = "held request words and read data, stable from before their flag is raised until the answer returns"
