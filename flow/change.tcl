@@ -127,7 +127,7 @@ proc change_iterm {pin} {
   set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
   if {$cut < 0 || $inst eq "NULL"} { return NULL }
   set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-  if {$iterm eq ""} { return NULL }
+  if {$iterm eq "" || $iterm eq "NULL"} { return NULL }
   return $iterm
 }
 
@@ -266,9 +266,9 @@ proc change_load {name place plan} {
 }
 
 proc change_pin_capacitance {master port} {
-  set pin [get_lib_pins -quiet [lindex [get_lib_cells -quiet [$master getName]] 0]/$port]
-  if {$pin eq ""} { return 0.0 }
-  return [expr {[get_property $pin capacitance] * 1.0}]
+  set pins [get_lib_pins -quiet */[$master getName]/$port]
+  if {$pins eq ""} { error "change: no library pin $port of [$master getName]" }
+  return [expr {[get_property [lindex $pins 0] capacitance] * 1.0}]
 }
 
 # Each cell, fewest choices first, takes the nearest unused spare of its
@@ -283,7 +283,7 @@ proc change_plan {spares targets} {
 
   foreach name $::change_order {
     set function [dict get $::change_cells $name function]
-    if {$function in {icg tie} || ($function ni $functions && ![dict exists $::change_kinds $function])} {
+    if {$function in {icg tie} || $function ni $functions} {
       lappend ::change_refusals "$name: no spare group holds a $function"
     } elseif {![dict exists $targets $name]} {
       lappend ::change_refusals "$name: joins no existing pin and no placed cell, so it has no place"
@@ -470,17 +470,17 @@ proc change_net_pins {} {
   return $pins
 }
 
+# The database refuses to rewire a dont_touch cell or net, so the flag is
+# lifted for the edit and set again after it.
 proc change_attach {iterm net} {
-  set inst [$iterm getInst]
-  set touch [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
+  set objects [list [$iterm getInst] $net]
   set old [$iterm getNet]
-  foreach other [list $old $net] {
-    if {$other ne "NULL"} { $other setDoNotTouch 0 }
-  }
+  if {$old ne "NULL"} { lappend objects $old }
+  set flags [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects { $object setDoNotTouch 0 }
   if {$old ne "NULL"} { $iterm disconnect }
   $iterm connect $net
-  $inst setDoNotTouch $touch
+  foreach object $objects flag $flags { $object setDoNotTouch $flag }
 }
 
 proc change_apply {plan leaf_port} {
@@ -531,12 +531,17 @@ proc change_apply {plan leaf_port} {
   return $clocks
 }
 
+# the timer's pin of a database name, whose brackets are taken literally
+proc change_sta_pin {pin} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+}
+
 # worst setup at the first corner and hold at the last, through a pin
 proc change_slack {pin check} {
   set corners $::repair_corners
   set corner [expr {$check eq "setup" ? [lindex $corners 0] : [lindex $corners end]}]
   set delay [expr {$check eq "setup" ? "max" : "min"}]
-  set pins [get_pins -quiet $pin]
+  set pins [change_sta_pin $pin]
   if {$pins eq ""} { return [list - - -] }
   set path [find_timing_paths -path_delay $delay -through $pins -corner $corner]
   if {$path eq ""} { return [list - - untimed] }
@@ -783,7 +788,7 @@ proc change_record {out plan clocks changed wires_before pins_before pins_after 
     foreach check {setup hold} {
       set then [lindex [dict get $before $pin $check] 0]
       lassign [dict get $checks $check] slack start end
-      puts $stream "$pin\t$check\t$then\t$slack\t$start\t$end"
+      puts $stream [string map {\\ {}} "$pin\t$check\t$then\t$slack\t$start\t$end"]
     }
   }
   close $stream

@@ -72,7 +72,7 @@ set route_setup_floor -25
 # A new cell takes a spare no farther than the reach from the pins it joins,
 # and an inverter or buffer its stronger drive above the load limit, counted
 # from pin capacitance and the platform's signal wire estimate.
-set spare_reach 25.0
+set spare_reach 27.4
 set change_clock clk
 set change_weak_load 8.0
 set change_wire_capacitance 0.173

@@ -8,13 +8,15 @@ synth = "build/eco/tile_tag_gate/synth/synth.v"
 def = "build/eco/tile_tag_gate/final.def"
 gds = "build/eco/tile_tag_gate/final.gds"
 
-# the base layers of the routed tile stay; the change adds a flop and gates
-# from the spares and rewires eight gate enables, so netlist and logic move
+# The base layers of the routed tile stay. The change adds a flop and gates
+# from the spares and rewires eight gate enables, so netlist and logic move,
+# and the router may redraw M1 to M6 and their vias. The layers listed are
+# those the change must leave as they are: the tile has nothing above M6.
 [frozen]
 start = "build/eco/tile_tag_gate/base.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
-reason = "a metal-only change: spare cells are connected in the signal layers of the tile, M1 to M6 and their vias"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: spare cells are connected in the tile's signal layers, M1 to M6 and their vias, and nothing is drawn above them"
 
 [[mode]]
 name = "func"

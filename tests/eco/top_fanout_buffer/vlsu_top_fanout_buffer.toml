@@ -1,6 +1,6 @@
 # dry run of the metal-only change stage on the top: a spare buffer takes the
-# far loads of a net on the worst path from the command valids. Never part of
-# a release.
+# loads with time to spare off a net of the worst setup path. Never part of a
+# release.
 include = ["signoff/vlsu_top.limits.toml", "signoff/vlsu_top.power.toml"]
 design = "design.json"
 patience = 4
@@ -11,16 +11,18 @@ power.macro_mw.vlsu_tile = 4.41
 
 [files]
 synth = "build/synth/vlsu_top/synth.v"
-def = "build/eco/top_valid_buffer/final.def"
-gds = "build/eco/top_valid_buffer/final.gds"
+def = "build/eco/top_fanout_buffer/final.def"
+gds = "build/eco/top_fanout_buffer/final.gds"
 
-# a change of timing alone: one spare buffer is connected in the signal layers,
-# so the logic and the base layers of the routed top stay
+# A change of timing alone: one spare buffer is connected in the signal
+# layers, so the logic, the clock tree and the base layers of the routed top
+# stay. The router may redraw M1 to M7 and their vias. The layers listed are
+# those the change must leave as they are: M8 and M9 carry the supply alone.
 [frozen]
-start = "build/eco/top_valid_buffer/base.def"
+start = "build/eco/top_fanout_buffer/base.def"
 keep = ["base_layers", "placement", "logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "a metal-only change: a spare buffer is connected in the signal layers of the top, M1 to M7 and their vias"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change of timing: a spare buffer is connected in the top's signal layers, M1 to M7 and their vias, and the supply layers above stay"
 
 [[mode]]
 name = "func"
