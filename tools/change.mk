@@ -6,13 +6,13 @@ CHANGE_TOP_BASE ?= build/pnr/vlsu_top
 CHANGE_OUT ?= build/eco
 CHANGE_SETTINGS := flow/common.tcl flow/stages.tcl flow/change.tcl
 
-.PHONY: tile-change top-change eco-dry-runs eco-tile-tag-gate eco-tile-tag-gate-unit eco-top-valid-buffer \
+.PHONY: tile-change top-change eco-dry-runs eco-tile-tag-gate eco-tile-tag-gate-unit eco-top-fanout-buffer \
   eco-refusals eco-dry-partial eco-dry-records
 
 # level, result folder, change file, base folder, further settings
 define change_stage
 	@mkdir -p $(2)/logs
-	rm -f $(2)/final.* $(2)/change.* $(2)/base.def $(2)/refused.txt
+	rm -f $(2)/final.* $(2)/change.* $(2)/base.def $(2)/refused.txt $(2)/reports/change_*
 	CHANGE_BASE=$(4) CHANGE_OUT=$(2) CHANGE_FILE=$(3) $(5) \
 	  laypnr -threads $(CHANGE_THREADS) -exit flow/$(1)/change.tcl > $(2)/logs/change.log 2>&1 \
 	  || { grep -h "^change:\|^Error" $(2)/logs/change.log; exit 1; }
@@ -45,7 +45,7 @@ top-change:
 
 # Dry runs show the stage at work and are never part of a release, so they
 # stand apart from eco/ and from make signoff.
-eco-dry-runs: eco-tile-tag-gate eco-top-valid-buffer eco-refusals
+eco-dry-runs: eco-tile-tag-gate eco-top-fanout-buffer eco-refusals
 
 # The tile's change of logic is made on a patched copy of the RTL, which
 # synthesis turns into the netlist that the layout must equal.
@@ -84,11 +84,11 @@ eco-tile-tag-gate: eco-tile-tag-gate-unit $(TAG_GATE)/synth/synth.v
 	$(MAKE) --no-print-directory tile-change CHANGE_RUN=tile_tag_gate CHANGE_FILE=$(TAG_GATE_TESTS)/change.tcl
 
 # the top's change of timing alone, on the released RTL
-VALID_BUFFER := $(CHANGE_OUT)/top_valid_buffer
-VALID_BUFFER_TESTS := tests/eco/top_valid_buffer
+FANOUT_BUFFER := $(CHANGE_OUT)/top_fanout_buffer
+FANOUT_BUFFER_TESTS := tests/eco/top_fanout_buffer
 
-eco-top-valid-buffer:
-	$(MAKE) --no-print-directory top-change CHANGE_RUN=top_valid_buffer CHANGE_FILE=$(VALID_BUFFER_TESTS)/change.tcl
+eco-top-fanout-buffer:
+	$(MAKE) --no-print-directory top-change CHANGE_RUN=top_fanout_buffer CHANGE_FILE=$(FANOUT_BUFFER_TESTS)/change.tcl
 
 # Each refused change must stop the stage with its reason and leave no
 # database, DEF or netlist behind.
@@ -113,8 +113,8 @@ eco-refusals:
 # frozen, equivalence and timing of each dry run, while working
 eco-dry-partial:
 	signoff run $(TAG_GATE_TESTS)/vlsu_tile_tag_gate.toml --only frozen,equiv,timing -j 4 --out build/so/tile_tag_gate
-	signoff run $(VALID_BUFFER_TESTS)/vlsu_top_valid_buffer.toml --only frozen,equiv,timing -j 4 --out build/so/top_valid_buffer
+	signoff run $(FANOUT_BUFFER_TESTS)/vlsu_top_fanout_buffer.toml --only frozen,equiv,timing -j 4 --out build/so/top_fanout_buffer
 
 eco-dry-records:
 	python3 $(TAG_GATE_TESTS)/record.py $(TAG_GATE) build/so/tile_tag_gate > runs/eco_tile_tag_gate.rst
-	python3 $(VALID_BUFFER_TESTS)/record.py $(VALID_BUFFER) build/so/top_valid_buffer > runs/eco_top_valid_buffer.rst
+	python3 $(FANOUT_BUFFER_TESTS)/record.py $(FANOUT_BUFFER) build/so/top_fanout_buffer > runs/eco_top_fanout_buffer.rst
