@@ -357,6 +357,58 @@ Each round writes its table of ends, before and after, and the cells it added (`
 
 In the tile, the path from ``rst_n`` through the port's reset gate to ``ins_ready`` cannot reach the setup margin. Its input and output budgets leave 1,250 - 38 - 250 - 800 = 162 ps at the slow corner, less the clock's derate between the two mean-arrival references (about 37 ps), and the hold check at the fast corner asks for a hold buffer on it. The path keeps about 16 ps of setup, and the repair stage leaves it as it is.
 
+Metal-only changes
+------------------
+
+A metal-only change connects spare cells of a level (Spare cells) on a copy of the level's routed database, so that a small change of logic or timing after the base masks needs new metal and via layers alone. It starts from the database of the level's repair stage (``11_eco`` in the tile, ``9_eco`` at the top) and leaves the RTL, the layout scripts and every placed cell as they are. Both levels share one stage (``flow/change.tcl``, entered by ``flow/tile/change.tcl`` and ``flow/top/change.tcl``), which writes into a folder of its own, ``build/eco/RUN``, and never over the base.
+
+The change is written as a short Tcl file that the stage reads in the loaded session. It asks for new cells by function and names their connections by existing pins or nets. It may use the session's queries to find them, so that one file serves any base of the same RTL.
+
+======================================  ==========================================================================================================================================================================================================================
+command                                 meaning
+======================================  ==========================================================================================================================================================================================================================
+``change_cell NAME FUNCTION``           a new cell: ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``, ``inv``, ``buf`` or ``flop``, or a kind of the group by name (``inv3``); ``-near PINS`` sets its place, ``-clock PORT`` a flop's clock other than ``clk``
+``change_connect NAME/PIN TARGET``      an input of a new cell onto a target
+``change_move INST/PIN TARGET``         an existing input onto a target
+``change_enable NAME TARGET``           the enable of a new flop's clock gate
+``change_driver PIN``                   the instance that drives a pin's net
+``change_tree PORT``                    the nets of a port's buffer and inverter tree, each with its polarity
+``change_nearest PORT POLARITY PIN``    the net of that tree at that polarity with a pin nearest to ``PIN``
+======================================  ==========================================================================================================================================================================================================================
+
+A target is a new cell (its output net, which takes the cell's name), an existing pin (its net) or an existing net. Pins have the kit cell's own names (``A``, ``B``, ``A1`` to ``B2``, ``D``, ``Y``, ``QN``), and inputs that the file leaves out stay on the group's tie net. A change of logic starts from its RTL patch: the patched RTL is synthesized by the project's synthesis, and the change file carries the fan-in cones of the changed registers into the database, with the registers' function kept and gate and net names free. Sign-off's equivalence check then proves the layout's netlist against that synthesized netlist.
+
+Each new cell stands at the mean place of the existing pins that it reads or drives, or of its ``-near`` pins, and a cell joined only to other new cells at the mean place of those. Cells are mapped in order of fewest choices, and each takes the nearest unused spare of its function within the reach that the specification gives for the level (Spare cells), counted as the distance along x plus y between cell centres. An inverter or buffer takes the stronger drive of the two (``INVx3``, ``BUFx4f``) when its load exceeds 8 fF, counted as the pin capacitance of its loads and the half perimeter of its pins at 0.173 fF/um, the platform's estimate for signal wire. A new flop brings its group's clock gate. The gate's clock pin moves from the tie net to the nearest leaf of the ungated ``clk`` tree, that is a net reached from the port through buffers and inverters alone that carries a register's or gate's clock pin. Its enable goes onto the net that the change names, or else onto the group's inverter whose input stays on the tie net. A group's second flop can serve a second new flop only with the same enable. The skew and hold that the leaf gives are then timed with the rest.
+
+The stage refuses a change before it writes anything when a function is asked for that no group holds, when more cells of a function are asked for than lie unused within the reach of their place, when a cell has no place, or when a pin or net cannot be found. It prints each reason as a ``change: refused`` line, writes them to ``refused.txt`` and stops with an error, and no database, DEF or netlist is written.
+
+Routing starts an incremental global route, connects the spares (dont_touch is taken off for the edit and set again), and removes the wires of every net whose pins changed: the new nets, the nets that lost or gained a pin, the tie nets of the groups used and the clock leaf. The incremental global route is then closed and the detailed router runs on the level's signal layers, with every other wire kept. If the router stops on a pin without an access point on a net that the change did not touch (DRT-1231), that net loses its wires as well and routing runs again, up to three times. No cell is placed, moved or removed, so the filler cells stay exactly as they are and fill is not run again. The stage stops on any antenna violation or supply pin left open, writes the router's own rule check, extracts, and reads the extraction at the slow and the fast corner, each with its own annotation, as the repair stage does.
+
+================================  =============================================================================================================================================================================================================================
+file in ``build/eco/RUN``         contents
+================================  =============================================================================================================================================================================================================================
+``base.def``                      the base as read, the start of sign-off's frozen check
+``final.def``, ``final.v``        the changed level in the form of the level's flow, with ``final.sdc``, ``final.spef`` and ``final.gds`` (by ``scripts/def_to_gds.py``, at the top with the tile's GDS)
+``change.odb``                    the changed database
+``reports/change_summary.txt``    base, change file, counts, and the worst setup and hold at both corners before and after
+``reports/change_spares.tsv``     each new cell with the spare it took, its cell, place, distance from its place and estimated load, and for a flop its clock gate with the leaf and the leaf's distance
+``reports/change_nets.tsv``       each net whose pins changed, its pins and its wire by layer and vias before and after
+``reports/change_slack.tsv``      worst setup at the slow corner and hold at the fast, from the extracted wires, through each changed pin (moved pins, drivers of changed nets, new outputs, a new flop's data) before and after, with the path's start and end
+``refused.txt``                   the reasons of a refused change
+================================  =============================================================================================================================================================================================================================
+
+``make tile-change CHANGE_RUN=NAME CHANGE_FILE=FILE`` and ``make top-change`` run the stage and write the GDS (tools/). ``CHANGE_TILE_BASE`` and ``CHANGE_TOP_BASE`` name the base folder (``build/pnr/vlsu_tile``, ``build/pnr/vlsu_top``), so the same change can be made on another base, ``CHANGE_OUT`` the results (``build/eco``) and ``CHANGE_THREADS`` the threads (4). The base is not a prerequisite, because make would lay the level out again wherever a copied base is older than the scripts, so the stage runs on every call. Each change has a sign-off configuration of its own. It includes the level's limits and carries what the level's configuration carries, with its files in the change's folder and a ``[frozen]`` table whose start is ``base.def``. That table keeps the base layers, placement, pins, pin order, outline and ports (a change of timing alone keeps the logic and the clock tree too). Its layer list names the layers that the change must leave exactly as they are, which sign-off compares wire by wire: every layer above the level's signal layers (V6 to M9 in the tile, V7 to M9 at the top), since the router may redraw any wire from M1 to the top signal layer. Sign-off's frozen check then shows that no cell moved or changed below the first metal.
+
+A change that a release carries stands in ``eco/``, with its change file, any RTL patch and its configuration, and is applied by ``make signoff`` to a copy of the RTL and of the routed database, as the requirements set out for ECOs. No release carries one yet, so ``eco/`` does not exist and ``make signoff`` has no such step so far. The dry runs that show the stage at work stand in ``tests/eco/`` instead, and are never part of a release. ``make eco-dry-runs`` runs them, and ``make eco-dry-partial`` runs sign-off's frozen, equivalence and timing checks on the first two.
+
+=======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+dry run                  change
+=======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``tile_tag_gate``        The completion tag gates of the tile open in reset only in its first cycle: a spare flop holds reset from the last edge, and each bank's gate enable takes ``bank_cpl_valid | (~rst_n & ~reset_q)``. One flop with its clock gate, a NAND, an AND-OR used as a NAND and an inverter, and eight moved pins. The tags are read only with their valid, so the function at the tile's ports is unchanged and the locked testbench runs on it as it is. The RTL patch is applied to a copy of the RTL, and its unit test (``completion_tb.sv``) passes on the patched RTL and fails on the released one.
+``top_fanout_buffer``    A spare buffer beside a driver on the top's worst setup path takes that net's loads that lie off the path and keep 60 ps over its slack, on the released RTL.
+``refusals``             A two-to-one mux, which no group holds, and six NAND gates beside one gate, more than the reach gives. Each must stop the stage with its reason and leave no database behind.
+=======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+
 RTL freeze
 ----------
 
