@@ -390,6 +390,8 @@ file in ``build/eco/RUN``         contents
 ``base.def``                      the base as read, the start of sign-off's frozen check
 ``final.def``, ``final.v``        the changed level in the form of the level's flow, with ``final.sdc``, ``final.spef`` and ``final.gds`` (by ``scripts/def_to_gds.py``, at the top with the tile's GDS)
 ``change.odb``                    the changed database
+``reports/change_before_*``       the level's stage reports on the base: cells, area, utilization and slack at both corners, the worst paths and the electrical misses
+``reports/change_after_*``        the same on the changed level
 ``reports/change_summary.txt``    base, change file, counts, and the worst setup and hold at both corners before and after
 ``reports/change_spares.tsv``     each new cell with the spare it took, its cell, place, distance from its place and estimated load, and for a flop its clock gate with the leaf and the leaf's distance
 ``reports/change_nets.tsv``       each net whose pins changed, its pins and its wire by layer and vias before and after

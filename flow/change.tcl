@@ -658,6 +658,7 @@ proc change_stage {stage} {
   if {[llength $::change_refusals]} { change_refuse $out }
 
   write_def $out/base.def
+  report_stage change_before
   set worst_before [change_worst]
   set watch [change_watch $plan]
   set new {}
@@ -700,7 +701,7 @@ proc change_stage {stage} {
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $out/change.spef
   foreach corner $::repair_corners { read_spef -corner $corner $out/change.spef }
-  report_stage change
+  report_stage change_after
   set after [change_slacks $watch]
   set worst_after [change_worst]
 

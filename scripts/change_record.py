@@ -109,15 +109,43 @@ def slack_table(run, limit=None):
     return table(["pin", "setup before", "setup after", "hold before", "hold after", "setup path ends at"], out)
 
 
-def worst_table(run):
-    figures = read_summary(os.path.join(run, "reports", "change_summary.txt"))
+def read_stage(path):
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+    figures = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) != 2:
+            fail(f"unreadable line in {path}: {line.strip()}")
+        figures[words[0]] = words[1]
+    return figures
+
+
+def stage_table(run):
+    before = read_stage(os.path.join(run, "reports", "change_before_summary.txt"))
+    after = read_stage(os.path.join(run, "reports", "change_after_summary.txt"))
     rows = []
-    for key, label in (("setup_wns_ps_slow", "worst setup, slow corner (ps)"), ("hold_wns_ps_fast", "worst hold, fast corner (ps)"),
-                       ("hold_wns_ps_slow", "worst hold, slow corner (ps)"), ("setup_wns_ps_fast", "worst setup, fast corner (ps)")):
-        if ("before", key) not in figures or ("after", key) not in figures:
-            fail(f"no {key} before and after in the summary")
-        rows.append([label, f"{figures[('before', key)]:.1f}", f"{figures[('after', key)]:.1f}"])
+    for key, label in (("cells", "cells"), ("cell_area_um2", "cell area (um2)"), ("utilization_pct", "utilization (%)"),
+                       ("setup_wns_ps_slow", "worst setup, slow corner (ps)"), ("setup_tns_ps_slow", "setup TNS, slow corner (ps)"),
+                       ("hold_wns_ps_fast", "worst hold, fast corner (ps)"), ("hold_wns_ps_slow", "worst hold, slow corner (ps)")):
+        if key not in before or key not in after:
+            fail(f"no {key} in the stage reports")
+        rows.append([label, before[key], after[key]])
     return table(["figure, the flow's timer", "base", "changed"], rows)
+
+
+def rerouted_line(run, report):
+    """Sign-off's count of rerouted nets against the nets whose pins the change touched."""
+    if report is None or "nets_rerouted" not in report.get("figures", {}):
+        return ""
+    changed = read_summary(os.path.join(run, "reports", "change_summary.txt")).get("nets changed")
+    counted = report["figures"]["nets_rerouted"]
+    if changed is None:
+        fail("no count of changed nets in the summary")
+    if counted == changed:
+        return f"Sign-off's frozen check counts {counted} nets rerouted, the {changed} whose pins the change touched.\n\n"
+    return (f"Sign-off's frozen check counts {counted} nets rerouted against the {changed} whose pins the change touched: "
+            f"the router redrew {counted - changed} neighbouring nets as well, which the layer list allows.\n\n")
 
 
 def signoff_lines(folder):
