@@ -110,11 +110,17 @@ eco-refusals:
 	  fi; \
 	done; exit $$failed
 
-# frozen, equivalence and timing of each dry run, while working
+# frozen, equivalence and timing of each dry run, while working, and the
+# locked testbench on the tile's patched RTL
 eco-dry-partial:
 	signoff run $(TAG_GATE_TESTS)/vlsu_tile_tag_gate.toml --only frozen,equiv,timing -j 4 --out build/so/tile_tag_gate
+	signoff run $(TAG_GATE_TESTS)/vlsu_tile_tag_gate.toml --only design,bench -j 4 --out build/so/tile_tag_gate_bench
 	signoff run $(FANOUT_BUFFER_TESTS)/vlsu_top_fanout_buffer.toml --only frozen,equiv,timing -j 4 --out build/so/top_fanout_buffer
 
+# CHANGE_BASE_COMMIT names the commit whose layouts the bases are
 eco-dry-records:
-	python3 $(TAG_GATE_TESTS)/record.py $(TAG_GATE) build/so/tile_tag_gate > runs/eco_tile_tag_gate.rst
-	python3 $(FANOUT_BUFFER_TESTS)/record.py $(FANOUT_BUFFER) build/so/top_fanout_buffer > runs/eco_top_fanout_buffer.rst
+	test -n "$(CHANGE_BASE_COMMIT)"
+	python3 $(TAG_GATE_TESTS)/record.py $(TAG_GATE) build/so/tile_tag_gate $(CHANGE_BASE_COMMIT) > runs/eco_tile_tag_gate.rst.part
+	python3 $(FANOUT_BUFFER_TESTS)/record.py $(FANOUT_BUFFER) build/so/top_fanout_buffer $(CHANGE_BASE_COMMIT) > runs/eco_top_fanout_buffer.rst.part
+	mv runs/eco_tile_tag_gate.rst.part runs/eco_tile_tag_gate.rst
+	mv runs/eco_top_fanout_buffer.rst.part runs/eco_top_fanout_buffer.rst
