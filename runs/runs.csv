@@ -64,3 +64,6 @@ handoff_1_1,2026-12-25,both,hand-off,,,,,,,,,5011054,"make -j3 handoff in make_s
 ins_ready_probe_1_1,2026-12-25,vlsu_tile,timing probe,,,,,,,,,5011054,"make ins-ready-probe PROBE_ENDPOINT='ins_ready[2]' on make_signoff_1_1's tile: flow's timer +3.7 ps, OpenSTA +39.9 ps, 36.2 ps apart"
 vlsu_top_release_1_1,2026-12-25,vlsu_top,sign-off --release,0.022211,0,0.01531,,0,4749.3,30865,,6a253e7,"release bars, levels on the tile record run, record compared 18 of 18: SIGNOFF PASS vlsu_top, 30 passed, release true; 3,608 s"
 ci_1_1,2026-12-25,both,landing checks,,,,,,,,,dd4806e,".ci/run on a clean clone with an empty home: 9 passed, 0 failed, 1,288 s"
+eco_tile_tag_gate,2026-12-25,vlsu_tile,metal-only change (dry run),0.050,0.000,0.021,,0,3863.6,27351,54.28,a3fdcc1,"tag gates open in the first cycle of reset, on the spare layout of ecc8dad: a flop with its clock gate, an AND-OR, a NAND and an INVx3 of group 09, 8 moved pins, 11 nets rerouted; sign-off frozen, equiv (3,504 registers), timing and the locked bench on the patched RTL pass; flow's worst slacks unchanged"
+eco_top_fanout_buffer,2026-12-25,vlsu_top,metal-only change (dry run),0.068,0.000,0.013,,0,4789.3,31842,29.20,a3fdcc1,"spare_04_buf4 takes 14 of the 16 loads of middle_q[0]'s net on the worst path, on the spare layout of ecc8dad: +55.5 to +67.7 ps through it in the flow's timer, worst setup 55.5 to 56.4 ps; sign-off frozen (logic and clock tree kept), equiv and timing pass"
+eco_refusals,2026-12-25,vlsu_tile,metal-only change refused,,,,,,,,,a3fdcc1,"a mux2, which no group holds, and six NAND gates beside one gate, five beyond the reach: both stop before the database is touched; the target fails when a case runs to the end"

@@ -145,7 +145,7 @@ def rerouted_line(run, report):
     if counted == changed:
         return f"Sign-off's frozen check counts {counted} nets rerouted, the {changed} whose pins the change touched.\n\n"
     return (f"Sign-off's frozen check counts {counted} nets rerouted against the {changed} whose pins the change touched: "
-            f"the router redrew {counted - changed} neighbouring nets as well, which the layer list allows.\n\n")
+            f"the router redrew {counted - changed} neighbouring nets as well, on layers that the frozen table leaves free.\n\n")
 
 
 def signoff_lines(folder):
