@@ -262,7 +262,7 @@ proc change_load {name place plan} {
     }
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [list [expr {$capacitance + $span * $::change_wire_capacitance}] $span]
+  return [expr {$capacitance + $span * $::change_wire_capacitance}]
 }
 
 proc change_pin_capacitance {master port} {
@@ -368,7 +368,7 @@ proc change_plan {spares targets} {
   foreach name $::change_order {
     set function [dict get $::change_cells $name function]
     if {![dict exists $::change_drives $function]} { continue }
-    lassign [change_load $name [dict get $plan $name place] $plan] load span
+    set load [change_load $name [dict get $plan $name place] $plan]
     dict set plan $name load $load
     lassign [dict get $::change_drives $function] weak strong
     set want [expr {$load > $::change_weak_load ? $strong : $weak}]
@@ -500,7 +500,7 @@ proc change_apply {plan leaf_port} {
     set inst [dict get $plan $name inst]
     dict for {port target} [dict get $::change_cells $name inputs] {
       set iterm [$inst findITerm $port]
-      if {$iterm eq ""} { error "change: $name has no pin $port on [[$inst getMaster] getName]" }
+      if {$iterm in {"" NULL}} { error "change: $name has no pin $port on [[$inst getMaster] getName]" }
       change_attach $iterm [change_target_net $target]
     }
     if {[dict get $::change_cells $name function] ne "flop"} { continue }
@@ -517,7 +517,6 @@ proc change_apply {plan leaf_port} {
       change_attach [$icg findITerm ENA] [change_target_net $enable]
     } else {
       set high [dict get $plan $name high]
-      set group [dict get $plan $name group]
       set net [odb::dbNet_create $block ${name}_enable]
       change_attach [$high findITerm Y] $net
       change_attach [$icg findITerm ENA] $net
@@ -640,7 +639,7 @@ proc change_stage {stage} {
   set out $::env(CHANGE_OUT)
   set file $::env(CHANGE_FILE)
   file mkdir $out $out/reports
-  foreach name {refused.txt} { file delete $out/$name }
+  file delete $out/refused.txt
 
   set ::results_dir $base
   load_stage $stage $::repair_corners
@@ -661,14 +660,8 @@ proc change_stage {stage} {
   report_stage change_before
   set worst_before [change_worst]
   set watch [change_watch $plan]
-  set new {}
-  foreach pin $watch {
-    if {[dict exists $::change_cells [lindex [split $pin /] 0]]} { continue }
-    set inst [[change_iterm $pin] getInst]
-    foreach name $::change_order {
-      if {[dict get $plan $name inst] eq $inst} { lappend new $pin }
-    }
-  }
+  set spares_taken [lmap name $::change_order {[dict get $plan $name inst] getName}]
+  set new [lsearch -all -inline -regexp $watch "^([join $spares_taken |])/"]
   set before [change_slacks $watch $new]
   set pins_before [change_net_pins]
   set block [ord::get_db_block]
