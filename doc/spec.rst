@@ -401,7 +401,7 @@ file in ``build/eco/RUN``         contents
 
 ``make tile-change CHANGE_RUN=NAME CHANGE_FILE=FILE`` and ``make top-change`` run the stage and write the GDS (tools/). ``CHANGE_TILE_BASE`` and ``CHANGE_TOP_BASE`` name the base folder (``build/pnr/vlsu_tile``, ``build/pnr/vlsu_top``), so the same change can be made on another base, ``CHANGE_OUT`` the results (``build/eco``) and ``CHANGE_THREADS`` the threads (4). The base is not a prerequisite, because make would lay the level out again wherever a copied base is older than the scripts, so the stage runs on every call. Each change has a sign-off configuration of its own. It includes the level's limits and carries what the level's configuration carries, with its files in the change's folder and a ``[frozen]`` table whose start is ``base.def``. That table keeps the base layers, placement, pins, pin order, outline and ports (a change of timing alone keeps the logic and the clock tree too). Its layer list names the layers that the change must leave exactly as they are, which sign-off compares wire by wire: every layer above the level's signal layers (V6 to M9 in the tile, V7 to M9 at the top), since the router may redraw any wire from M1 to the top signal layer. Sign-off's frozen check then shows that no cell moved or changed below the first metal.
 
-A change that a release carries stands in ``eco/``, with its change file, any RTL patch and its configuration, and is applied by ``make signoff`` to a copy of the RTL and of the routed database, as the requirements set out for ECOs. No release carries one yet, so ``eco/`` does not exist and ``make signoff`` has no such step so far. The dry runs that show the stage at work stand in ``tests/eco/`` instead, and are never part of a release. ``make eco-dry-runs`` runs them, and ``make eco-dry-partial`` runs sign-off's frozen, equivalence and timing checks on the first two.
+A change that a release carries stands in ``eco/``, with its change file, any RTL patch and its configuration, and is applied by ``make signoff`` to a copy of the RTL and of the routed database, as the requirements set out for ECOs. No release carries one yet, so ``eco/`` does not exist and ``make signoff`` has no such step so far. The dry runs that show the stage at work stand in ``tests/eco/`` instead, and are never part of a release. ``make eco-dry-runs`` runs them, and ``make eco-dry-partial`` runs sign-off's frozen, equivalence and timing checks on the first two and the locked testbench on the tile's patched RTL. Each has its record in ``runs/``.
 
 =======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 dry run                  change
