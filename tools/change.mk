@@ -111,10 +111,11 @@ eco-refusals:
 	done; exit $$failed
 
 # frozen, equivalence and timing of each dry run, while working, and the
-# locked testbench on the tile's patched RTL
+# locked testbench and the comparison with the RTL on the tile's patched RTL
 eco-dry-partial:
 	signoff run $(TAG_GATE_TESTS)/vlsu_tile_tag_gate.toml --only frozen,equiv,timing -j 4 --out build/so/tile_tag_gate
 	signoff run $(TAG_GATE_TESTS)/vlsu_tile_tag_gate.toml --only design,bench -j 4 --out build/so/tile_tag_gate_bench
+	signoff run $(TAG_GATE_TESTS)/vlsu_tile_tag_gate.toml --only rtl -j 4 --out build/so/tile_tag_gate_rtl
 	signoff run $(FANOUT_BUFFER_TESTS)/vlsu_top_fanout_buffer.toml --only frozen,equiv,timing -j 4 --out build/so/top_fanout_buffer
 
 # CHANGE_BASE_COMMIT names the commit whose layouts the bases are
