@@ -24,6 +24,9 @@ help:
 	@echo "make drc-seeds    DRC of both levels on four more draws of windows, and the windows covered"
 	@echo "make handoff      final files, views and manifest of both levels in build/handoff (tools/handoff.mk)"
 	@echo "make gds-repeat   the tile's GDS written twice must give one hash (tools/tile.mk)"
+	@echo "make tile-change CHANGE_RUN=name CHANGE_FILE=file  a metal-only change of the routed tile (tools/change.mk)"
+	@echo "make top-change CHANGE_RUN=name CHANGE_FILE=file   a metal-only change of the routed top (tools/change.mk)"
+	@echo "make eco-dry-runs the dry runs of the metal-only change stage in tests/eco (tools/change.mk)"
 
 include tools/synth.mk
 include tools/tile.mk
@@ -35,6 +38,7 @@ include tools/sim.mk
 include tools/power.mk
 include tools/ci.mk
 include tools/handoff.mk
+include tools/change.mk
 include model/model.mk
 
 # function checks of each level

@@ -75,3 +75,6 @@ top_spares_signoff_slack,2026-12-25,vlsu_top,sign-off --only slack electrical,0.
 tile_hold_signoff,2026-12-25,vlsu_tile,repair stage + partial sign-off,0.040382,0,0.02507,,0,3828.8,27049,53.79,076534b,"release 1.1's 10_finish repaired on OpenROAD's extraction: flow hold +25.1 ps, sign-off --only timing hold +25.07 ps (was +23.68 ps), build/so/tile_timing"
 top_hold_signoff,2026-12-25,vlsu_top,repair stage + partial sign-off,0.013709,0,0.01531,,0,4782.6,32008,29.16,076534b,"release 1.1's 8_finish on the new tile views: flow hold +15.4 ps, sign-off hold +15.31 ps; setup cmd_valid[2] to held_q[3] +13.71 ps in sign-off against +21.1 ps in the flow (port reference register), build/so/top_timing"
 ins_ready_budget,2026-12-25,vlsu_tile,synthesis to repair stage + partial sign-off,0.080094,0,0.02476,,0,3883.1,27529,54.55,685490b,"rst_n 215 ps, ins_ready 740 ps: ins_ready[2] +67.2 ps in the flow's timer, +104.6 ps in OpenSTA; flat end to end +143.11 ps at SS, +91.97 ps hold at FF; build/so/tile_timing_budget, build/timing/flat"
+eco_tile_tag_gate,2026-12-25,vlsu_tile,metal-only change (dry run),0.050,0.000,0.021,,0,3863.6,27351,54.28,a3fdcc1,"tag gates open in the first cycle of reset, on the spare layout of ecc8dad: a flop with its clock gate, an AND-OR, a NAND and an INVx3 of group 09, 8 moved pins, 11 nets rerouted; sign-off frozen, equiv (3,504 registers), timing and the locked bench on the patched RTL pass; flow's worst slacks unchanged"
+eco_top_fanout_buffer,2026-12-25,vlsu_top,metal-only change (dry run),0.068,0.000,0.013,,0,4789.3,31842,29.20,a3fdcc1,"spare_04_buf4 takes 14 of the 16 loads of middle_q[0]'s net on the worst path, on the spare layout of ecc8dad: +55.5 to +67.7 ps through it in the flow's timer, worst setup 55.5 to 56.4 ps; sign-off frozen (logic and clock tree kept), equiv and timing pass"
+eco_refusals,2026-12-25,vlsu_tile,metal-only change refused,,,,,,,,,a3fdcc1,"a mux2, which no group holds, and six NAND gates beside one gate, five beyond the reach: both stop before the database is touched; the target fails when a case runs to the end"
