@@ -277,12 +277,16 @@ if {[llength $tiles]} {
   foreach tile $tiles {
     if {![dict exists $register_pins $tile]} { fail "$session: no registers found in $tile" }
     set sum 0.0
+    set clocked 0
     foreach pin [dict get $register_pins $tile] {
       set time [clock_midway $pin]
+      # an unused spare flop sits behind its group's tied clock gate
+      if {$time eq "" && [string match */spare_* [get_full_name $pin]]} continue
       if {$time eq ""} { fail "$session: no clock arrival at [get_full_name $pin]" }
       set sum [expr {$sum + $time}]
+      incr clocked
     }
-    set mean [expr {$sum / [llength [dict get $register_pins $tile]]}]
+    set mean [expr {$sum / $clocked}]
     set clock_arrival {}
     foreach pin [get_pins -quiet -of_objects [get_nets $tile/clk] -filter "direction == input"] {
       lappend clock_arrival {*}[clock_midway $pin]
