@@ -8,6 +8,9 @@ proc setting {name default} {
 proc tool_options {command} {
   return {}
 }
+
+# settings of the session that only some layout tools take, after each load
+proc tool_settings {} {}
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 
 # Each level lists its stages in order, and names the first behind the clock
@@ -53,6 +56,7 @@ proc load_stage {stage {corners slow}} {
   if {[stage_has_tree $stage]} { unset_dont_use $::hold_delay_cells }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_layer-$::max_routing_layer
+  tool_settings
 }
 
 proc save_stage {stage} {
