@@ -44,14 +44,19 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["rst_n", "ins_valid", "ins_bank", "ins_addr"]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.215]
+
+[[timing.port]]
+name = ["ins_valid", "ins_bank", "ins_addr"]
 modes = ["func"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["ins_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.8]
+output_ns = [0.0, 0.74]
 
 [[timing.port]]
 name = ["cnt_retired", "busy"]

@@ -5,10 +5,6 @@ include = ["signoff/vlsu_top.limits.toml", "signoff/vlsu_top.power.toml"]
 design = "design.json"
 patience = 4
 
-# each tile draws what its own sign-off measured at the workload (4.408 mW,
-# runs/signoff.csv), so that the top's drop carries the tiles' current
-power.macro_mw.vlsu_tile = 4.41
-
 [files]
 synth = "build/synth/vlsu_top/synth.v"
 def = "build/eco/top_fanout_buffer/final.def"
