@@ -400,21 +400,21 @@ level          groups  grid       grid reach  reach
 
 The reach of a kind is the largest distance, along x plus y, from the centre of any standard cell of the level (taps and fill aside) to the nearest spare of that kind. With a group at the centre of each cell of an ``a`` by ``b`` grid, the farthest point is a corner of a cell, ``a / 2 + b / 2`` from its group. The tile's core of 103.788 x 68.580 um is cut into 4 x 3 cells of 25.947 x 22.860 um, which gives 12.97 + 11.43 = 24.40 um. At the top, the spine's rows (444.798 x 24.840 um) take 18 groups along their middle, one every 24.71 um, which gives 12.36 + 12.42 = 24.78 um, and each strip (444.798 x 1.620 um) takes 8, one every 55.60 um, which gives 27.80 + 0.81 = 28.61 um, so the strips set the top's reach. A group's cells stand up to about 2 um from its point, since its two rows are about 4 um wide, and legalization moves them a little further (2.4 um at most in the routed layouts). The reach therefore allows 3 um beyond the grid's.
 
-The tile's spares take what the utilization band leaves. The band ends at about 3,879 um2 of cells (54.5% of the core's 7,117.8 um2), and layouts of this outline have carried 3,826 to 3,852 um2, so the spares and the margin fixes of release 1.2 share about 25 um2. Twelve groups take 21.9 um2 and leave about 5 um2 at the heaviest layout seen. At that count, 4 x 3 is the regular grid whose cells are nearest square. Ten groups as 5 x 2 would leave 9 um2 with a reach of 27.5 um. The top has no band. Its 34 groups take 442 cells and keep it under its ceiling of 32,000 cells.
+The tile's spares take what the utilization band leaves. The band ends at about 3,879 um2 of cells (54.5% of the core's 7,117.8 um2), and layouts of this outline have carried 3,826 to 3,852 um2, so the spares and the margin fixes of release 1.2 share about 25 um2. Twelve groups take 21.9 um2 and leave about 5 um2 at the heaviest layout seen. With them, the new insertion logic (RTL freeze) and the tile's hold allowance on its inputs (Repair on extracted wires), the routed tile first came to 3,880.9 um2 (54.52%), over the band. Two changes of the layout flow took it back, with no change of the logic: hold repair after the tree may use the kit's hold buffers, which give more delay in less area than ``BUFx2`` (about 30 um2 fewer), and the tile's timing-driven placement and setup repair give slack beyond the margin back as area (about 23 um2 fewer, setup +72.4 to +46.9 ps in the flow's timer). The release candidate's tile carries 3,858.1 um2 (54.20%), 21 um2 below the band's end. At the count of twelve, 4 x 3 is the regular grid whose cells are nearest square. Ten groups as 5 x 2 would leave 9 um2 with a reach of 27.5 um. The top has no band. Its 34 groups take 442 cells and keep it under its ceiling of 32,000 cells.
 
-Cost, measured on the routed layouts of both levels with their spares. Leakage is OpenSTA's at the typical corner from the kit's state tables. The clock network carries no spare pin.
+Cost, measured on the routed layouts of both levels with their spares (the release candidate's layouts, laid out by the flow of commit 7de65ee, except the leakage, which was read on the first layouts with spares). Leakage is OpenSTA's at the typical corner from the kit's state tables. The clock network carries no spare pin.
 
 ==========================================  ======================  ======================
 figure                                      tile                    top
 ==========================================  ======================  ======================
 spare cells                                 156                     442
 spare area                                  21.9 um2                62.0 um2
-routed utilization, tile                    54.28% (3,863.6 um2)
-cells of the level, without taps            26,331                  30,699
+routed utilization, tile                    54.20% (3,858.1 um2)
+cells of the level, without taps            26,238                  30,916
 leakage of the spares                       24 nW                   68 nW
 clock power of the spares                   none                    none
 flops behind clock gates, spares counted    98.2% of 3,527          98.1% of 5,230
-SLVT share                                  2.2%                    4.0%
+SLVT share                                  1.9%                    6.0%
 ==========================================  ======================  ======================
 
 The whole block carries 8 x 24 + 68 = 260 nW of spare leakage in every run, about a tenth of one percent of the 0.19 mW that the one-stream target of release 1.1 leaves (Power targets). A clock pin of each group on the tree would cost 0.2 to 1.0 mW instead (Design review, S5).
@@ -487,3 +487,5 @@ Two such changes were made after the freeze. First, commits e0c09b3 and cd34a8c 
 Second, commit e9b17c4 holds the tile's ``ins_ready`` low while its ``rst_n`` is low (Design review, R9), and 4e4f569 adds the tile's assertion ``ready_low_in_reset`` on it. The reason was a review of the tile interface: the port showed acceptance during a tile reset. The tile's netlist gains the reset gate on the port, and the tile's budget for ``ins_ready`` changed with it (Timing budgets). Both levels were laid out again and signed off whole on the changed RTL.
 
 Release 1.1 changes the RTL for power, each change from a line of the power breakdown of release 1.0 (``runs/power_breakdown_1_0.rst``), with no change of function: the completion tags masked with their valid (02309d5), the window's group gates (0de1f23), and the command fields masked with ``cmd_valid`` with the stream's gates on its control clock (2bf49cd). Both levels were laid out again and signed off whole on the changed RTL (Power targets).
+
+Release 1.2 changes the insertion unit alone, with no change at its ports (84c55e1, e1ce5f3 and 0e2c206). The reason was the tile's sign-off ``rtl`` check, which left ``u_insert.pointer`` and ``u_insert.ready_q`` (six compare points) to random runs, because their next state came from a 40-input population count that synthesis builds as an adder tree of another shape. The decision now reads a thermometer of the free entries that saturates at 7, summed from the counts of the groups of four that the prefix tree already builds, and sign-off's ``rtl`` check proves every register (``runs/tile_rtl_proof.rst``). Both levels were laid out again and signed off whole on the changed RTL.
