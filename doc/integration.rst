@@ -205,6 +205,24 @@ router violations                            0                   0
 
 Most of the unjudged markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing. The rest of each die was not checked in that run. A second draw on the same tile layout checked 24 more of its windows, 60 of the 88 in all, and found no judged marker. The top was not drawn again. The chip's DRC and LVS must therefore run over the whole block with the merged tiles, and its LVS must compare the devices.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels carry spare cells in their base layers, so that a small change of logic or timing after the base masks can be made in the metal and via layers alone, on all 128 tiles of a chip at once. This section describes the release 1.2 candidate's layouts (flow of commit 7de65ee); release 1.2 has not had its release run yet.
+
+Every group holds thirteen RVT cells (1.82 um2): ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``INVx1``, ``INVx3``, ``BUFx2``, ``BUFx4f``, two ``DFFHQNx1``, an ``ICGx1`` and a ``TIELOx1``. Every input of a group is on its tie cell, the clock gate's clock pin too, so a group draws only leakage and loads no clock. The clock gate drives the clock of the group's two flops alone. Every output is open. Spare cells are named ``spare_NN_kind`` (``spare_03_nand2``), are in no scan chain and on no functional net, and are fixed in place.
+
+=============  ======  =============================================  ============
+level          groups  where                                          reach
+=============  ======  =============================================  ============
+``vlsu_tile``  12      a 4 x 3 grid over the tile's core              27.4 um
+``vlsu_top``   34      18 along the spine, 8 in each strip            31.6 um
+=============  ======  =============================================  ============
+
+The reach is the largest distance, along x plus y, from any standard cell to the nearest spare of each kind. The block carries 260 nW of spare leakage in all. The project's own spare-cell check holds each routed level to the table (Specification, Spare cells).
+
+A metal-only change runs on a copy of a level's routed database (``make tile-change`` or ``make top-change`` with a change file that asks for cells by function and names their connections). Each new cell takes the nearest unused spare of its function within the reach, no cell moves, only the changed nets are routed again, and the changed level is extracted and timed at both corners. A change that uses a spare flop joins its group's clock gate to the nearest leaf of the clock tree. A change that the spares cannot make (a kind that no group holds, or more cells than lie within the reach) stops before the database is touched. Each change has its own sign-off configuration, whose frozen table keeps the base layers of the start database, and whose equivalence check holds the changed netlist to the changed RTL. Two dry runs show the stage working on the candidate's layouts: a change of logic in the tile (the completion tag gates opened only in the first cycle of a reset, with a spare flop, its clock gate and three gates) and a change of timing at the top (a spare buffer taking 24 loads off one driver). They are tests, and no release carries them. Release 1.2 carries no change of this kind.
+
 Open
 ----
 
