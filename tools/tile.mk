@@ -17,7 +17,7 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 .PHONY: tile-floorplan tile-pins tile-grid tile-taps tile-scan tile-place \
   tile-place-report tile-grid-report tile-check tile-picture tile-placed tile-power-sources \
   tile-cts tile-groute tile-droute tile-finish tile-eco tile-gds tile-views tile-route-check \
-  tile-route-picture tile-routed tile-clean
+  tile-route-picture tile-unit-picture tile-routed tile-clean
 
 tile-floorplan: $(TILE_PNR)/1_floorplan.odb
 tile-pins: $(TILE_PNR)/2_pins.odb
@@ -37,6 +37,7 @@ tile-eco: $(TILE_PNR)/11_eco.odb
 tile-gds: $(TILE_PNR)/final.gds
 tile-views: $(TILE_PNR)/vlsu_tile.lef $(TILE_LIBS)
 tile-route-picture: $(TILE_PNR)/11_eco.png
+tile-unit-picture: $(TILE_PNR)/final_units.png
 tile-routed: tile-gds tile-views tile-route-check tile-route-picture
 
 # log name, script, further settings; each stage reads the database of the one before
@@ -146,6 +147,15 @@ $(TILE_PNR)/%.png: $(TILE_PNR)/%.odb flow/tile/picture.tcl
 	RESULTS_DIR=$(TILE_PNR) STAGE=$* RESOLUTION=$(TILE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(TILE_THREADS) -exit flow/tile/picture.tcl > $(TILE_PNR)/logs/picture_$*.log 2>&1 \
 	  || { tail -20 $(TILE_PNR)/logs/picture_$*.log; exit 1; }
+
+# cells coloured by unit, spare groups framed (KLayout's Python module)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+$(TILE_PNR)/final_units.png: $(TILE_PNR)/11_eco.odb scripts/unit_picture.py
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py --level vlsu_tile --def $(TILE_PNR)/final.def --lef $(CELL_LEFS) \
+	  --width 1200 --output $@ --summary $(TILE_PNR)/reports/units.txt > $(TILE_PNR)/logs/picture_units.log 2>&1 \
+	  || { tail -20 $(TILE_PNR)/logs/picture_units.log; exit 1; }
+	@cat $(TILE_PNR)/reports/units.txt
 
 tile-clean:
 	rm -rf $(addprefix $(TILE_PNR)/,$(foreach suffix,odb def v spef,$(addsuffix .$(suffix),$(TILE_STAGES))) \

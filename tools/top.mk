@@ -15,7 +15,7 @@ TOP_FEED_SOURCES := $(TOP_PNR)/bumps.VDD.vsrc $(TOP_PNR)/bumps.VSS.vsrc
 
 .PHONY: top-floorplan top-power top-global-place top-place top-bumps top-power-sources top-ir top-picture \
   top-placed top-check top-placed-check top-cts top-groute top-droute top-finish top-eco top-gds top-route-picture \
-  top-routed top-clean
+  top-unit-picture top-routed top-clean
 
 top-floorplan: $(TOP_PNR)/1_floorplan.odb
 top-power: $(TOP_PNR)/2_power.odb
@@ -32,6 +32,7 @@ top-finish: $(TOP_PNR)/8_finish.odb
 top-eco: $(TOP_PNR)/9_eco.odb
 top-gds: $(TOP_PNR)/final.gds
 top-route-picture: $(TOP_PNR)/9_eco.png
+top-unit-picture: $(TOP_PNR)/final_units.png
 top-routed: top-gds top-route-picture
 
 # log name, script; each stage reads the database of the one before
@@ -106,6 +107,12 @@ $(TOP_PNR)/%.png: $(TOP_PNR)/%.odb flow/top/picture.tcl
 	TILE_LEF=$(TOP_TILE_LEF) TOP_RESULTS=$(TOP_PNR) STAGE=$* QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top/picture.tcl > $(TOP_PNR)/logs/picture_$*.log 2>&1 \
 	  || { tail -20 $(TOP_PNR)/logs/picture_$*.log; exit 1; }
+
+$(TOP_PNR)/final_units.png: $(TOP_PNR)/9_eco.odb $(TOP_TILE_LEF) scripts/unit_picture.py
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py --level vlsu_top --def $(TOP_PNR)/final.def --lef $(CELL_LEFS) $(TOP_TILE_LEF) \
+	  --width 1600 --output $@ --summary $(TOP_PNR)/reports/units.txt > $(TOP_PNR)/logs/picture_units.log 2>&1 \
+	  || { tail -20 $(TOP_PNR)/logs/picture_units.log; exit 1; }
+	@cat $(TOP_PNR)/reports/units.txt
 
 # the tile's own layout stands in for its abstract
 TOP_TILE_GDS ?= $(dir $(TOP_TILE_LEF))final.gds
