@@ -158,6 +158,26 @@ utilization after routing    53.9% (closing run, db9510c, and release run, 3ff8a
 
 The outlines on either side, 105.408 x 70.200 um and 107.136 x 71.280 um, would give 54.8% and 53.1% by the same rule, and the second routed at 53.0%.
 
+The picture below is the routed tile of the release candidate, laid out by the flow of commit d48cc67, with each standard cell coloured by its unit and the twelve spare groups framed (``make tile-unit-picture``, ``scripts/unit_picture.py``). Fill and taps are not drawn. Flops carry their unit in their names, but synthesis numbers its gates, so each gate takes the unit of the flops that it feeds, or of those that feed it if it feeds only ports (16,309 and 238 of the 16,547 numbered gates). The age matrix fills the east half. The window and the bank ports with their read crossbar share the west half, the matcher stands in a column between the two halves, and the reorder buffers stand in the north-west corner beside the completion inputs on the north edge.
+
+.. image:: images/vlsu_tile_units.png
+   :alt: routed tile with its cells coloured by unit and the spare groups framed
+
+=========  ===================================================================================  ======
+colour     unit                                                                                 cells
+=========  ===================================================================================  ======
+green      age matrix (``u_age_matrix``)                                                        8,110
+blue       request window (``u_window``)                                                        4,591
+purple     bank ports and read crossbar (``g_port[*]``)                                         3,670
+cyan       reorder buffers (``g_stream[*]``)                                                    2,165
+red        matcher (``u_matcher``)                                                              1,362
+yellow     insertion (``u_insert``)                                                             185
+brown      completion inputs (``u_completion``)                                                 144
+grey       clock tree, repair and port buffers (``clkbuf*``, ``rebuffer*``, ``hold*``,          5,855
+           ``remap*``, ``input*``, ``output*``) and the ``busy`` flop
+magenta    spare cells (``spare_*``), each group framed                                         156
+=========  ===================================================================================  ======
+
 Pins
 ----
 
@@ -258,6 +278,29 @@ No height from 23.76 um up overflows. Below 25.92 um about 1% of the die asks fo
 Each bank port's pin sits on the die edge straight in front of the tile pin that it belongs to (global bank ``b`` is bank ``b / 8`` of tile ``b mod 8``), on the same layer (M5), and its buffer stands in the strip between them. The sequencer ports are placed along the spine's west edge for short wires. In each tile's slice, the root clock gate (the ``ICG`` cell that drives the tile's ``clk`` pin) is bounded to the two rows beside that pin, within 2.16 um of it in x. The slice's registers (those that drive the tile's insertion ports and reset, capture its counts and busy, or enable its root gate) are bounded to a band 4.32 um deep along the tile's spine-facing edge, beside the gate's rows. The strips are fences that only the bank ports' buffers may enter. Without them the placer moved about 300 spine cells into each strip, 70 um from their logic across a tile.
 
 The floorplan stage writes these bounds into the floorplan, so that ``make top-check`` can hold the floorplan DEF to its targets with only the tile's abstract. It checks the orientation, rows and order of the tiles, channels of at most 10 um, the pin of every port, that no signal pin or wire is above M7 and only the supply on M8 and M9, and that each root gate's bound lies within 3 um of its tile's clock pin. On a placed top it also checks the root gates' cells, that the strips hold only the bank ports' buffers and taps, and the scan chains (Top placement and scan).
+
+The picture below is the routed top of the release candidate, laid out by the flow of commit d48cc67, coloured in the same way (``make top-unit-picture``), with the tiles as blocks and the 34 spare groups framed. Cells in the strips are drawn as the strips' repeaters. A bar above the spine marks each stream's span, from the 10th to the 90th percentile of its named cells in x. Of the 16,950 gates and clock gates that synthesis numbers, 16,258 take their unit from the flops they feed and 692 from the flops that feed them. The streams stand in order along the spine, stream 0 in the west, each with its command link, retire unit, generator and pending buffer side by side, and the registers and the control port stand at the west end beside the sequencer ports.
+
+.. image:: images/vlsu_top_units.png
+   :alt: routed top with its cells coloured by unit, the tiles as blocks and the spare groups framed
+
+==========  =====================================================================================  ======
+colour      unit                                                                                   cells
+==========  =====================================================================================  ======
+cyan        retire units (``u_streamN.u_retire``)                                                  7,570
+blue        pending buffers (``u_streamN.u_pending``)                                              5,540
+yellow      command links and the streams' control gates (``u_streamN.u_link``,                    2,455
+            ``u_streamN.u_control_gate``)
+green       address generators (``u_streamN.u_generator``)                                         2,411
+purple      tile slices (``u_slice0`` to ``u_slice7``)                                             2,376
+red         steering (``u_streamN.u_steering``)                                                    970
+brown       registers, control port and reset synchronizers (``u_registers``, ``u_control_cfg``,   954
+            ``u_control_core``, ``u_*_sync``)
+dark grey   repeaters of the bank ports in the strips                                              1,932
+grey        clock tree, repair and port buffers in the spine, ``scan_en`` tree                     6,266
+magenta     spare cells (``spare_*``), each group framed                                           442
+light grey  tiles (``u_tile0`` to ``u_tile7``)                                                     8
+==========  =====================================================================================  ======
 
 Top power grid
 --------------
