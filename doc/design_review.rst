@@ -81,7 +81,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The plan gave the tile about 40 um2 of spares. The utilization band ends at about 3,879 um2 of cells in the locked outline, and layouts of that outline have carried 3,826 to 3,852 um2, so the tile would route at 54.3 to 54.7%, over the band at the heavy end before any margin fix is added.
      - high
      - The spares take what the band leaves, about 25 um2 shared with the margin fixes of release 1.2: twelve groups of 1.82 um2 in a 4 x 3 grid, with the reach derived from that grid (Specification, Spare cells).
-     - the own utilization check on the routed tile (54.28% with the spares), and the spare-cell check's count and reach on the routed tile.
+     - the own utilization check on the routed tile (54.20% with the spares on the release candidate, after hold buffers of the kit and slack given back as area), and the spare-cell check's count and reach on the routed tile.
    * - S3
      - ``make signoff`` applies and signs off every patch in ``eco/``. A dry run's change of the tile's logic placed there would be built into the release, and a dry run whose change is meant to be refused would stop the release run.
      - high
