@@ -401,6 +401,8 @@ Repair on extracted wires
 
 The stages before routing repair on placement and global-route parasitics, which price routed wires differently, so each level ends with a repair stage on its routed database (``11_eco`` for the tile, ``9_eco`` for the top). It extracts the routed DEF again as sign-off does, with OpenROAD's extractor, the kit's rules and the kit's via resistances, times the slow and fast corners on that extraction and lists every end under the flow's margins: setup at the slow corner under 20 ps, hold at either corner under the level's hold margin (25 ps in the tile, 15 ps at the top). Slew, load or fanout misses are repaired first, then setup and hold, each only if an end misses it. No placed cell moves: the new and resized cells alone are legalized, only the nets whose pins changed or moved lose their wires and are routed again, and the rest of the routing stays. The stage then fills the rows again, extracts and times both corners once more, which ends a round.
 
+The port budgets count from the register nearest the mean clock arrival (Timing budgets). Layout loads both corners in one session and takes one register that suits both, while sign-off times each corner alone, and flat timing takes the tiles' registers into the top's mean as well. On the release 1.2 candidate the inputs' hold read up to 2.7 ps thinner in the tile's sign-off, and 4 ps thinner in flat timing at the top, than the layout's own timer. The layout constraints therefore take the inputs' earliest arrival 5 ps sooner in the tile and 6 ps sooner at the top (on ``clk``), so that repair keeps the hold margin where sign-off and flat timing measure it.
+
 Rounds repeat on the new extraction, at most three, while an end under the margins is left that a round can lift. An end that a round tried without gaining more than 0.05 ps is not tried again. A round is kept unless the worst setup slack or the worst hold slack over both corners falls by more than 0.05 ps to below its margin, or the slew, load and fanout misses grow. Setup that stays above its margin may be spent on hold. A round that is not kept is undone: the database of the round before is loaded again, and the next round takes only the ends that gained in the undone one. The final netlist, DEF, SPEF and constraints are those of the last kept round, and the GDS, the tile's views and sign-off are made from them.
 
 Each round writes its table of ends, before and after, and the cells it added (``reports/11_eco_round1_ends.txt`` and so on). ``reports/11_eco_ends.txt`` and ``reports/9_eco_ends.txt`` give each end's slack before the first round and after each kept round, and name every end left under the margins with its reason. They also time the path that sign-off has read thinner than the flow's timer at the top (hold from ``scan_in[0]``), since the stage cannot list it. The stage's summary (``reports/11_eco_summary.txt``, ``reports/9_eco_summary.txt``) lists the rounds, the ends under the margins after each, the worst slacks, whether the round was kept and why the stage stopped.

@@ -59,9 +59,35 @@ Power at the typical corner, with the final netlists of both levels and their pa
 
 Where the power went in release 1.0, and what was changed for it, is in `runs/power_breakdown_1_0.rst` (`make power-breakdown`). The same breakdown on release 1.1 is `runs/reports/power_breakdown_1_1.txt`. The tests that fail when one of the new gates or masks is too narrow or too wide are listed in `runs/power_changes_1_1.rst`.
 
-The command mask puts 47 more loads on each `cmd_valid` input, and the top's thinnest setup path is now `cmd_valid[2]` into the stream's command count (+22.2 ps at SS in sign-off, +129.8 ps on another path in release 1.0). It keeps the flow's 20 ps margin.
-
 `make handoff` passed in the release run's clone, with its own power simulation of both final netlists. Its power, drop and view tables are in `doc/integration.rst`.
+
+## Release 1.2 candidate
+
+Release 1.2 puts spare cells into the base layers of both levels (Specification, Spare cells), adds a stage that makes a change in the metal and via layers alone (Specification, Metal-only changes), and restores the margins that release 1.1 kept less of than the flow's. It has not been released: its release run (`make pre-release`, then `make signoff` and `make handoff` on a clean clone of its commit, and `make drc-seeds`) is still to be run. The figures below come from the candidate's own layouts, laid out by the flow of a073fe7 (tile) and a7948d5 (top), signed off whole at both levels with `--record` (`runs/candidate_1_2.rst`), with the project's checks on the same layouts. Later commits change tests, records, pictures and documents only.
+
+![tile by unit](doc/images/vlsu_tile_units.png)
+
+| target | limit | release 1.1 | release 1.2 candidate |
+|---|---|---|---|
+| whole sign-off | SIGNOFF PASS at both levels | PASS, PASS (release run) | `SIGNOFF PASS vlsu_tile` (27 passed), `SIGNOFF PASS vlsu_top` (29 passed, `levels` among them) |
+| setup at SS, flow's margin 20 ps | 0 ps in sign-off | tile +40.4, top +22.2 ps | tile +77.7, top +87.7 ps; flat +114.8 ps |
+| hold at FF, flow's margin 25 ps in the tile, 15 ps at the top | 0 ps in sign-off | tile +23.7, top +15.3 ps | tile +25.1, top +16.0 ps; flat +16.0 ps |
+| tile equivalence | every compare point proved | 6 of 10,714 on random runs | all proved (`runs/tile_rtl_proof.rst`) |
+| throughput | 32 and 24 elements per cycle | 32.01 and 31.93 | 32.01 and 31.93 |
+| tile utilization, routed | 54% (53.5 to 54.5%) | 53.76% | 54.20%, spares counted |
+| spare cells | the specification's count and reach | none | tile 12 groups, reach 25.5 of 27.4 um; top 34 groups, 28.9 of 31.6 um (`make own-checks`) |
+| top size | ceiling 32,000 cells | 30,865 | 30,916 without taps, 442 spares among them |
+| flops behind clock gates | at least 92% per level | 98.2%, 98.1% | 98.2%, 98.1%, 8 of 8 root gates |
+| SLVT share | at most 25% | 2.4%, 6.0% | 1.9%, 6.0% |
+| static drop at full load | tile 0.6%, top 1.8% | 0.238%, 0.588% | 0.216%, 0.553% with each tile at its own sign-off's 4.143 mW |
+| drop of both levels at 1.25 times full load | 3% per rail | 1.03%, 0.90% | 0.96%, 0.84% |
+| coverage | 90% | 100% at both levels | 100% at both levels |
+| mutants | 85% of all, 70% of control | tile 100/100, top 96.7/100 | tile 100/100, top 93.3/100 (two survivors, see Open) |
+| scan chains | 6 per tile, 4 at the top | 52 shift clean | 52 shift clean |
+
+The tile's `rst_n` to `ins_ready` path keeps its port reset gate, and its budgets now come from what the routed top spends on it (Specification, Timing budgets): +67.2 ps or more in the flow's timer against the 20 ps margin, +148.7 ps end to end in flat timing. The top's command inputs lost their setup in release 1.1 to hold buffers that setup repair on the global routes added in front of the command counts, behind the streams' control gates, not to the mask's fan-out (`runs/cmd_valid_path.rst`). Their worst path now keeps more than 90 ps. The repair stage extracts as sign-off does, and the layout times the inputs' hold a few picoseconds early at both levels, so that sign-off's one-corner reading of the port budgets keeps the margins (`runs/tile_hold_signoff.rst`, `runs/candidate_1_2.rst`).
+
+The two dry runs of the metal-only change stage, on the candidate's layouts, are tests and never part of a release (`make eco-dry-runs`, records `runs/eco_tile_tag_gate.rst` and `runs/eco_top_fanout_buffer.rst`, refusals `runs/eco_refusals.rst`): a change of logic in the tile that takes a spare flop with its clock gate and three spare gates, signed off whole with `SIGNOFF PASS vlsu_tile_tag_gate` (28 passed, `frozen` and `equiv` among them), and a change of timing at the top.
 
 ## State
 
@@ -79,13 +105,16 @@ Closed:
 - Power by unit of both levels in the three power runs (`make power-breakdown`), and release 1.1's power targets, all met (Specification, Power targets).
 - The probe of the tile's `ins_ready` setup path in both timers (`make ins-ready-probe`).
 - Releases 1.0 and 1.1 (table above).
+- For release 1.2, on the candidate's layouts: spare cells in both levels with the project's own check (`scripts/spare_check.py`, in `make own-checks`, seen failing on a layout with a group removed and with a spare input left open, `runs/spare_check_failing.rst`); the metal-only change stage of both levels (`make tile-change`, `make top-change`) with its two dry runs and two refusals (`make eco-dry-runs`); the design review's rows S1 to S5; the tile's equivalence proved at every compare point; the flow's margins kept in sign-off at both levels and in flat timing; the drop of both levels taken with each tile at its own sign-off's power; the own power step on every free processor with reports equal byte for byte to the three-job run's (`runs/checks_1_2.rst`); `make pre-release` and `make drc-seeds`; what sign-off's DRC and LVS cover, stated above; pictures of both levels by unit (`make tile-unit-picture`, `make top-unit-picture`).
 
 Open:
 
-- One top mutant survives sign-off's draw: stream 1's control clock gate held open (enable term `~rst_n` stuck at 1). The link's assertion `control_clock_only_with_command` now fires on it in every bench run, and `make unit` requires that it does, but sign-off's mutant check reads the RTL without assertions, so its draw still counts the mutant as a survivor (`runs/power_changes_1_1.rst`, `runs/mutant_survivors.rst`).
-- Hold in the tile keeps less than the flow's 25 ps margin at one end in sign-off: +23.7 ps at FF, where the flow's own timer reads every end at 25.1 ps or more after the repair rounds, so the stage cannot see it. The top's sign-off hold, +15.3 ps, keeps its 15 ps margin (`runs/release_1_1.rst`).
-- The tile's `ins_ready` outputs keep 9.0 to 20.1 ps of setup in the flow's timer against its 20 ps margin (`ins_ready[2]` at 9.0 ps), on the path from `rst_n` through the port's reset gate, and the repair rounds cannot lift them. Sign-off reads +40.4 ps for the whole tile. On release 1.0's layout the difference lay in the output delay's reference pin: the flow's timer takes that pin's early clock arrival for the required time (168.5 ps after the edge, against 202.1 ps at launch), and OpenSTA its late arrival at both ends (201.5 ps), 33 ps in all (one path, `ins_ready[3]` at SS, read in both timers by `make ins-ready-probe`, `runs/reports/ins_ready_probe.txt`). On release 1.1's tile the probe reads `ins_ready[2]` at +3.7 ps in the flow's timer and +39.9 ps in OpenSTA, 36.2 ps apart, for the same reason (`make ins-ready-probe PROBE_ENDPOINT='ins_ready[2]'`).
-- The top's setup at SS is thinnest on the command inputs since the command mask: +22.2 ps in sign-off from `cmd_valid[2]`, and +18.5 ps in OpenSTA on the delivered SPEF, below the flow's 20 ps margin (`runs/release_1_1.rst`, Hand-off). Driving the masks from a copy of `cmd_valid` would take their 47 loads off that path; it was not tried.
+- Release 1.2 is not released. `make pre-release`, then `make signoff` and `make handoff` on a clean clone of its commit, and the DRC of each level on four more draws (`make drc-seeds`), are still to be run, and release 1.2 is not in the table of releases. Until then the figures above are the candidate's, from its own layouts and sign-offs with `--record`.
+- Two top mutants survive sign-off's draw on the candidate (93.3%, bar 85%). Survivor 18 is release 1.1's: stream 1's control clock gate held open (enable term `~rst_n` stuck at 1); the link's assertion `control_clock_only_with_command` fires on it in every bench run and `make unit` requires that it does, but sign-off's mutant check reads the RTL without assertions (`runs/power_changes_1_1.rst`, `runs/mutant_survivors.rst`). Survivor 6 is new: a term of tile 3's free-entry prefix tree stuck at 0 in the logic of the second group gate's enable, which by reading the RTL only widens that enable. No test for it is written yet (`runs/candidate_1_2.rst`).
+- `make signoff` has no step that applies a change from `eco/`. Release 1.2 carries no such change, so none is applied, but the step that a carried change would need is not written.
+- The layout times the inputs' hold 5 ps (tile) and 6 ps (top) early, figures read on one layout, so that sign-off's and flat timing's reference for the port budgets keeps the margins. A reference chosen one corner at a time in the layout's own sessions would need no such figure; it was not tried.
+- The tile routes at 54.20%, 21 um2 below the end of its utilization band, with hold buffers of the kit and slack beyond the setup margin given back as area. A later change of the tile's logic has that much room.
+- The tile's dry run of the change stage keeps hold at +23.3 ps in its sign-off, under the flow's 25 ps margin (sign-off's own bar is 0); the top's dry run improves a path of the configuration side, because on the candidate's layout no path near the worst had a fan-out whose split gained.
 - The layout constraints (not the sign-off modes) time `scan_en` over the shift period, because it is constant in both sign-off modes. This is a written exception of the layout only. The hand-off's own script times it on the final layouts (Integration, Scan).
 
 ## Test command
