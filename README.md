@@ -84,6 +84,7 @@ Release 1.2 puts spare cells into the base layers of both levels (Specification,
 | coverage | 90% | 100% at both levels | 100% at both levels |
 | mutants | 85% of all, 70% of control | tile 100/100, top 96.7/100 | tile 100/100, top 93.3/100 (two survivors, see Open) |
 | scan chains | 6 per tile, 4 at the top | 52 shift clean | 52 shift clean |
+| power, typical corner | release 1.1 targets: one stream at most 38% and below 21.012 mW, idle at most 6% and below 3.490 mW, full load at most 49.510 mW | 18.425 mW (37.8%), 1.931 mW (4.0%), 48.798 mW | 17.539 mW (37.6%), 1.707 mW (3.7%), 46.614 mW, all met (`runs/power_1_2.rst`) |
 
 The tile's `rst_n` to `ins_ready` path keeps its port reset gate, and its budgets now come from what the routed top spends on it (Specification, Timing budgets): +67.2 ps or more in the flow's timer against the 20 ps margin, +148.7 ps end to end in flat timing. The top's command inputs lost their setup in release 1.1 to hold buffers that setup repair on the global routes added in front of the command counts, behind the streams' control gates, not to the mask's fan-out (`runs/cmd_valid_path.rst`). Their worst path now keeps more than 90 ps. The repair stage extracts as sign-off does, and the layout times the inputs' hold a few picoseconds early at both levels, so that sign-off's one-corner reading of the port budgets keeps the margins (`runs/tile_hold_signoff.rst`, `runs/candidate_1_2.rst`).
 
