@@ -518,7 +518,7 @@ A change that a release carries stands in ``eco/``, with its change file, any RT
 dry run                  change
 =======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``tile_tag_gate``        The completion tag gates of the tile open in reset only in its first cycle: a spare flop holds reset from the last edge, and each bank's gate enable takes ``bank_cpl_valid | (~rst_n & ~reset_q)``. One flop with its clock gate, a NAND, an AND-OR used as a NAND and an inverter, and eight moved pins. The tags are read only with their valid, so the function at the tile's ports is unchanged and the locked testbench runs on it as it is. The RTL patch is applied to a copy of the RTL, and its unit test (``completion_tb.sv``) passes on the patched RTL and fails on the released one.
-``top_fanout_buffer``    A spare buffer beside a driver on the top's worst setup path takes that net's loads that lie off the path and keep 60 ps over its slack, on the released RTL.
+``top_fanout_buffer``    A spare buffer beside a driver takes the loads that lie off the path and keep 60 ps over its slack, on the net of the top's 50 worst setup paths that has the most such loads, on the released RTL.
 ``refusals``             A two-to-one mux, which no group holds, and six NAND gates beside one gate, more than the reach gives. Each must stop the stage with its reason and leave no database behind.
 =======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
