@@ -20,4 +20,4 @@ leakage, idle   189 uW                          164 uW
 
 Every release 1.1 target holds, and each figure fell. The spares draw leakage alone, 260 nW for the block by OpenSTA's state tables (Specification, Spare cells), and no clock power, since no spare pin is on a clock tree. The tiles fall most: 4.45 mW each at full load against 4.72, and 0.028 mW idle against 0.040. The tile's cells are smaller with slack given back as area and fewer, smaller hold buffers (``runs/candidate_1_2.rst``), and the block's leakage fell from 189 to 164 uW in the idle run. The top's own logic is within 0.2 mW of release 1.1's in every run.
 
-The power by unit on the same netlists (``make power-breakdown``) is in ``runs/reports/power_breakdown_1_2.txt`` where that run finished. The cost of the spares and the margin fixes was measured here, after the layout, and not before it as a power by unit of the placed design.
+The power by unit on the same netlists and activity (``make power-breakdown``, ``runs/reports/power_breakdown_1_2.txt``) gives the spare cells a unit of their own at both levels: 0.0 uW in every run, to the table's tenth of a microwatt, and none on their clock. The breakdown script first stopped on the spare flops, which lay in no unit, and was given that unit. The cost of the spares and the margin fixes was measured after the layout, on the final netlists, and not before it on a placed design.

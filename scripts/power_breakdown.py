@@ -38,6 +38,7 @@ TILE_UNITS = [
     (r"u_completion_", "completion"),
     (r"g_stream_\d+__u_reorder_", "reorder buffers"),
     (r"busy_", "reorder buffers"),
+    (r"spare_\d+_", "spare cells"),
 ]
 TOP_UNITS = [
     (r"u_stream\d_u_link_", "command links"),
@@ -49,6 +50,7 @@ TOP_UNITS = [
     (r"u_slice\d_", "slices"),
     (r"u_control_cfg_|u_control_core_|u_registers_", "control port"),
     (r"u_core_reset_sync_|u_cfg_reset_sync_|u_cfg_reset_core_sync_", "reset synchronizers"),
+    (r"spare_\d+_", "spare cells"),
 ]
 # the tile's pins, as seen from the top: what drives them belongs to the slices
 TILE_PIN_UNIT = {"ins_valid": "slices", "ins_bank": "slices", "ins_addr": "slices", "rst_n": "slices",
