@@ -78,3 +78,10 @@ ins_ready_budget,2026-12-25,vlsu_tile,synthesis to repair stage + partial sign-o
 eco_tile_tag_gate,2026-12-25,vlsu_tile,metal-only change (dry run),0.050,0.000,0.021,,0,3863.6,27351,54.28,a3fdcc1,"tag gates open in the first cycle of reset, on the spare layout of ecc8dad: a flop with its clock gate, an AND-OR, a NAND and an INVx3 of group 09, 8 moved pins, 11 nets rerouted; sign-off frozen, equiv (3,504 registers), timing and the locked bench on the patched RTL pass; flow's worst slacks unchanged"
 eco_top_fanout_buffer,2026-12-25,vlsu_top,metal-only change (dry run),0.068,0.000,0.013,,0,4789.3,31842,29.20,a3fdcc1,"spare_04_buf4 takes 14 of the 16 loads of middle_q[0]'s net on the worst path, on the spare layout of ecc8dad: +55.5 to +67.7 ps through it in the flow's timer, worst setup 55.5 to 56.4 ps; sign-off frozen (logic and clock tree kept), equiv and timing pass"
 eco_refusals,2026-12-25,vlsu_tile,metal-only change refused,,,,,,,,,a3fdcc1,"a mux2, which no group holds, and six NAND gates beside one gate, five beyond the reach: both stop before the database is touched; the target fails when a case runs to the end"
+tile_candidate_1_2,2026-12-25,vlsu_tile,final (GDS),0.0469,0,0.0251,0,0,3858.1,27258,54.20,a073fe7,"release 1.2 candidate: spares, thermometer insertion logic, rst_n/ins_ready budgets, kit hold buffers, rounds may spend setup above margin, inputs' hold 5 ps early, spend_slack; TILE_THREADS=8 (same at 3)"
+top_candidate_1_2,2026-12-25,vlsu_top,final (GDS),0.0941,0,0.0152,0,0,4837.9,32059,29.50,a7948d5,"on tile_candidate_1_2; hold pads of setup repair at global route taken out, inputs on clk 6 ps early; 30,916 cells without taps, 442 spares; TOP_THREADS=6"
+tile_candidate_1_2_signoff,2026-12-25,vlsu_tile,whole sign-off --record,0.077674,,0.025056,,0,3828.3,,,a073fe7,"SIGNOFF PASS vlsu_tile, 27 passed; rtl all proved; mutants 100/100; power 4.143 mW; first run on the layout before the input allowance read hold +22.4 ps on inputs"
+top_candidate_1_2_signoff,2026-12-25,vlsu_top,whole sign-off --record,0.087719,,0.016006,,0,4804.5,,,a7948d5,"SIGNOFF PASS vlsu_top, 29 passed, levels among them; mutants 93.3/100 (survivors 6 and 18); drop 0.553% with tiles at 4.143 mW; power 43.28 mW"
+eco_tile_tag_gate_signoff,2026-12-25,vlsu_tile,dry run whole sign-off --record,0.07805,,0.023329,,0,3828.3,,,659578a,"SIGNOFF PASS vlsu_tile_tag_gate, 28 passed: frozen 0 changes, equiv 3,504 registers, rtl all proved; spare flop, clock gate and 3 gates of group 09"
+eco_top_fanout_buffer_signoff,2026-12-25,vlsu_top,dry run whole sign-off --record,0.087719,,0.016006,,0,4804.5,,,7de65ee,"SIGNOFF PASS vlsu_top_fanout_buffer, 30 passed: frozen with logic and clock tree kept, 6 nets rerouted for 3 changed; spare_00_buf4 takes 24 loads, path +456.2 to +467.6 ps"
+ci_1_2_candidate,2026-12-25,both,landing checks,,,,,,,,,17a7ad1,".ci/run on a clean clone: 9 passed, 0 failed, 1,338 s beside two sign-offs"
