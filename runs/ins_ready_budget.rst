@@ -11,7 +11,7 @@ Measurement
 - ``rst_n``: the arrival at the first pin inside the tile, launched by the slice's tile-reset flop, minus the mean;
 - ``ins_ready``: the mean plus the period, less the setup uncertainty, less the latest time at which the output may leave the tile's output buffer (its arrival plus the slack of the worst path through the tile pin).
 
-Reading ``rst_n`` inside the tile and ``ins_ready`` at its output buffer counts the tile's own port wires as outside, which errs toward a larger budget figure. The layouts were release 1.1's (commit 6a253e7, the copies in ``/var/cache/rudderfish-vlsu/r11/build/pnr``), with both levels' extractions from their sign-off (``parasitics/SS.spef`` of each level's release sign-off, OpenROAD's extractor, as the repair stage now extracts). ``R`` stands for the release's build folder::
+Reading ``rst_n`` inside the tile and ``ins_ready`` at its output buffer counts the tile's own port wires as outside, which errs toward a larger budget figure. The layouts were release 1.1's (commit 6a253e7, copies of its release run's ``build/pnr``), with both levels' extractions from their sign-off (``parasitics/SS.spef`` of each level's release sign-off, OpenROAD's extractor, as the repair stage now extracts). ``R`` stands for the release's build folder::
 
     make flat-timing FLAT_OUT=build/study/flat_r11 FLAT_THREADS=2 \
       FLAT_TOP_NETLIST=$R/pnr/vlsu_top/final.v FLAT_TOP_SPEF=$R/signoff-release/vlsu_top/parasitics/SS.spef \
