@@ -86,7 +86,7 @@ Release 1.2 puts spare cells into the base layers of both levels (Specification,
 | scan chains | 6 per tile, 4 at the top | 52 shift clean | 52 shift clean |
 | power, typical corner | release 1.1 targets: one stream at most 38% and below 21.012 mW, idle at most 6% and below 3.490 mW, full load at most 49.510 mW | 18.425 mW (37.8%), 1.931 mW (4.0%), 48.798 mW | 17.539 mW (37.6%), 1.707 mW (3.7%), 46.614 mW, all met (`runs/power_1_2.rst`) |
 
-The tile's `rst_n` to `ins_ready` path keeps its port reset gate, and its budgets now come from what the routed top spends on it (Specification, Timing budgets): +67.2 ps or more in the flow's timer against the 20 ps margin, +148.7 ps end to end in flat timing. The top's command inputs lost their setup in release 1.1 to hold buffers that setup repair on the global routes added in front of the command counts, behind the streams' control gates, not to the mask's fan-out (`runs/cmd_valid_path.rst`). Their worst path now keeps more than 90 ps. The repair stage extracts as sign-off does, and the layout times the inputs' hold a few picoseconds early at both levels, so that sign-off's one-corner reading of the port budgets keeps the margins (`runs/tile_hold_signoff.rst`, `runs/candidate_1_2.rst`).
+The tile's `rst_n` to `ins_ready` path keeps its port reset gate, and its budgets now come from what the routed top spends on it (Specification, Timing budgets): +67.2 ps or more in the flow's timer against the 20 ps margin, +148.7 ps end to end in flat timing. The top's command inputs lost their setup in release 1.1 to hold buffers that setup repair on the global routes added in front of the command counts, behind the streams' control gates, not to the mask's fan-out (`runs/cmd_valid_path.rst`). With those buffers taken out, the worst command path kept +90.6 ps in OpenSTA on the layout of that record, and the candidate's worst setup in the top's sign-off, +87.7 ps, lies on another path. The repair stage extracts as sign-off does, and the layout times the inputs' hold a few picoseconds early at both levels, so that sign-off's one-corner reading of the port budgets keeps the margins (`runs/tile_hold_signoff.rst`, `runs/candidate_1_2.rst`).
 
 The two dry runs of the metal-only change stage, on the candidate's layouts, are tests and never part of a release (`make eco-dry-runs`, records `runs/eco_tile_tag_gate.rst` and `runs/eco_top_fanout_buffer.rst`, refusals `runs/eco_refusals.rst`): a change of logic in the tile that takes a spare flop with its clock gate and three spare gates, signed off whole with `SIGNOFF PASS vlsu_tile_tag_gate` (28 passed, `frozen` and `equiv` among them), and a change of timing at the top, a spare buffer taking 24 loads off one driver, signed off whole with `SIGNOFF PASS vlsu_top_fanout_buffer` (30 passed, `frozen` with the logic and clock tree kept). Excerpts of the four sign-offs are in `runs/reports/candidate_1_2.txt`.
 
