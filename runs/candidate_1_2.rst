@@ -73,4 +73,14 @@ GDS repeat                      one hash
 Not run here
 ------------
 
-The own power check on these layouts passed with every release 1.1 target met (``runs/power_1_2.rst``). ``make pre-release``, ``make signoff`` and ``make handoff`` on the release commit, the DRC of each level on four more draws, and the release bars were not run.
+The own power check on these layouts passed with every release 1.1 target met (``runs/power_1_2.rst``). ``make pre-release`` ran on the candidate at 6692269 in the same build, whose latest layouts are these::
+
+  pre-release: 6692269, 15 jobs a step
+  pre-release: xcheck passed in 1 s
+  pre-release: unit passed in 103 s
+  pre-release: locked-bench-tile passed in 121 s
+  pre-release: locked-bench-top passed in 131 s
+  pre-release: scan-shift passed in 16 s
+  pre-release: 5 passed, 0 failed
+
+``make signoff`` and ``make handoff`` on the release commit, the DRC of each level on four more draws, and the release bars were not run.

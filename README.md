@@ -63,7 +63,7 @@ Where the power went in release 1.0, and what was changed for it, is in `runs/po
 
 ## Release 1.2 candidate
 
-Release 1.2 puts spare cells into the base layers of both levels (Specification, Spare cells), adds a stage that makes a change in the metal and via layers alone (Specification, Metal-only changes), and restores the margins that release 1.1 kept less of than the flow's. It has not been released: its release run (`make pre-release`, then `make signoff` and `make handoff` on a clean clone of its commit, and `make drc-seeds`) is still to be run. The figures below come from the candidate's own layouts, laid out by the flow of a073fe7 (tile) and a7948d5 (top), signed off whole at both levels with `--record` (`runs/candidate_1_2.rst`), with the project's checks on the same layouts. Later commits change tests, records, pictures and documents only.
+Release 1.2 puts spare cells into the base layers of both levels (Specification, Spare cells), adds a stage that makes a change in the metal and via layers alone (Specification, Metal-only changes), and restores the margins that release 1.1 kept less of than the flow's. It has not been released: `make pre-release` passed on the candidate at 6692269, and its release run (`make signoff` and `make handoff` on a clean clone of its commit, and `make drc-seeds`) is still to be run. The figures below come from the candidate's own layouts, laid out by the flow of a073fe7 (tile) and a7948d5 (top), signed off whole at both levels with `--record` (`runs/candidate_1_2.rst`), with the project's checks on the same layouts. Later commits change tests, records, pictures and documents only.
 
 ![tile by unit](doc/images/vlsu_tile_units.png)
 
@@ -110,7 +110,7 @@ Closed:
 
 Open:
 
-- Release 1.2 is not released. `make pre-release`, then `make signoff` and `make handoff` on a clean clone of its commit, and the DRC of each level on four more draws (`make drc-seeds`), are still to be run, and release 1.2 is not in the table of releases. Until then the figures above are the candidate's, from its own layouts and sign-offs with `--record`.
+- Release 1.2 is not released. `make pre-release` passed on the candidate at 6692269 (5 of 5 in 373 s on 15 processors); `make signoff` and `make handoff` on a clean clone of the release commit, and the DRC of each level on four more draws (`make drc-seeds`), are still to be run, and release 1.2 is not in the table of releases. Until then the figures above are the candidate's, from its own layouts and sign-offs with `--record`.
 - Two top mutants survive sign-off's draw on the candidate (93.3%, bar 85%). Survivor 18 is release 1.1's: stream 1's control clock gate held open (enable term `~rst_n` stuck at 1); the link's assertion `control_clock_only_with_command` fires on it in every bench run and `make unit` requires that it does, but sign-off's mutant check reads the RTL without assertions (`runs/power_changes_1_1.rst`, `runs/mutant_survivors.rst`). Survivor 6 is new: a term of tile 3's free-entry prefix tree stuck at 0 in the logic of the second group gate's enable, which by reading the RTL only widens that enable. No test for it is written yet (`runs/candidate_1_2.rst`).
 - `make signoff` has no step that applies a change from `eco/`. Release 1.2 carries no such change, so none is applied, but the step that a carried change would need is not written.
 - The layout times the inputs' hold 5 ps (tile) and 6 ps (top) early, figures read on one layout, so that sign-off's and flat timing's reference for the port budgets keeps the margins. A reference chosen one corner at a time in the layout's own sessions would need no such figure; it was not tried.
