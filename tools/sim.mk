@@ -74,7 +74,13 @@ xcheck:
 # changed. The side-by-side run compares the ports with assertions off; a
 # second build with assertions on must stop at the link's assertion on the
 # control clock. Sign-off's mutants read the RTL without assertions, so its
-# draw still counts that mutant as a survivor.
+# draw still counts that mutant as a survivor. The insertion unit runs beside
+# a copy with the top's surviving mutant of the release 1.2 candidate. At line
+# 73, in the join of entries 0 and 1 with entries 2 and 3 alone, the term
+# low[0] & high[0] of the second bit is cut, so one free entry in each pair
+# counts as one in all. The build stops unless exactly those two lines differ,
+# and the pair test must find the copy breaking the insertion rule and the RTL
+# keeping it.
 UNIT_OUT ?= $(SIM_OUT)/unit
 TILE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vlsu_tile.json"))["files"]))')
 STREAM_RTL_FILES := rtl/common/vlsu_clock_gate.v rtl/top/vlsu_command_link.v rtl/top/vlsu_address_generator.v \
@@ -89,6 +95,13 @@ unit:
 	test "$$(diff rtl/top/vlsu_stream.v $(UNIT_OUT)/vlsu_stream_mutant.v | grep -c '^>')" -eq 2 \
 		&& test "$$(grep -c "holds_command | cmd_take | 1'b1" $(UNIT_OUT)/vlsu_stream_mutant.v)" -eq 1 \
 		|| { echo "vlsu_stream_mutant.v: the mutation did not apply exactly once"; exit 1; }
+	sed -e 's/^module vlsu_tile_insert #(/module vlsu_tile_insert_mutant #(/' \
+		-e "73s/saturating_sum(prefix\[LEFT +: 4\], prefix\[HERE +: 4\]);/saturating_sum(prefix[LEFT +: 4], prefix[HERE +: 4]) \& ~{2'b00, level == 1 \&\& entry == 3 \&\& !(prefix[LEFT + 1] | prefix[HERE + 1]), 1'b0};/" \
+		rtl/tile/vlsu_tile_insert.v > $(UNIT_OUT)/vlsu_tile_insert_mutant.v
+	test "$$(diff rtl/tile/vlsu_tile_insert.v $(UNIT_OUT)/vlsu_tile_insert_mutant.v | grep -c '^>')" -eq 2 \
+		&& test "$$(grep -c '^module vlsu_tile_insert_mutant #($$' $(UNIT_OUT)/vlsu_tile_insert_mutant.v)" -eq 1 \
+		&& test "$$(sed -n 73p $(UNIT_OUT)/vlsu_tile_insert_mutant.v | grep -c 'level == 1 && entry == 3 && !(prefix\[LEFT + 1\] | prefix\[HERE + 1\])')" -eq 1 \
+		|| { echo "vlsu_tile_insert_mutant.v: the mutation did not apply exactly once"; exit 1; }
 	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_tile_tb -GWINDOW_DEPTH=40 \
 		-Mdir $(UNIT_OUT)/tile -o vlsu_tile_tb $(CELL_MODELS) $(TILE_RTL_FILES) tests/unit/vlsu_tile_tb.sv > $(UNIT_OUT)/tile_build.log 2>&1
 	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_top_tb \
@@ -101,7 +114,10 @@ unit:
 	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_stream_pair_tb \
 		-Mdir $(UNIT_OUT)/stream_mutant -o vlsu_stream_mutant_tb $(CELL_MODELS) $(STREAM_RTL_FILES) $(UNIT_OUT)/vlsu_stream_mutant.v \
 		tests/unit/vlsu_stream_pair_tb.sv > $(UNIT_OUT)/stream_mutant_build.log 2>&1
-	@failed=0; for test in tile top stream stream_pair; do \
+	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_tile_insert_pair_tb \
+		-Mdir $(UNIT_OUT)/insert_pair -o vlsu_insert_pair_tb rtl/tile/vlsu_tile_insert.v $(UNIT_OUT)/vlsu_tile_insert_mutant.v \
+		tests/unit/vlsu_tile_insert_pair_tb.sv > $(UNIT_OUT)/insert_pair_build.log 2>&1
+	@failed=0; for test in tile top stream stream_pair insert_pair; do \
 		$(UNIT_OUT)/$$test/vlsu_$${test}_tb +verilator+quiet > $(UNIT_OUT)/$$test.log 2>&1; status=$$?; \
 		last=$$(grep -v '^- ' $(UNIT_OUT)/$$test.log | tail -n 1); echo "unit $$test: $$last"; \
 		test $$status -eq 0 && test "$$last" = "BENCH PASS" || failed=1; \
@@ -111,4 +127,9 @@ unit:
 		echo "unit stream_mutant: KILLED by control_clock_only_with_command"; \
 	else \
 		echo "unit stream_mutant: the mutant was not stopped by the control clock's assertion (exit $$status)"; failed=1; \
+	fi; \
+	if grep -q "^MUTANT CAUGHT by the write rule" $(UNIT_OUT)/insert_pair.log; then \
+		echo "unit insert_mutant: KILLED by the insertion rule"; \
+	else \
+		echo "unit insert_mutant: the pair test did not catch the mutant"; failed=1; \
 	fi; exit $$failed
