@@ -70,6 +70,7 @@ module vlsu_tile_insert_pair_tb;
   int       entries_written_twice [UNITS];
   string    first_write_miss [UNITS];
   string    first_ready_miss [UNITS];
+  string    first_lost [UNITS];
 
   // side-by-side comparison
   int       differing [5];
@@ -175,7 +176,10 @@ module vlsu_tile_insert_pair_tb;
       for (int s = 0; s < 4; s++) begin
         int count = 0;
         for (int e = 0; e < DEPTH; e++) count += write_select[unit][4*e + s];
-        if (admit[unit][s] && count == 0) streams_not_written[unit]++;
+        if (admit[unit][s] && count == 0 && unplaced == 0) begin
+          streams_not_written[unit]++;
+          if (first_lost[unit] == "") first_lost[unit] = $sformatf("cycle %0d: stream %0d, %s", cycle, s, message);
+        end
         if (count > 1) streams_written_twice[unit]++;
       end
       for (int e = 0; e < DEPTH; e++)
@@ -342,6 +346,7 @@ module vlsu_tile_insert_pair_tb;
       model_pointer[unit] = 0;
       first_write_miss[unit] = "";
       first_ready_miss[unit] = "";
+      first_lost[unit] = "";
     end
     foreach (first_difference[p]) first_difference[p] = "";
 
@@ -386,6 +391,7 @@ module vlsu_tile_insert_pair_tb;
     end else begin
       $display("first write miss of vlsu_tile_insert_mutant: %s", first_write_miss[1]);
       if (first_ready_miss[1] != "") $display("first ready miss of vlsu_tile_insert_mutant: %s", first_ready_miss[1]);
+      if (first_lost[1] != "") $display("first admitted stream that vlsu_tile_insert_mutant writes nowhere: %s", first_lost[1]);
       $display("MUTANT CAUGHT by the write rule");
     end
     if (errors == 0) $display("BENCH PASS");
