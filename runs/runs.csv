@@ -85,3 +85,6 @@ top_candidate_1_2_signoff,2026-12-25,vlsu_top,whole sign-off --record,0.087719,,
 eco_tile_tag_gate_signoff,2026-12-25,vlsu_tile,dry run whole sign-off --record,0.07805,,0.023329,,0,3828.3,,,659578a,"SIGNOFF PASS vlsu_tile_tag_gate, 28 passed: frozen 0 changes, equiv 3,504 registers, rtl all proved; spare flop, clock gate and 3 gates of group 09"
 eco_top_fanout_buffer_signoff,2026-12-25,vlsu_top,dry run whole sign-off --record,0.087719,,0.016006,,0,4804.5,,,7de65ee,"SIGNOFF PASS vlsu_top_fanout_buffer, 30 passed: frozen with logic and clock tree kept, 6 nets rerouted for 3 changed; spare_00_buf4 takes 24 loads, path +456.2 to +467.6 ps"
 ci_1_2_candidate,2026-12-25,both,landing checks,,,,,,,,,17a7ad1,".ci/run on a clean clone: 9 passed, 0 failed, 1,338 s beside two sign-offs"
+tile_release_1_2,2026-12-26,vlsu_tile,make signoff on a clean clone,0.077674,0,0.025056,,0,3828.3,26238,54.20,d0c25b8,"release run: SIGNOFF PASS vlsu_tile, 28 passed, record among them; under the release bars SIGNOFF PASS, release true; 5 DRC draws cover 80 of 88 windows, no judged marker"
+vlsu_top_release_1_2,2026-12-26,vlsu_top,make signoff on a clean clone,0.087719,0,0.016006,,0,4804.5,30916,,d0c25b8,"release run: SIGNOFF PASS vlsu_top, 30 passed, levels and record among them; under the release bars SIGNOFF PASS, release true; mutants 93.3/100; 5 DRC draws cover 365 of 810 windows, no judged marker"
+both_release_1_2,2026-12-26,both,make signoff and make handoff,,,,,,,,,d0c25b8,"9 of 9 steps in 9,072 s; flat +114.8 / +16.0 ps; power 46.614, 17.539 (37.6%), 1.707 mW (3.7%), release 1.1 targets met; drop at 1.25x 0.96 / 0.84%; handoff 137 files"
