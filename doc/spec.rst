@@ -124,7 +124,7 @@ Timing budgets
      - 40% of the period
      - the rule for other ports
 
-The tile's only path from an input to an output runs from ``rst_n`` through the port's reset gate to ``ins_ready`` (Interface, Tile interface), so the two budgets on it are taken from the routed top instead of from a rule. They were measured by flat timing of release 1.1's layouts (commit 6a253e7, run folder ``build/study/flat_r11``, recorded in ``runs/ins_ready_budget.rst``) at the slow corner, with both levels extracted as sign-off extracts them. Each figure is counted from the mean clock arrival at the tile's own registers, which is the reference of the tile's budgets and lies 179 ps after the tile's clock pin. Over the eight tiles, ``rst_n`` arrives 137 to 190 ps after that mean, and an ``ins_ready`` output must leave the tile's output buffer 680 to 719 ps, plus the 38 ps of setup uncertainty, before the next mean arrival. Each budget is the worst figure with the top's 20 ps setup margin added, rounded up to 5 ps. The budgets then leave 1,250 - 38 - 215 - 740 = 257 ps for the tile's own path at the slow corner, less the clock's derate between the two mean-arrival references (about 35 ps), and the tile rebuilt on these budgets keeps +67.2 ps of setup on the path in the flow's timer. A top layout that spends more than these figures must be measured again and the budgets set anew.
+The tile's only path from an input to an output runs from ``rst_n`` through the port's reset gate to ``ins_ready`` (Interface, Tile interface), so the two budgets on it are taken from the routed top instead of from a rule. They were measured by flat timing of release 1.1's layouts (commit 6a253e7, run folder ``build/study/flat_r11``, recorded in ``runs/ins_ready_budget.rst``) at the slow corner, with both levels extracted as sign-off extracts them. Each figure is counted from the mean clock arrival at the tile's own registers, which is the reference of the tile's budgets and lies 179 ps after the tile's clock pin. Over the eight tiles, ``rst_n`` arrives 137 to 190 ps after that mean, and an ``ins_ready`` output must leave the tile's output buffer 680 to 719 ps, plus the 38 ps of setup uncertainty, before the next mean arrival. Each budget is the worst figure with the top's 20 ps setup margin added, rounded up to 5 ps. The budgets then leave 1,250 - 38 - 215 - 740 = 257 ps for the tile's own path at the slow corner, less the clock's derate between the two mean-arrival references (about 35 ps), and the tile rebuilt on these budgets keeps +67.2 ps of setup on the path in the flow's timer. A top layout that spends more than these figures must be measured again and the budgets set anew. The top of release 1.2 does: flat timing of its release run reads ``rst_n`` 188 ps after the mean arrival and ``ins_ready[2]`` of ``u_tile1`` needing 749.7 ps outside, 9.7 ps over its budget, while the path keeps +175.1 ps end to end at the slow corner. The budgets were not set anew for release 1.2.
 
 The resets are asynchronous at the top's pins and reach only two-flop synchronizers, so they have no input delay, a bound of 750 ps (``set_max_delay -ignore_clock_latency``) and no hold check. The control port's crossings between ``clk`` and ``cfg_clk`` are bounded at 1.25 ns in the same way. The held request words and read data are stable for two destination cycles before the synchronized flag that qualifies them arrives. Scan chain 3 holds the configuration side's flip-flops alone, so its ports are timed on ``cfg_clk``.
 
@@ -158,7 +158,7 @@ utilization after routing    53.9% (closing run, db9510c, and release run, 3ff8a
 
 The outlines on either side, 105.408 x 70.200 um and 107.136 x 71.280 um, would give 54.8% and 53.1% by the same rule, and the second routed at 53.0%.
 
-The picture below is the routed tile of the release candidate, laid out by the flow of commit d48cc67, with each standard cell coloured by its unit and the twelve spare groups framed (``make tile-unit-picture``, ``scripts/unit_picture.py``). Fill and taps are not drawn. Flops carry their unit in their names, but synthesis numbers its gates, so each gate takes the unit of the flops that it feeds, or of those that feed it if it feeds only ports (16,309 and 238 of the 16,547 numbered gates). The age matrix fills the east half. The window and the bank ports with their read crossbar share the west half, the matcher stands in a column between the two halves, and the reorder buffers stand in the north-west corner beside the completion inputs on the north edge.
+The picture below is the routed tile of release 1.2, whose release run gave the same layout as its candidate, with each standard cell coloured by its unit and the twelve spare groups framed (``make tile-unit-picture``, ``scripts/unit_picture.py``). Fill and taps are not drawn. Flops carry their unit in their names, but synthesis numbers its gates, so each gate takes the unit of the flops that it feeds, or of those that feed it if it feeds only ports (16,309 and 238 of the 16,547 numbered gates). The age matrix fills the east half. The window and the bank ports with their read crossbar share the west half, the matcher stands in a column between the two halves, and the reorder buffers stand in the north-west corner beside the completion inputs on the north edge.
 
 .. image:: images/vlsu_tile_units.png
    :alt: routed tile with its cells coloured by unit and the spare groups framed
@@ -279,7 +279,7 @@ Each bank port's pin sits on the die edge straight in front of the tile pin that
 
 The floorplan stage writes these bounds into the floorplan, so that ``make top-check`` can hold the floorplan DEF to its targets with only the tile's abstract. It checks the orientation, rows and order of the tiles, channels of at most 10 um, the pin of every port, that no signal pin or wire is above M7 and only the supply on M8 and M9, and that each root gate's bound lies within 3 um of its tile's clock pin. On a placed top it also checks the root gates' cells, that the strips hold only the bank ports' buffers and taps, and the scan chains (Top placement and scan).
 
-The picture below is the routed top of the release candidate, laid out by the flow of commit d48cc67, coloured in the same way (``make top-unit-picture``), with the tiles as blocks and the 34 spare groups framed. Cells in the strips are drawn as the strips' repeaters. A bar above the spine marks each stream's span, from the 10th to the 90th percentile of its named cells in x. Of the 16,950 gates and clock gates that synthesis numbers, 16,258 take their unit from the flops they feed and 692 from the flops that feed them. The streams stand in order along the spine, stream 0 in the west, each with its command link, retire unit, generator and pending buffer side by side, and the registers and the control port stand at the west end beside the sequencer ports.
+The picture below is the routed top of release 1.2, coloured in the same way (``make top-unit-picture``), with the tiles as blocks and the 34 spare groups framed. Cells in the strips are drawn as the strips' repeaters. A bar above the spine marks each stream's span, from the 10th to the 90th percentile of its named cells in x. Of the 16,950 gates and clock gates that synthesis numbers, 16,258 take their unit from the flops they feed and 692 from the flops that feed them. The streams stand in order along the spine, stream 0 in the west, each with its command link, retire unit, generator and pending buffer side by side, and the registers and the control port stand at the west end beside the sequencer ports.
 
 .. image:: images/vlsu_top_units.png
    :alt: routed top with its cells coloured by unit, the tiles as blocks and the spare groups framed
@@ -445,9 +445,9 @@ level          groups  grid       grid reach  reach
 
 The reach of a kind is the largest distance, along x plus y, from the centre of any standard cell of the level (taps and fill aside) to the nearest spare of that kind. With a group at the centre of each cell of an ``a`` by ``b`` grid, the farthest point is a corner of a cell, ``a / 2 + b / 2`` from its group. The tile's core of 103.788 x 68.580 um is cut into 4 x 3 cells of 25.947 x 22.860 um, which gives 12.97 + 11.43 = 24.40 um. At the top, the spine's rows (444.798 x 24.840 um) take 18 groups along their middle, one every 24.71 um, which gives 12.36 + 12.42 = 24.78 um, and each strip (444.798 x 1.620 um) takes 8, one every 55.60 um, which gives 27.80 + 0.81 = 28.61 um, so the strips set the top's reach. A group's cells stand up to about 2 um from its point, since its two rows are about 4 um wide, and legalization moves them a little further (2.4 um at most in the routed layouts). The reach therefore allows 3 um beyond the grid's.
 
-The tile's spares take what the utilization band leaves. The band ends at about 3,879 um2 of cells (54.5% of the core's 7,117.8 um2), and layouts of this outline have carried 3,826 to 3,852 um2, so the spares and the margin fixes of release 1.2 share about 25 um2. Twelve groups take 21.9 um2 and leave about 5 um2 at the heaviest layout seen. With them, the new insertion logic (RTL freeze) and the tile's hold allowance on its inputs (Repair on extracted wires), the routed tile first came to 3,880.9 um2 (54.52%), over the band. Two changes of the layout flow took it back, with no change of the logic: hold repair after the tree may use the kit's hold buffers, which give more delay in less area than ``BUFx2`` (about 30 um2 fewer), and the tile's timing-driven placement and setup repair give slack beyond the margin back as area (about 23 um2 fewer, setup +72.4 to +46.9 ps in the flow's timer). The release candidate's tile carries 3,858.1 um2 (54.20%), 21 um2 below the band's end. At the count of twelve, 4 x 3 is the regular grid whose cells are nearest square. Ten groups as 5 x 2 would leave 9 um2 with a reach of 27.5 um. The top has no band. Its 34 groups take 442 cells and keep it under its ceiling of 32,000 cells.
+The tile's spares take what the utilization band leaves. The band ends at about 3,879 um2 of cells (54.5% of the core's 7,117.8 um2), and layouts of this outline have carried 3,826 to 3,852 um2, so the spares and the margin fixes of release 1.2 share about 25 um2. Twelve groups take 21.9 um2 and leave about 5 um2 at the heaviest layout seen. With them, the new insertion logic (RTL freeze) and the tile's hold allowance on its inputs (Repair on extracted wires), the routed tile first came to 3,880.9 um2 (54.52%), over the band. Two changes of the layout flow took it back, with no change of the logic: hold repair after the tree may use the kit's hold buffers, which give more delay in less area than ``BUFx2`` (about 30 um2 fewer), and the tile's timing-driven placement and setup repair give slack beyond the margin back as area (about 23 um2 fewer, setup +72.4 to +46.9 ps in the flow's timer). Release 1.2's tile carries 3,858.1 um2 (54.20%), 21 um2 below the band's end. At the count of twelve, 4 x 3 is the regular grid whose cells are nearest square. Ten groups as 5 x 2 would leave 9 um2 with a reach of 27.5 um. The top has no band. Its 34 groups take 442 cells and keep it under its ceiling of 32,000 cells.
 
-Cost, measured on the routed layouts of both levels with their spares (the release candidate's layouts, laid out by the flow of commit 7de65ee, except the leakage, which was read on the first layouts with spares). Leakage is OpenSTA's at the typical corner from the kit's state tables. The clock network carries no spare pin.
+Cost, measured on the routed layouts of both levels with their spares (release 1.2's layouts, first laid out for its candidate and the same in its release run, except the leakage, which was read on the first layouts with spares). Leakage is OpenSTA's at the typical corner from the kit's state tables. The clock network carries no spare pin.
 
 ==========================================  ======================  ======================
 figure                                      tile                    top
