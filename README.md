@@ -34,6 +34,7 @@ The figures below are release 1.2's, from its release run (`runs/release_1_2.rst
 | unit-stride throughput | at least 32 elements per cycle | 32.01 | 32.01 | bench `unit_stride`, both sign-offs |
 | spread-stride throughput | at least 24 elements per cycle | 31.93 at the worst odd stride | 31.93 | bench `spread_stride`, both sign-offs |
 | first request after a command | cycle 7, also from gated tiles | met | met | bench `wake` |
+| bank selects and window writes | only for granted or admitted requests, none in the idle run | held: the tile's assertions `select_follows_grant` and `write_matches_admission` hold in every run of the bench, `idle` among them | held | bench, both sign-offs |
 | tile size | about 25,000 placed cells (sign-off at most 50,000) | 26,238 placed without taps, 156 spares among them; window depth 40 | 25,999 | `make own-checks` |
 | top size | about 16,000 cells of its own (ceiling 32,000) | 22,516 synthesized, 30,916 placed and routed without taps, 442 spares among them | 22,516 and 30,865 | top's sign-off, `make own-checks` |
 | tile utilization, routed | 54% | 54.20% on 105.984 x 70.740 um (7,497.3 um2, the goal in the tile's limits), spares counted | 53.76% | `make own-checks` |
