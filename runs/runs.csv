@@ -89,3 +89,4 @@ tile_release_1_2,2026-12-26,vlsu_tile,make signoff on a clean clone,0.077674,0,0
 vlsu_top_release_1_2,2026-12-26,vlsu_top,make signoff on a clean clone,0.087719,0,0.016006,,0,4804.5,30916,,d0c25b8,"release run: SIGNOFF PASS vlsu_top, 30 passed, levels and record among them; under the release bars SIGNOFF PASS, release true; mutants 93.3/100; 5 DRC draws cover 365 of 810 windows, no judged marker"
 both_release_1_2,2026-12-26,both,make signoff and make handoff,,,,,,,,,d0c25b8,"9 of 9 steps in 9,072 s; flat +114.8 / +16.0 ps; power 46.614, 17.539 (37.6%), 1.707 mW (3.7%), release 1.1 targets met; drop at 1.25x 0.96 / 0.84%; handoff 137 files"
 ci_release_1_2,2026-12-26,both,landing checks,,,,,,,,,417095b,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, 963 s"
+tile_ins_ready_budget_trial,2026-12-26,vlsu_tile,layout with budgets 210/770 ps and flat timing with the release top,0.0449,,0.0251,,,3854.9,27146,54.16,6e76ebb,"trial, constraints not committed: flat need after u_tile1/ins_ready[2] 760.9 ps against 770 (release 749.7 against 740); ins_ready driven by HB1xp67 in both"

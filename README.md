@@ -96,7 +96,7 @@ Closed:
 Open:
 
 - Two top mutants survive sign-off's draw (93.3%, bar 85%). Survivor 18 is release 1.1's: stream 1's control clock gate held open (enable term `~rst_n` stuck at 1); the link's assertion `control_clock_only_with_command` fires on it in every bench run and `make unit` requires that it does, but sign-off's mutant check reads the RTL without assertions (`runs/power_changes_1_1.rst`, `runs/mutant_survivors.rst`). Survivor 6, a term of tile 3's free-entry prefix tree, changes the insertion unit's writes. The locked bench reaches it, but without assertions the duplicate entry is granted with its original and the bank port sees one request. The insertion unit's pair test in `make unit`, added after the release commit, catches it on the insertion rule (`runs/mutant_survivor_6.rst`). Sign-off's draw still counts both, since it runs only the locked bench.
-- The top of release 1.2 spends more on the tile's `ins_ready` outputs than the tile's budget gives: flat timing reads 749.7 ps outside the tile after `u_tile1/ins_ready[2]` at the slow corner against the 740 ps budget, while `rst_n` arrives 188 ps after the tile's mean clock arrival against its 215 ps (`make flat-timing` in the release run). The path is met end to end (+175.1 ps flat, and the top's sign-off times it through the tile's views), so no check fails, but by the specification's rule the budgets must be set anew from this top, and the tile laid out and both levels signed off again. That was not done for release 1.2.
+- The top of release 1.2 spends more on the tile's `ins_ready` outputs than the tile's budget gives: flat timing reads 749.7 ps outside the tile after `u_tile1/ins_ready[2]` at the slow corner against the 740 ps budget, while `rst_n` arrives 188 ps after the tile's mean clock arrival against its 215 ps (`make flat-timing` in the release run). The path is met end to end (+175.1 ps flat, and the top's sign-off times it through the tile's views), so no check fails, but by the specification's rule the budgets must be set anew from this top. The cause is the tile's port drivers: since release 1.2 the layout may use the kit's smallest hold buffer for them, and 152 of the tile's 211 outputs, all four `ins_ready` among them, leave one. A trial with the budgets set anew (210 and 770 ps) let the tile spend the slack again, and the top's need rose to 760.9 ps (`runs/ins_ready_budget_1_2.rst`). The port drivers need a fixed drive, and both levels must then be laid out and signed off again; not done for release 1.2.
 - DRC covers 80 of the tile's 88 windows and 365 of the top's 810 over five draws, and no check extracts devices. The chip's own DRC and LVS must cover the block.
 - `make signoff` has no step that applies a change from `eco/`. Release 1.2 carries no such change, so none is applied, but the step that a carried change would need is not written.
 - The layout times the inputs' hold 5 ps (tile) and 6 ps (top) early, figures read on one layout, so that sign-off's and flat timing's reference for the port budgets keeps the margins. A reference chosen one corner at a time in the layout's own sessions would need no such figure; it was not tried.
