@@ -50,8 +50,13 @@ module vlsu_command_link (
     if (&reset_edges) reset_seen <= 1'b1;
   end
 
-  assign cmd_take = cmd_valid & cmd_ready_q;
-  assign cmd_ready = cmd_ready_q;
+  // cmd_ready_q follows the stream's reset one edge late, so the port is
+  // gated with that reset, itself a flop's output: no command is taken in a
+  // cycle in which the logic behind the port is in reset.
+  wire cmd_ready_gated = cmd_ready_q & rst_n;
+
+  assign cmd_take = cmd_valid & cmd_ready_gated;
+  assign cmd_ready = cmd_ready_gated;
   assign holds_command = held_q != 4'd0;
 
   // counts
@@ -123,6 +128,8 @@ module vlsu_command_link (
   always @(posedge control_clk) begin
     retire_descriptor_q <= {retire_entry[46:40], retire_entry[22:20], retire_entry[2:0]};
   end
+
+  cmd_ready_low_in_reset: assert property (@(posedge clk) disable iff (!reset_seen) !rst_n |-> !cmd_ready);
 
   fields_quiet_without_valid: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) cmd_valid || cmd_fields == 47'd0);
 

@@ -134,9 +134,12 @@ module vlsu_stream_tb;
   // events of one cycle, sampled with the inputs settled
   always @(negedge clk) begin
     if (!rst_n) begin
-      if (prev_reset && (cmd_ready || ret_valid || hand != 8'd0 || holds_command))
-        fail($sformatf("reset: cmd_ready %0d ret_valid %0d hand 0x%02h holds_command %0d",
-                       cmd_ready, ret_valid, hand, holds_command));
+      // the port takes no command in any cycle of the stream's own reset
+      if (cmd_ready)
+        fail($sformatf("reset: cmd_ready %0d in a cycle of the stream's reset", cmd_ready));
+      if (prev_reset && (ret_valid || hand != 8'd0 || holds_command))
+        fail($sformatf("reset: ret_valid %0d hand 0x%02h holds_command %0d",
+                       ret_valid, hand, holds_command));
       clear_model();
       prev_reset = 1'b1;
       prev_waiting = 1'b0;

@@ -198,6 +198,40 @@ module vlsu_top_tb;
     end
   end
 
+  // Core reset, in edges of clk (Interface, Resets): counted from the first
+  // rising edge at which rst_n is low as edge 1, cmd_ready is low as sampled
+  // at edge 3 and at every later edge of the reset, and ret_valid from edge 4.
+  // Counted from the first rising edge at which rst_n is high again as edge 1,
+  // cmd_ready is low as sampled at edges 1 to 3 and high at edge 4, since no
+  // stream then holds a command. Values are read in the active region of the
+  // edge, before the edge's own updates, which is what the edge samples.
+  int reset_edge = 0;
+  int release_edge = 0;
+  int reset_checks = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edge = reset_edge + 1;
+      release_edge = 0;
+      if (reset_edge >= 3 && cmd_ready != 4'd0)
+        fail($sformatf("reset edge %0d: cmd_ready %b", reset_edge, cmd_ready));
+      if (reset_edge >= 4 && ret_valid != 4'd0)
+        fail($sformatf("reset edge %0d: ret_valid %b", reset_edge, ret_valid));
+      if (reset_edge == 3) reset_checks++;
+    end else begin
+      if (reset_edge != 0) release_edge = 1;
+      else if (release_edge != 0) release_edge = release_edge + 1;
+      reset_edge = 0;
+      if (release_edge >= 1 && release_edge <= 3 && cmd_ready != 4'd0)
+        fail($sformatf("edge %0d after reset: cmd_ready %b", release_edge, cmd_ready));
+      if (release_edge == 4) begin
+        if (cmd_ready != 4'hf)
+          fail($sformatf("edge 4 after reset: cmd_ready %b", cmd_ready));
+        release_edge = 0;
+      end
+    end
+  end
+
   function automatic bit idle();
     for (int s = 0; s < 4; s++)
       if (queued[s].size() != 0 || open_size[s].size() != 0)
@@ -262,6 +296,32 @@ module vlsu_top_tb;
     rdata = cfg_rdata;
     @(negedge cfg_clk);
     cfg_req = 1'b0;
+  endtask
+
+  // A core reset alone, at the minimum length of 16 edges, falling while every
+  // stream offers a command in every cycle. Streams 0 and 1 are busy, streams
+  // 2 and 3 hold no command. The commands taken at edges 1 and 2 are void, so
+  // the model is cleared, and a request of them after the reset fails the bank
+  // check. Then a command in the first ready cycle, timed as after any reset.
+  task automatic core_reset_with_offers(input int busy_cycles);
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < ((s < 2) ? 12 : 1); c++)
+        push(s, 20'h100 * s + 20'(c * 64), (s < 2) ? 20'd64 : 20'd1, (s < 2) ? 100 : 1);
+    repeat (busy_cycles) @(posedge clk);
+    for (int s = 2; s < 4; s++)
+      for (int c = 0; c < 40; c++)
+        push(s, 20'h8000 + 20'(c), 20'd1, 1);
+    #0.2 rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #0.2 rst_n = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      queued[s].delete();
+      open_size[s].delete();
+      reported[s] = 0;
+      for (int b = 0; b < 64; b++)
+        expected[s][b].delete();
+    end
+    timed_command(3, 20'h0abcd, 20'd1, 3);
   endtask
 
   task automatic reset_both();
@@ -343,6 +403,13 @@ module vlsu_top_tb;
     if (value != 32'h5a) fail($sformatf("CLOCK_OVERRIDE 0x%08h", value));
     cfg_access(1'b0, 8'h02, 32'd0, value);
     if (value != 32'h0000_0000) fail($sformatf("STATUS 0x%08h when idle", value));
+
+    // core resets alone with commands offered throughout, at three phases
+    // of traffic; ELEMENTS_s is cleared, so this comes after the registers
+    core_reset_with_offers(0);
+    core_reset_with_offers(1);
+    core_reset_with_offers(37);
+    if (reset_checks < 4) fail($sformatf("cmd_ready judged at edge 3 of %0d resets, expected 4", reset_checks));
 
     $display("requests %0d", requests);
     if (errors == 0) $display("BENCH PASS");
