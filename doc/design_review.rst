@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. The last column names the test or run that covers the fix. The plan of release 1.2 for spare cells and metal-only changes was reviewed in the same way before its work began (rows S1 to S5).
+The plan was reviewed against the requirements by working concrete cases through it. Each fault below was shown with a failing case, and the plan was changed before the RTL was written. The last column names the test or run that covers the fix. The plan of release 1.2 for spare cells and metal-only changes was reviewed in the same way before its work began (rows S1 to S5). Row R13 was found in the RTL of release 1.2 and mended in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,11 @@ The plan was reviewed against the requirements by working concrete cases through
      - low
      - The GDS is written without time stamps.
      - ``make gds-repeat``, which writes the tile's layout a second time and compares the two hashes.
+   * - R13
+     - A core reset alone, with an idle stream offered a command in every cycle. ``cmd_ready`` was the flop that loads the stream's synchronized reset, so it fell one edge after that reset: at the third ``clk`` edge of the reset the port still showed ready, the transfer completed, and the command link cleared at the same edge, so the command was lost.
+     - medium
+     - ``cmd_ready`` and the link's take are the flop gated by the stream's synchronized reset, as ``ins_ready`` is in the tile (R9). Commands taken at edges 1 and 2 are discarded, and ``cmd_ready`` is low as sampled at edge 3 and after (Interface, Resets).
+     - the top's unit test (three core resets with every stream offering, ``cmd_ready`` judged at each edge), the stream's unit test (``cmd_ready`` low in every cycle of its reset), and the link's assertion ``cmd_ready_low_in_reset`` in every bench run.
    * - S1
      - The plan took the tile's ``ins_ready`` straight from its flop, without the port's reset gate. The tile's ``rst_n`` comes from the slice's reset flop, so in the first cycle with ``rst_n`` low the ``ins_ready`` flop still holds 1111. ``ready_low_in_reset`` then fires in the core reset, both-resets and wake runs, and the tile's unit test fails. The flop cannot know at the last reset edge that the reset ends there, so it cannot give 1111 in the first cycle after it either.
      - high

@@ -101,9 +101,9 @@ reset            minimum length                          reason
 ``cfg_rst_n``    4 ``cfg_clk`` cycles                    synchronizer and the request flop of the configuration side
 ===============  ======================================  ==============================================================
 
-A core reset alone (``rst_n``) clears the command queues, address generators, pending buffers, steering, credits, retire unit, tiles, ``CLOCK_OVERRIDE`` and ``ELEMENTS_s``. Commands taken in the two cycles after ``rst_n`` falls are discarded. From the third cycle until the end of the reset ``cmd_ready`` and ``ret_valid`` are low. Requests already in a tile's pipeline can still leave on their banks in the first six cycles of the reset, and completions that arrive during the reset are ignored. The scratchpad must not return a completion after the reset ends for a request made before it, which the minimum length guarantees for ``L`` up to 8. A control request waits, unacknowledged, until the core domain leaves reset. A transfer that the core domain had already acknowledged when ``rst_n`` fell completes with its read data, and a write that it made is then cleared by the reset.
+A core reset alone (``rst_n``) clears the command queues, address generators, pending buffers, steering, credits, retire unit, tiles, ``CLOCK_OVERRIDE`` and ``ELEMENTS_s``. Commands taken in the two cycles after ``rst_n`` falls are discarded. From the third cycle until the end of the reset ``cmd_ready`` is low, and ``ret_valid`` from the fourth. Requests already in a tile's pipeline can still leave on their banks in the first six cycles of the reset, and completions that arrive during the reset are ignored. The scratchpad must not return a completion after the reset ends for a request made before it, which the minimum length guarantees for ``L`` up to 8. A control request waits, unacknowledged, until the core domain leaves reset. A transfer that the core domain had already acknowledged when ``rst_n`` fell completes with its read data, and a write that it made is then cleared by the reset.
 
-In edges of ``clk``, counted from the first rising edge at which ``rst_n`` is low as edge 1, a command taken at edges 1 to 3 is discarded, ``cmd_ready`` and ``ret_valid`` are low as sampled at edge 4 and at every later edge of the reset, and a bank select can be high at edges 1 to 7 and not after. In edges of ``cfg_clk``, counted likewise from ``cfg_rst_n``, ``cfg_ack`` and ``cfg_rdata`` are 0 as sampled at edge 4 and at every later edge of the reset.
+In edges of ``clk``, counted from the first rising edge at which ``rst_n`` is low as edge 1, a command taken at edges 1 and 2 is discarded, ``cmd_ready`` is low as sampled at edge 3 and at every later edge of the reset, ``ret_valid`` is low as sampled at edge 4 and at every later edge, and a bank select can be high at edges 1 to 7 and not after. In edges of ``cfg_clk``, counted likewise from ``cfg_rst_n``, ``cfg_ack`` and ``cfg_rdata`` are 0 as sampled at edge 4 and at every later edge of the reset.
 
 A configuration reset alone (``cfg_rst_n``) clears the request and acknowledge flops of both sides of the control port and the configuration side's read data. A transfer that the ``clk`` side acknowledged before the reset may still complete, with its read data, in the first two ``cfg_clk`` cycles of the reset. After those, ``cfg_ack`` and ``cfg_rdata`` are 0 until the reset ends. The ``clk`` domain ignores requests while it sees the reset. Commands, bank traffic, the retire links and the registers continue unchanged. A request held on ``cfg_req`` through the reset is taken after it ends. The configuration side raises a new request only after the core side's acknowledge of the previous one has cleared.
 

@@ -534,3 +534,5 @@ Second, commit e9b17c4 holds the tile's ``ins_ready`` low while its ``rst_n`` is
 Release 1.1 changes the RTL for power, each change from a line of the power breakdown of release 1.0 (``runs/power_breakdown_1_0.rst``), with no change of function: the completion tags masked with their valid (02309d5), the window's group gates (0de1f23), and the command fields masked with ``cmd_valid`` with the stream's gates on its control clock (2bf49cd). Both levels were laid out again and signed off whole on the changed RTL (Power targets).
 
 Release 1.2 changes the insertion unit alone, with no change at its ports (84c55e1, e1ce5f3 and 0e2c206). The reason was the tile's sign-off ``rtl`` check, which left ``u_insert.pointer`` and ``u_insert.ready_q`` (six compare points) to random runs, because their next state came from a 40-input population count that synthesis builds as an adder tree of another shape. The decision now reads a thermometer of the free entries that saturates at 7, summed from the counts of the groups of four that the prefix tree already builds, and sign-off's ``rtl`` check proves every register (``runs/tile_rtl_proof.rst``). Both levels were laid out again and signed off whole on the changed RTL.
+
+Release 1.3 gates each stream's ``cmd_ready`` with the stream's synchronized reset (f1f9d64, Design review, R13). The reason was a core reset case in which the port showed ready at the reset's third edge and the command taken there was lost. The top's netlist gains one AND gate per stream; the tile is unchanged.
