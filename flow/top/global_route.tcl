@@ -42,9 +42,10 @@ proc remove_new_pads {before} {
   if {[llength $pads]} { remove_buffers [get_cells $pads] }
 }
 
+# the first setup repair keeps to the cells of the failing paths
 global_route -start_incremental
 set pads [hold_pads]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[tool_options groute_first_repair_timing]
 estimate_parasitics -placement
 remove_new_pads $pads
 
@@ -52,8 +53,13 @@ remove_new_pads $pads
 # scan chains stitched behind it join far branches now and then. Nets of
 # 120 to 140 um that the router led along M2 and M3 came out with twice the
 # slew of their placement estimates, over the limit of 320 ps.
+# The hold buffers stay out of this repair: as repeaters they strung nine
+# HB1xp67 on the wire from ret_ready[3] to a stream's clock gate, 700 ps
+# short of setup.
 set max_wire_length 100
+set_dont_use $hold_delay_cells
 repair_design -max_wire_length $max_wire_length
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 strip_buffers
