@@ -133,3 +133,24 @@ unit:
 	else \
 		echo "unit insert_mutant: the pair test did not catch the mutant"; failed=1; \
 	fi; exit $$failed
+
+# The figures that the interface states, each asserted at its bound: rates
+# against command length and L, the first element on a crowded tile, the
+# retire link's delay, and control transfers through resets and stopped
+# clocks. FIGURES_ARGS=+tighten=1 moves every bound by one unit, and the run
+# must then fail.
+FIGURES_OUT ?= $(SIM_OUT)/figures
+FIGURES_ARGS ?=
+FIGURES_LOG ?= $(FIGURES_OUT)/figures.log
+
+.PHONY: interface-figures
+interface-figures:
+	mkdir -p $(FIGURES_OUT)
+	verilator $(filter-out --top-module vlsu_tb,$(VERILATOR_FLAGS)) --top-module vlsu_top_figures_tb \
+		-Mdir $(FIGURES_OUT)/top -o vlsu_top_figures_tb $(CELL_MODELS) $(RTL_FILES) tests/unit/vlsu_top_figures_tb.sv > $(FIGURES_OUT)/build.log 2>&1
+	/usr/bin/time -f %U -o $(FIGURES_LOG).seconds \
+		$(FIGURES_OUT)/top/vlsu_top_figures_tb +verilator+quiet $(FIGURES_ARGS) > $(FIGURES_LOG) 2>&1; status=$$?; \
+	grep -h "^FIGURE\|^ERROR" $(FIGURES_LOG) | head -n 300; \
+	last=$$(grep -v '^- ' $(FIGURES_LOG) | tail -n 1); \
+	echo "interface-figures: $$last in $$(cat $(FIGURES_LOG).seconds) s of processor time"; \
+	test $$status -eq 0 && test "$$last" = "BENCH PASS"
