@@ -583,7 +583,6 @@ module vlsu_top_figures_tb;
   bit      request_pending = 1'b0;
   bit      held_check = 1'b0;
   realtime held_from;
-  int      acks = 0;
   int      ack_edge_number;
   string   ack_category;
 
@@ -608,7 +607,6 @@ module vlsu_top_figures_tb;
       cfg_edges_out_of_reset++;
       if (cfg_edges_out_of_reset == 3) cfg_third_edge = $realtime;
       if (cfg_ack) begin
-        acks++;
         start = request_time;
         ack_category = request_pending ? "request" : "none";
         if (clk_third_edge > start) begin
@@ -778,10 +776,12 @@ module vlsu_top_figures_tb;
     for (int n = 0; n < trials; n++) begin
       bit both;
       bit acknowledged;
+      string resets;
       int edge_number;
       int completions;
       realtime raised;
       both = n % 2 == 0;
+      resets = both ? "both resets" : "a configuration reset";
       drain(20000);
       #($urandom_range(1, 9000) * 0.001);
       raised = $realtime;
@@ -811,7 +811,7 @@ module vlsu_top_figures_tb;
           reset_ack_histogram[acknowledged][both][edge_number]++;
           if (cfg_rdata != 32'h564C5355) fail($sformatf("completion in reset with read data 0x%08h", cfg_rdata));
           if (edge_number > reset_ack_last_edge)
-            fail($sformatf("cfg_ack at edge %0d of %s", edge_number, both ? "both resets" : "a configuration reset"));
+            fail($sformatf("cfg_ack at edge %0d of %s", edge_number, resets));
         end
         if (edge_number > reset_ack_last_edge && cfg_rdata != 32'd0) fail($sformatf("cfg_rdata 0x%08h at edge %0d of the reset", cfg_rdata, edge_number));
       end
