@@ -90,3 +90,4 @@ vlsu_top_release_1_2,2026-12-26,vlsu_top,make signoff on a clean clone,0.087719,
 both_release_1_2,2026-12-26,both,make signoff and make handoff,,,,,,,,,d0c25b8,"9 of 9 steps in 9,072 s; flat +114.8 / +16.0 ps; power 46.614, 17.539 (37.6%), 1.707 mW (3.7%), release 1.1 targets met; drop at 1.25x 0.96 / 0.84%; handoff 137 files"
 ci_release_1_2,2026-12-26,both,landing checks,,,,,,,,,417095b,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, 963 s"
 tile_ins_ready_budget_trial,2026-12-26,vlsu_tile,layout with budgets 210/770 ps and flat timing with the release top,0.0449,,0.0251,,,3854.9,27146,54.16,6e76ebb,"trial, constraints not committed: flat need after u_tile1/ins_ready[2] 760.9 ps against 770 (release 749.7 against 740); ins_ready driven by HB1xp67 in both"
+interface_figures,2026-12-26,vlsu_top,RTL simulation (make interface-figures),,,,,,,,,80c13f4,"BENCH PASS in 78.0 s; one stream 8.00 at the length bound (16 elements at L = 1, 24 at L = 2 to 8), 7.53 with 16 at L = 2, four streams of 17 elements 22.67; first element on a crowded tile by cycle 10; completing transfer within 5 + M; cfg_ack by edge 7; +tighten=1 BENCH FAIL with 2573 errors; clk stopped in a configuration reset gave 20 writes in 20 trials that no transfer asked for (runs/interface_figures.rst)"
