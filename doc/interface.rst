@@ -112,7 +112,7 @@ When both resets are asserted together from any state, no register is written an
 Throughput
 ----------
 
-With ``ret_ready`` high, four streams of commands at unit stride produce 32 bank requests per cycle in steady state, and any odd stride at least 24. A single stream issues at most one element per tile and cycle, so at most 8, 4, 2 or 1 per cycle at strides 1, 2, 4 and 8. A stream holds at most eight commands, so it reaches eight elements per cycle only with commands of at least 14 + ``L`` elements. A stream at a stride whose elements collide on a few banks is limited by those banks, at one request per bank per cycle.
+With ``ret_ready`` high, four streams of commands at unit stride produce 32 bank requests per cycle in steady state, and any odd stride at least 24, when every command's length is a multiple of 8 and at least 16 elements at ``L`` = 1 or 24 elements at ``L`` = 2 to 8. A single stream issues at most one element per tile and cycle, so at most 8, 4, 2 or 1 per cycle at strides 1, 2, 4 and 8. A command of ``n`` elements takes ``ceil(n / g)`` cycles of its stream's generator, with ``g`` elements per group (8 at an odd stride), and a stream holds at most eight commands, each for ``ceil(n / g) + 13 + L`` cycles (Specification, Pipeline). A stream therefore keeps ``g`` elements per cycle only when ``n`` is a multiple of ``g`` and ``7n >= g (13 + L)``, and other lengths give less. At unit stride one stream gives 5.67 elements per cycle with 17-element commands and 7.23 with 65, 16-element commands give 7.53 at ``L`` = 2 and 5.60 at ``L`` = 8, and four streams of 17-element commands give 22.7 (``make interface-figures``, ``runs/interface_figures.rst``). A stream at a stride whose elements collide on a few banks is limited by those banks, at one request per bank per cycle.
 
 Tile interface
 --------------

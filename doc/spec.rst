@@ -61,7 +61,7 @@ tile cycle    work
 4             ``bank_req_sel``, word and tag at the tile's port
 ============  ======================================================================
 
-At the top, a command taken in cycle 0 has its first group in the pending lanes at the end of cycle 2, steering moves its elements into the port registers at the end of cycle 3, and the tile admits them in cycle 4. The first requests are then at the bank ports in cycle 7. A command stays in the store until about 13 + ``L`` cycles after it was taken, so with eight held a stream reaches eight elements per cycle only with commands of at least 14 + ``L`` elements.
+At the top, a command taken in cycle 0 has its first group in the pending lanes at the end of cycle 2, steering moves its elements into the port registers at the end of cycle 3, and the tile admits them in cycle 4. The first requests are then at the bank ports in cycle 7. A command of ``n`` elements at ``g`` elements per group takes ``ceil(n / g)`` cycles of the generator, from cycle 1. Its last request is at the bank ports in cycle ``ceil(n / g) + 6``, completes at the bank inputs ``L`` cycles later, reaches the retire unit through the tile's and the slice's count registers, and is reported in the completing transfer in cycle ``ceil(n / g) + 12 + L``. The store entry is free at the end of that cycle, and ``cmd_ready`` is registered, so the entry can take its next command ``ceil(n / g) + 13 + L`` cycles after it took this one. With eight entries, a stream keeps ``g`` elements per cycle only when ``n`` is a multiple of ``g`` and ``8n >= g (ceil(n / g) + 13 + L)``, that is ``7n >= g (13 + L)``, which gives the length bound of the interface (Interface, Throughput).
 
 Clocks and clock gating
 -----------------------
