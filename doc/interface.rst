@@ -47,11 +47,11 @@ Scan chains 0 to 3 belong to the top level. Chain ``4 + 6*t + c`` is chain ``c``
 Commands
 --------
 
-A command on stream ``s`` is taken in a cycle in which ``cmd_valid[s]`` and ``cmd_ready[s]`` are both high. Element ``i`` of the command, for ``i`` from 0 to ``cmd_last``, has the word address ``(base + i * stride) mod 2^20``. Addresses wrap at the top of the 4 MiB space in both directions. A stride of 0 is legal, and then every element addresses the same word and is requested once, in element order.
+A command on stream ``s`` is taken in a cycle in which ``cmd_valid[s]`` and ``cmd_ready[s]`` are both high. Nothing is kept from an offer, so in a cycle without a transfer ``cmd_valid[s]`` may fall and the command fields may change. Element ``i`` of the command, for ``i`` from 0 to ``cmd_last``, has the word address ``(base + i * stride) mod 2^20``. Addresses wrap at the top of the 4 MiB space in both directions. A stride of 0 is legal, and then every element addresses the same word and is requested once, in element order.
 
 A stream holds at most eight commands that have been taken and not yet fully reported on the retire link. ``cmd_ready[s]`` is low while stream ``s`` holds eight, and while the core domain is in reset. Otherwise it is high. The four streams are independent, and the commands of one stream are processed in the order taken.
 
-Every element becomes exactly one bank request. When a command is taken in cycle 0 by a stream with nothing outstanding, its first element is at its bank port in cycle 7, unless older requests occupy that bank. This holds also when the tiles' clocks were gated, and in the first cycle in which ``cmd_ready`` is high after a core reset.
+Every element becomes exactly one bank request. When a command is taken in cycle 0 by a stream with nothing outstanding, its first element is at its bank port in cycle 7, unless older requests occupy that bank. This holds also when the tiles' clocks were gated, and in the first cycle in which ``cmd_ready`` is high after a core reset. If no older request waits on that bank but the tile has fewer than four free window entries, the rotation of the tile's ready rule (Tile interface, Admission) can delay the element to cycle 10 (``make interface-figures``, ``runs/interface_figures.rst``).
 
 Bank requests and completions
 -----------------------------
