@@ -24,7 +24,7 @@ port                    dir    width      meaning
 ``cmd_last``            in     4 x 7      number of elements minus one (1 to 128 elements)
 ``ret_valid``           out    4          retire transfer offered on stream ``s``
 ``ret_ready``           in     4          retire transfer taken when valid and ready are high
-``ret_count``           out    4 x 8      elements of the oldest open command newly completed in order
+``ret_count``           out    4 x 8      elements of the oldest open command merged since the previous transfer
 ``ret_last``            out    4          this transfer completes that command
 ``bank_req_sel``        out    64         request on bank ``b`` in this cycle
 ``bank_req_addr``       out    64 x 14    word within the bank
@@ -65,9 +65,11 @@ Order on a bank. Within a tile, the requests on a bank leave in the order in whi
 Retire link
 -----------
 
-The retire link of stream ``s`` reports completion of the stream's elements in element order, command by command. A transfer is a cycle with ``ret_valid[s]`` and ``ret_ready[s]`` both high. ``ret_count`` is the number of elements of the oldest open command that have completed, in order, since the previous transfer, and is at least 1. ``ret_last`` is high in the transfer that completes the command. The counts of a command's transfers add up to its number of elements.
+The retire link of stream ``s`` reports completion of the stream's elements in element order, command by command. A transfer is a cycle with ``ret_valid[s]`` and ``ret_ready[s]`` both high. ``ret_count`` is the number of elements of the oldest open command that the retire unit has merged since the previous transfer, and is at least 1. The unit merges the stream's completed elements in element order, up to eight of one command per cycle. ``ret_last`` is high in the transfer that completes the command. The counts of a command's transfers add up to its number of elements.
 
-Once ``ret_valid`` is high it stays high until the transfer, outside a core reset, and ``ret_count`` and ``ret_last`` are stable while ``ret_valid`` is high and ``ret_ready`` is low. Elements that complete meanwhile are reported in the next transfer. A transfer with ``ret_last`` never carries elements of the next command. While the completing transfer of one command waits, the next command's completions collect behind it. If that command completes as well before the link takes the waiting transfer, retirement of the stream pauses until it does.
+With ``ret_ready`` high, the completing transfer of a command comes at most 5 + ``M`` cycles after the last completion, at the bank inputs, of its elements and the stream's older elements. ``M`` is the number of merge cycles still needed at that completion, one for each eight elements, or part of eight, of this command and of each older open command that have not been reported by then. A command alone in its stream with at most eight elements unreported therefore completes within 6 cycles (``make interface-figures``, ``runs/interface_figures.rst``).
+
+Once ``ret_valid`` is high it stays high until the transfer, outside a core reset, and ``ret_count`` and ``ret_last`` are stable while ``ret_valid`` is high and ``ret_ready`` is low. Elements merged meanwhile are reported in the next transfer. A transfer with ``ret_last`` never carries elements of the next command. While the completing transfer of one command waits, the next command's completions collect behind it. If that command completes as well before the link takes the waiting transfer, retirement of the stream pauses until it does.
 
 The link may be held off for any time. Steering hands stream ``s`` an element on tile ``t`` only while fewer than 32 of the stream's elements on that tile have been handed out and not yet merged by the retire unit, so a held link slows the stream down and never loses a completion.
 
