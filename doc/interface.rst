@@ -76,7 +76,9 @@ The link may be held off for any time. Steering hands stream ``s`` an element on
 Control port
 ------------
 
-The control port is a four-phase request and acknowledge port on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until ``cfg_ack`` is high. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle, the transfer completes in that cycle, and ``cfg_rdata`` carries the read data (0 for a write). ``cfg_rdata`` holds its value until the next acknowledge. A request held high after the acknowledge is a new request. The register access itself happens in the ``clk`` domain, through a handshake synchronized in both directions, and a transfer takes at most 10 ``cfg_clk`` cycles while both domains are out of reset and ``clk`` runs.
+The control port is a four-phase request and acknowledge port on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until ``cfg_ack`` is high. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle, the transfer completes in that cycle, and ``cfg_rdata`` carries the read data (0 for a write). ``cfg_rdata`` holds its value until the next acknowledge. A request held high after the acknowledge is a new request, and its ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` must be valid from the cycle after the acknowledge. The register access itself happens in the ``clk`` domain, through a handshake synchronized in both directions.
+
+While ``clk`` runs and neither reset is asserted, a transfer takes at most 10 ``cfg_clk`` cycles. ``cfg_ack`` is then high as sampled at edge 10 at the latest, where edge 1 is the first ``cfg_clk`` edge at or after the latest of three edges: the edge that samples the request, the third edge of ``cfg_clk`` with ``cfg_rst_n`` high, and the third edge of ``clk`` with ``rst_n`` high. A request held after an acknowledge is sampled at the edge that samples the acknowledge. The design acknowledges at edge 7 at the latest (``make interface-figures``, ``runs/interface_figures.rst``).
 
 Registers are 32 bits wide at word addresses.
 
@@ -85,7 +87,7 @@ address  name                access  reset        contents
 =======  ==================  ======  ===========  ==============================================================
 0x00     ``ID``              R       0x564C5355   identification
 0x01     ``CLOCK_OVERRIDE``  RW      0            bit ``t`` holds the root clock gate of tile ``t`` open; bits 31 to 8 read 0
-0x02     ``STATUS``          R       0            bits 3 to 0: stream ``s`` holds a command; bits 15 to 8: tile ``t`` reports busy
+0x02     ``STATUS``          R       0            bits 3 to 0: stream ``s`` holds a command; bits 15 to 8: ``busy`` of tile ``t`` as registered in its slice; every bit as in the ``clk`` cycle of the access
 0x04+s   ``ELEMENTS_s``      RW      0            elements reported on stream ``s``'s retire link, modulo 2^32
 =======  ==================  ======  ===========  ==============================================================
 
