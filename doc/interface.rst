@@ -42,7 +42,7 @@ port                    dir    width      meaning
 ``scan_out``            out    52         scan chain outputs
 ======================  =====  =========  ==========================================================
 
-Scan chains 0 to 3 belong to the top level. Chain ``4 + 6*t + c`` is chain ``c`` of tile ``t``.
+Scan chains 0 to 3 belong to the top level. Chain ``4 + 6*t + c`` is chain ``c`` of tile ``t``. Shift mode has no function. Every flip-flop is on a chain, so no functional state survives it, and both resets, each at least at its minimum length, must follow it before functional operation.
 
 Commands
 --------
@@ -96,22 +96,22 @@ Writes to the read-only registers are ignored. Other addresses read 0 and ignore
 Resets
 ------
 
-Both resets are active low and may be asserted at any time. Each is synchronized in its own domain through two flip-flops and acts synchronously from there. ``cfg_rst_n`` is also synchronized into the ``clk`` domain. Both clocks must run while their reset is asserted.
+Both resets are active low and may be asserted at any time. Each is synchronized in its own domain through two flip-flops and acts synchronously from there. ``cfg_rst_n`` is also synchronized into the ``clk`` domain. ``clk`` must run while either reset is asserted, and ``cfg_clk`` while ``cfg_rst_n`` is. ``clk`` is needed in a configuration reset because the ``clk`` side sees that reset only through its own synchronizer, and with ``clk`` stopped it can act on a request flag from before the reset with fields loaded during it. At any other time either clock may stop, also in mid-transfer, and a control transfer then waits until both run (``make interface-figures``, ``runs/interface_figures.rst``).
 
 ===============  ======================================  ==============================================================
 reset            minimum length                          reason
 ===============  ======================================  ==============================================================
-``rst_n``        16 ``clk`` cycles                       synchronizer, tile reset flop, root gate enable, and the completions of requests in flight (``L`` up to 8)
-``cfg_rst_n``    4 ``cfg_clk`` cycles                    synchronizer and the request flop of the configuration side
+``rst_n``        low at 16 rising edges of ``clk``       synchronizer, tile reset flop, root gate enable, and the completions of requests in flight (``L`` up to 8)
+``cfg_rst_n``    low at 4 rising edges of ``cfg_clk``    synchronizer and the request flop of the configuration side
 ===============  ======================================  ==============================================================
 
 A core reset alone (``rst_n``) clears the command queues, address generators, pending buffers, steering, credits, retire unit, tiles, ``CLOCK_OVERRIDE`` and ``ELEMENTS_s``. Commands taken in the two cycles after ``rst_n`` falls are discarded. From the third cycle until the end of the reset ``cmd_ready`` is low, and ``ret_valid`` from the fourth. Requests already in a tile's pipeline can still leave on their banks in the first six cycles of the reset, and completions that arrive during the reset are ignored. The scratchpad must not return a completion after the reset ends for a request made before it, which the minimum length guarantees for ``L`` up to 8. A control request waits, unacknowledged, until the core domain leaves reset. A transfer that the core domain had already acknowledged when ``rst_n`` fell completes with its read data, and a write that it made is then cleared by the reset.
 
-In edges of ``clk``, counted from the first rising edge at which ``rst_n`` is low as edge 1, a command taken at edges 1 and 2 is discarded, ``cmd_ready`` is low as sampled at edge 3 and at every later edge of the reset, ``ret_valid`` is low as sampled at edge 4 and at every later edge, and a bank select can be high at edges 1 to 7 and not after. In edges of ``cfg_clk``, counted likewise from ``cfg_rst_n``, ``cfg_ack`` and ``cfg_rdata`` are 0 as sampled at edge 4 and at every later edge of the reset.
+In edges of ``clk``, counted from the first rising edge at which ``rst_n`` is low as edge 1, a command taken at edges 1 and 2 is discarded, ``cmd_ready`` is low as sampled at edge 3 and at every later edge of the reset, ``ret_valid`` is low as sampled at edge 4 and at every later edge, and a bank select can be high at edges 1 to 7 and not after. A retire transfer at edges 1 to 3 is a normal transfer. ``ELEMENTS_s`` adds those at edges 1 and 2 and is cleared at edge 3. Counted from the first rising edge at which ``rst_n`` is high again as edge 1, ``cmd_ready`` is low as sampled at edges 1 to 3 and high at edge 4. In edges of ``cfg_clk``, counted likewise from ``cfg_rst_n``, ``cfg_ack`` and ``cfg_rdata`` are 0 as sampled at edge 4 and at every later edge of the reset.
 
-A configuration reset alone (``cfg_rst_n``) clears the request and acknowledge flops of both sides of the control port and the configuration side's read data. A transfer that the ``clk`` side acknowledged before the reset may still complete, with its read data, in the first two ``cfg_clk`` cycles of the reset. After those, ``cfg_ack`` and ``cfg_rdata`` are 0 until the reset ends. The ``clk`` domain ignores requests while it sees the reset. Commands, bank traffic, the retire links and the registers continue unchanged. A request held on ``cfg_req`` through the reset is taken after it ends. The configuration side raises a new request only after the core side's acknowledge of the previous one has cleared.
+A configuration reset alone (``cfg_rst_n``) clears the request and acknowledge flops of both sides of the control port and the configuration side's read data. A transfer that the ``clk`` side acknowledged before the reset may still complete with its read data, so ``cfg_ack`` can be high as sampled at edges 1 to 3 of the reset (``make interface-figures``, ``runs/interface_figures.rst``). The ``clk`` domain ignores requests while it sees the reset. Commands, bank traffic, the retire links and the registers continue unchanged. A request held on ``cfg_req`` through the reset is taken after it ends. The configuration side raises a new request only after the core side's acknowledge of the previous one has cleared.
 
-When both resets are asserted together from any state, no register is written and no acknowledge is given until ``cfg_rst_n`` has ended, whichever reset ends first. The first command, retire transfer or control request after a reset is handled normally in the first cycle in which its port is ready.
+When both resets are asserted together from any state, no register is written, and no acknowledge is given until ``cfg_rst_n`` has ended, whichever reset ends first, except for the completion of a transfer that the ``clk`` side acknowledged before the resets, as for a configuration reset alone. The first command, retire transfer or control request after a reset is handled normally in the first cycle in which its port is ready.
 
 Throughput
 ----------

@@ -32,7 +32,7 @@ Tile slices. The slice in front of each tile holds the insertion-port registers,
 
 Retire unit. For each stream, the unit keeps a merged count per tile. The tile of element ``i`` of the oldest open command is ``(base + i * stride) mod 8``, recomputed from the stored command. In each cycle the unit advances the stream's pointer over the longest run of up to eight following elements whose tiles have unmerged completions, counting repeated tiles in the run, and adds the run to the merged counts. It keeps completion flags for the next eight positions and shifts them by the advance, and it keeps per tile the merged count at which the current command will be complete, so that the next command starts with no idle cycle. The advance goes straight into the retire link's output register when that register is free, and otherwise collects in an accumulator. A completed command's count waits in its own accumulator only while the output register is full, and the next command's completions collect in a second one. The pause that the interface describes lifts in the cycle after the waiting transfer is taken, because the decision is registered.
 
-Control port. The configuration side registers a request, holds its address and data, and raises a request flag that the ``clk`` domain synchronizes. The ``clk`` domain performs the access, captures read data and raises an acknowledge flag, which the configuration side synchronizes. Both flags return to zero in the same way. The ``clk``-side acknowledge flop is reset by the ``clk`` domain's copy of ``cfg_rst_n`` and never by ``rst_n``. The ``clk``-side read data has no reset, because the configuration side can still complete an acknowledged read in the first two ``cfg_clk`` cycles of its reset, before its own synchronizer has acted. The held address and data are stable whenever the ``clk`` domain samples them, since they change only while the request flag is low.
+Control port. The configuration side registers a request, holds its address and data, and raises a request flag that the ``clk`` domain synchronizes. The ``clk`` domain performs the access, captures read data and raises an acknowledge flag, which the configuration side synchronizes. Both flags return to zero in the same way. The ``clk``-side acknowledge flop is reset by the ``clk`` domain's copy of ``cfg_rst_n`` and never by ``rst_n``. The ``clk``-side read data has no reset, because the configuration side can still complete an acknowledged read at the start of its reset (Interface, Resets), before its own synchronizer has acted. The held address and data are stable whenever the ``clk`` domain samples them, since they change only while the request flag is low.
 
 Tile
 ----
