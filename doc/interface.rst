@@ -127,7 +127,7 @@ Each tile serves the banks of one value of ``a[2:0]``. Its bank ``k`` is global 
 port                   dir    width      meaning
 =====================  =====  =========  ==========================================================
 ``clk``                in     1          clock from the tile's root clock gate in the top
-``rst_n``              in     1          reset, active low, synchronous, from the tile's slice
+``rst_n``              in     1          reset, active low, synchronous, the slice's copy of the core reset: low at as many edges of the tile's ``clk`` as the top's ``rst_n`` is low at ``clk``, so at least 16, and ``busy`` is 0 as sampled from the second edge of the reset
 ``ins_valid``          in     4          element offered on stream ``s``
 ``ins_ready``          out    4          registered promise that an element offered now is taken
 ``ins_bank``           in     4 x 3      bank within the tile (``a[5:3]``)
@@ -146,12 +146,12 @@ port                   dir    width      meaning
 
 Every tile output is driven by a flip-flop. ``ins_ready`` is its flip-flop gated by ``rst_n``, the tile's only path from an input to an output.
 
-Admission. An element is admitted in a cycle in which ``ins_valid[s]`` and ``ins_ready[s]`` are high, and is written into a free entry of the request window at the end of that cycle. Up to four elements are admitted per cycle. Admission allocates the next slot of the stream's reorder buffer, which forms the tag. ``ins_ready`` is computed at the end of each cycle from the free entries at the start of the cycle less that cycle's admissions, plus one when any entry is valid, and from the stream's free reorder-buffer slots likewise. The one added stands for the entries released in the same cycle, which are counted as one because every bank that holds a valid entry grants one, so at least one entry is released in any cycle with a valid entry. With ``F`` such free entries, every stream with a free slot is ready if ``F`` is 4 or more. If ``F`` is below 4, only the ``F`` streams starting from a rotating pointer are ready (pointer, pointer + 1, and so on, modulo 4), whether or not they offer an element, and the pointer advances by one in each cycle that decides so. A turn that is not taken is lost. Since a released entry is written no earlier than the next cycle, at most ``WINDOW_DEPTH - 1`` entries are valid at any clock edge after the first admission, and every entry, the highest included, can be written. ``F`` is never 0 at a depth of 9 entries or more, because a cycle's releases are free in the next, so a stream that offers an element and has a free slot is passed over in at most three such cycles in a row. ``ins_ready`` is low while ``rst_n`` is low, so that no element is offered as taken while the window is being cleared, and high for every stream in the first cycle after the reset.
+Admission. An element is admitted in a cycle in which ``ins_valid[s]`` and ``ins_ready[s]`` are high, and is written into a free entry of the request window at the end of that cycle. Up to four elements are admitted per cycle. Admission allocates the next slot of the stream's reorder buffer, which forms the tag. ``ins_ready`` is computed at the end of each cycle from the free entries at the start of the cycle less that cycle's admissions, plus one when any entry is valid, and from the stream's free reorder-buffer slots at the start of the cycle less its admission. Slots that retire in that cycle are not counted. The one added stands for the entries released in the same cycle, which are counted as one because every bank that holds a valid entry grants one, so at least one entry is released in any cycle with a valid entry. With ``F`` such free entries, every stream with a free slot is ready if ``F`` is 4 or more. If ``F`` is below 4, only the ``F`` streams starting from a rotating pointer are ready (pointer, pointer + 1, and so on, modulo 4), whether or not they offer an element, and the pointer advances by one in each cycle that decides so. The pointer is 0 after reset. A turn that is not taken is lost. Since a released entry is written no earlier than the next cycle, at most ``WINDOW_DEPTH - 1`` entries are valid at any clock edge after the first admission, and every entry, the highest included, can be written. ``F`` is never 0 at a depth of 9 entries or more, because a cycle's releases are free in the next, so a stream that offers an element and has a free slot is passed over in at most three such cycles in a row. ``ins_ready`` is low while ``rst_n`` is low, so that no element is offered as taken while the window is being cleared, and high for every stream in the first cycle after the reset.
 
 Grant and release. In each cycle every valid entry whose bank no older valid entry targets is granted, which is at most one entry per bank and up to eight per cycle. The grant is registered, and the entry is released in the same cycle. In the next cycle the granted entry's word and tag are read into the bank port register, and the released entry can already be written by a new admission, since the read sees the old contents. An element offered in cycle 1 and admitted is at its bank port in cycle 4 if no older element in the window targets its bank in cycle 2. This also holds when the tile's clock was gated in cycle 0.
 
 Completions and counts. A completion at the tile's inputs in cycle ``t`` marks its slot done at the end of cycle ``t + 1``. The slot can retire at the end of ``t + 2``, so ``cnt_retired`` shows it from cycle ``t + 3`` at the earliest. Each stream's reorder buffer retires done slots in slot order, up to eight per cycle, and ``cnt_retired[s]`` advances by the number retired. A completion and an admission never meet on one slot, since a slot is allocated again only after it has retired.
 
-``busy`` is registered from the next state. It is high when in the next cycle the window holds an element, a reorder buffer holds an outstanding slot, a bank port or completion register holds a request, or a count changes.
+``busy`` is registered from the next state. It is high when in the next cycle the window holds an element, a reorder buffer holds an outstanding slot, or a bank port or completion register holds a request. A count changes only at the edge that retires an outstanding slot, which ``busy`` covers.
 
 Clock gating. The top's root clock gate of a tile opens when steering will offer an element to the tile in the next cycle, for the three cycles after any cycle in which one of the tile's insertion ports is valid, while the tile reports busy, while ``CLOCK_OVERRIDE`` holds it, and from the tile's reset until two cycles after that reset ends. With no command in the block, no root gate opens after the resets have ended, and no bank select and no window write occurs.
