@@ -19,6 +19,7 @@ help:
 	@echo "make flat-timing  flat timing of both routed levels (tools/timing.mk)"
 	@echo "make ins-ready-probe  setup to the tile's ins_ready[3] in the flow's timer and in OpenSTA (tools/timing.mk)"
 	@echo "make unit         unit tests of the tile, the top and the stream, and the stream and the insertion unit beside their surviving mutants (tools/sim.mk)"
+	@echo "make interface-figures  the figures that the interface states, each asserted at its bound (tools/sim.mk)"
 	@echo "make signoff      both levels to GDS, the whole sign-off of each, and the project's own checks"
 	@echo "make pre-release  the short steps of make signoff on the candidate commit, before a release run"
 	@echo "make drc-seeds    DRC of both levels on four more draws of windows, and the windows covered"
