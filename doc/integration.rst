@@ -62,7 +62,7 @@ The port budgets count from the mean arrival at the block's registers (Specifica
 Resets
 ------
 
-Both resets are asynchronous at the pins and are synchronized inside, each in its own domain. They may be asserted in any order and at any time, and either may be released first. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles, and both clocks must run while their reset is low (Interface, Resets). The block bounds the path from each reset pin to its synchronizer at 750 ps and needs no timing of the reset at the chip.
+Both resets are asynchronous at the pins and are synchronized inside, each in its own domain. They may be asserted in any order and at any time, and either may be released first. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles, and the clocks must run through the resets as the interface gives, ``clk`` also through a configuration reset alone (Interface, Resets). The block bounds the path from each reset pin to its synchronizer at 750 ps and needs no timing of the reset at the chip.
 
 Port budgets
 ------------
