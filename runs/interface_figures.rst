@@ -116,4 +116,4 @@ This is why the interface asks for ``clk`` to run during a configuration reset (
 Not measured
 ------------
 
-The rules on withdrawn command offers, on ``STATUS``, on the tile's free slots, pointer and ``busy``, and on retire transfers at reset edges 1 to 3 were read from the RTL. The junk offers above exercise the first of them. ``cmd_ready`` at edge 4 after a core reset is checked by the top's unit test in ``make unit``, which was not run here. Shift mode was not simulated, since the chains are stitched after placement, and only the four-state reset simulation covers the resets that must follow it. The checks that ``+tighten=1`` leaves alone are those without a figure: the scoreboard's words and counts, the read data after a reset, one completion per transfer, and the two checks that a crowded window and a busy tile in reset were reached. The read-back check with stopped clocks is of the kind that fails outside the clock rule.
+The rules on withdrawn command offers, on ``STATUS``, on the tile's free slots, pointer and ``busy``, and on retire transfers at reset edges 1 to 3 were read from the RTL. The junk offers above exercise the first of them. ``cmd_ready`` at edge 4 after a core reset is checked by the top's unit test, and ``make unit`` passed on ed5633e with every unit test at ``BENCH PASS`` and both mutants killed. Shift mode was not simulated, since the chains are stitched after placement, and only the four-state reset simulation covers the resets that must follow it. The checks that ``+tighten=1`` leaves alone are those without a figure: the scoreboard's words and counts, the read data after a reset, one completion per transfer, and the two checks that a crowded window and a busy tile in reset were reached. The read-back check with stopped clocks is of the kind that fails outside the clock rule.
