@@ -32,7 +32,7 @@ Tile slices. The slice in front of each tile holds the insertion-port registers,
 
 Retire unit. For each stream, the unit keeps a merged count per tile. The tile of element ``i`` of the oldest open command is ``(base + i * stride) mod 8``, recomputed from the stored command. In each cycle the unit advances the stream's pointer over the longest run of up to eight following elements whose tiles have unmerged completions, counting repeated tiles in the run, and adds the run to the merged counts. It keeps completion flags for the next eight positions and shifts them by the advance, and it keeps per tile the merged count at which the current command will be complete, so that the next command starts with no idle cycle. The advance goes straight into the retire link's output register when that register is free, and otherwise collects in an accumulator. A completed command's count waits in its own accumulator only while the output register is full, and the next command's completions collect in a second one. The pause that the interface describes lifts in the cycle after the waiting transfer is taken, because the decision is registered.
 
-Control port. The configuration side registers a request, holds its address and data, and raises a request flag that the ``clk`` domain synchronizes. The ``clk`` domain performs the access, captures read data and raises an acknowledge flag, which the configuration side synchronizes. Both flags return to zero in the same way. The ``clk``-side acknowledge flop is reset by the ``clk`` domain's copy of ``cfg_rst_n`` and never by ``rst_n``. The ``clk``-side read data has no reset, because the configuration side can still complete an acknowledged read in the first two ``cfg_clk`` cycles of its reset, before its own synchronizer has acted. The held address and data are stable whenever the ``clk`` domain samples them, since they change only while the request flag is low.
+Control port. The configuration side registers a request, holds its address and data, and raises a request flag that the ``clk`` domain synchronizes. The ``clk`` domain performs the access, captures read data and raises an acknowledge flag, which the configuration side synchronizes. Both flags return to zero in the same way. The ``clk``-side acknowledge flop is reset by the ``clk`` domain's copy of ``cfg_rst_n`` and never by ``rst_n``. The ``clk``-side read data has no reset, because the configuration side can still complete an acknowledged read at the start of its reset (Interface, Resets), before its own synchronizer has acted. The held address and data are stable whenever the ``clk`` domain samples them, since they change only while the request flag is low.
 
 Tile
 ----
@@ -61,7 +61,7 @@ tile cycle    work
 4             ``bank_req_sel``, word and tag at the tile's port
 ============  ======================================================================
 
-At the top, a command taken in cycle 0 has its first group in the pending lanes at the end of cycle 2, steering moves its elements into the port registers at the end of cycle 3, and the tile admits them in cycle 4. The first requests are then at the bank ports in cycle 7. A command stays in the store until about 13 + ``L`` cycles after it was taken, so with eight held a stream reaches eight elements per cycle only with commands of at least 14 + ``L`` elements.
+At the top, a command taken in cycle 0 has its first group in the pending lanes at the end of cycle 2, steering moves its elements into the port registers at the end of cycle 3, and the tile admits them in cycle 4. The first requests are then at the bank ports in cycle 7. A command of ``n`` elements at ``g`` elements per group takes ``ceil(n / g)`` cycles of the generator, from cycle 1. Its last request is at the bank ports in cycle ``ceil(n / g) + 6``, completes at the bank inputs ``L`` cycles later, reaches the retire unit through the tile's and the slice's count registers, and is reported in the completing transfer in cycle ``ceil(n / g) + 12 + L``. The store entry is free at the end of that cycle, and ``cmd_ready`` is registered, so the entry can take its next command ``ceil(n / g) + 13 + L`` cycles after it took this one. With eight entries, a stream keeps ``g`` elements per cycle only when ``n`` is a multiple of ``g`` and ``8n >= g (ceil(n / g) + 13 + L)``, that is ``7n >= g (13 + L)``, which gives the length bound of the interface (Interface, Throughput).
 
 Clocks and clock gating
 -----------------------
