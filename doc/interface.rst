@@ -42,7 +42,7 @@ port                    dir    width      meaning
 ``scan_out``            out    52         scan chain outputs
 ======================  =====  =========  ==========================================================
 
-Scan chains 0 to 3 belong to the top level. Chain ``4 + 6*t + c`` is chain ``c`` of tile ``t``. Shift mode has no function. Every flip-flop is on a chain, so no functional state survives it, and both resets, each at least at its minimum length, must follow it before functional operation.
+Scan chains 0 to 3 belong to the top level. Chain ``4 + 6*t + c`` is chain ``c`` of tile ``t``. Shift mode has no function. Every flip-flop but the spare cells' is on a chain, so no functional state survives it, and both resets, each at least at its minimum length, must follow it before functional operation.
 
 Commands
 --------
