@@ -91,3 +91,6 @@ both_release_1_2,2026-12-26,both,make signoff and make handoff,,,,,,,,,d0c25b8,"
 ci_release_1_2,2026-12-26,both,landing checks,,,,,,,,,417095b,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, 963 s"
 tile_ins_ready_budget_trial,2026-12-26,vlsu_tile,layout with budgets 210/770 ps and flat timing with the release top,0.0449,,0.0251,,,3854.9,27146,54.16,6e76ebb,"trial, constraints not committed: flat need after u_tile1/ins_ready[2] 760.9 ps against 770 (release 749.7 against 740); ins_ready driven by HB1xp67 in both"
 interface_figures,2026-12-26,vlsu_top,RTL simulation (make interface-figures),,,,,,,,,80c13f4,"BENCH PASS in 78.0 s; one stream 8.00 at the length bound (16 elements at L = 1, 24 at L = 2 to 8), 7.53 with 16 at L = 2, four streams of 17 elements 22.67; first element on a crowded tile by cycle 10; completing transfer within 5 + M; cfg_ack by edge 7; +tighten=1 BENCH FAIL with 2573 errors; clk stopped in a configuration reset gave 20 writes in 20 trials that no transfer asked for (runs/interface_figures.rst)"
+vlsu_top_layout_1_3_first,2026-12-26,vlsu_top,final (GDS) and sign-off without drc and levels,0.066666,0,0.015329,,,5421.5,40209,,f1f9d64,"first layout on the mended command port with the flow of release 1.2: the first setup repair on the global routes resized the whole top (11,771 buffers) for 15 ends 1 to 11 ps short on the tiles' scan inputs; 27 checks passed; superseded"
+vlsu_top_candidate_1_3,2026-12-26,vlsu_top,final (GDS) and sign-off without drc,0.068644,0,0.015231,,,4739.1,30958,,2f06d8e,"first setup repair on the global routes with a few cells at a time, hold buffers kept out of the wire-length repair; sign-off with --record: 28 checks passed (drc not run), mutants 93.3/100 with survivors 6 and 18 as in release 1.2, power 43.081 mW with the tiles; flat timing +91.9 / +15.1 ps; rst_n 202.5 and ins_ready 727.5 ps against the tile's 215 and 740 ps budgets"
+vlsu_tile_candidate_1_3,2026-12-26,vlsu_tile,whole sign-off on the release 1.2 layout rebuilt,0.077674,0,0.025056,,0,3828.3,26238,54.20,2f06d8e,"tile GDS equal to release 1.2's (sha256 cd6022c295d7); SIGNOFF PASS vlsu_tile, 27 passed, figures equal to runs/signoff.csv"

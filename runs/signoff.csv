@@ -32,19 +32,19 @@ vlsu_tile_tag_gate,wire_length_um,244205
 vlsu_top,bench_cycles,4848
 vlsu_top,bench_spread_stride_elements_per_cycle,31.93
 vlsu_top,bench_unit_stride_elements_per_cycle,32.01
-vlsu_top,cell_area_um2,4804.55
+vlsu_top,cell_area_um2,4739.05
 vlsu_top,core_area_um2,76380.7
 vlsu_top,die_area_um2,77237.5
 vlsu_top,excepted_endpoints,840
 vlsu_top,exceptions,14
-vlsu_top,hold_slack_ns,0.016006
+vlsu_top,hold_slack_ns,0.015231
 vlsu_top,max_delays_ns,2
 vlsu_top,period_ns,1.25
-vlsu_top,power_mw,43.2835
-vlsu_top,setup_slack_ns,0.087719
-vlsu_top,synth_cells,22516
+vlsu_top,power_mw,43.0808
+vlsu_top,setup_slack_ns,0.068644
+vlsu_top,synth_cells,22386
 vlsu_top,timed_endpoints,26458
-vlsu_top,wire_length_um,350440
+vlsu_top,wire_length_um,358304
 vlsu_top_fanout_buffer,bench_cycles,4848
 vlsu_top_fanout_buffer,bench_spread_stride_elements_per_cycle,31.93
 vlsu_top_fanout_buffer,bench_unit_stride_elements_per_cycle,32.01
