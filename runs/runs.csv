@@ -94,3 +94,4 @@ interface_figures,2026-12-26,vlsu_top,RTL simulation (make interface-figures),,,
 vlsu_top_layout_1_3_first,2026-12-26,vlsu_top,final (GDS) and sign-off without drc and levels,0.066666,0,0.015329,,,5421.5,40209,,f1f9d64,"first layout on the mended command port with the flow of release 1.2: the first setup repair on the global routes resized the whole top (11,771 buffers) for 15 ends 1 to 11 ps short on the tiles' scan inputs; 27 checks passed; superseded"
 vlsu_top_candidate_1_3,2026-12-26,vlsu_top,final (GDS) and sign-off without drc,0.068644,0,0.015231,,,4739.1,30958,,2f06d8e,"first setup repair on the global routes with a few cells at a time, hold buffers kept out of the wire-length repair; sign-off with --record: 28 checks passed (drc not run), mutants 93.3/100 with survivors 6 and 18 as in release 1.2, power 43.081 mW with the tiles; flat timing +91.9 / +15.1 ps; rst_n 202.5 and ins_ready 727.5 ps against the tile's 215 and 740 ps budgets"
 vlsu_tile_candidate_1_3,2026-12-26,vlsu_tile,whole sign-off on the release 1.2 layout rebuilt,0.077674,0,0.025056,,0,3828.3,26238,54.20,2f06d8e,"tile GDS equal to release 1.2's (sha256 cd6022c295d7); SIGNOFF PASS vlsu_tile, 27 passed, figures equal to runs/signoff.csv"
+pre_release_1_3,2026-12-26,both,make pre-release,,,,,,,,,bcd4eaf,"release 1.3 candidate: four-state reset, unit tests, locked bench of both levels, scan shift; 5 of 5 in 345 s at 12 jobs a step"
