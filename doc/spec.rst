@@ -376,7 +376,7 @@ Top clock tree and routing
 
 ``scan_en`` has a buffer tree of its own, built ahead of the clock tree: its pins are halved along the longer side until no group has more than 16, and each group's ``BUFx4`` stands in the middle of its pins. Its setup into both clocks' flops is taken over the shift period.
 
-Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Each scan chain is then stitched again over its own column of flops, in the order of a depth-first walk of the tree that takes the later branch, and within a leaf the later flop, first. A scan link has no logic between one flop's ``QN`` and the next one's ``SI``, so its hold at the fast corner is about 20 ps plus the skew between the two flops. In this order most links share their clock path down to the leaf and few need a hold buffer (71 of 5,162 in the routed top). Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, on placement parasitics. On the global routes setup is repaired again. That repair pads hold as well, at ends that miss it on the global routes, and behind the streams' control gates, whose clock wires reach the link's counters across up to 150 um of spine, the global routes put the counters' clock about 100 ps later at the fast corner than extraction does. Its hold buffers are therefore taken out again after each setup repair on the global routes. Slew, load and hold are repaired again too, but on placement parasitics, with every wire over 100 um buffered, and setup once more on the updated global routes, since the wire-length buffers and hold buffers land on paths that the first repair had closed. Every buffer that these repairs add between a bank port and its tile pin joins the port's strip, so that it stands beside its port buffer and the bit runs straight from strip to tile. The global routes price the tree's wires about 80 ps later at the top's registers than extraction of the routed tree, and more on the top's long branches than on the tiles', so hold repair on them padded the bank outputs and scan links for skew that routing does not give, and design repair on them buffered thousands of nets into the tiles that met every limit. Wires of 120 to 140 um that the router led along M2 and M3 came out with twice the slew of their placement estimates, which sets the length limit. Detailed routing starts only with hold met on placement parasitics and setup no worse than -25 ps on the global routes. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS. It is written without time stamps, so that the same layout gives the same file.
+Behind the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. Each scan chain is then stitched again over its own column of flops, in the order of a depth-first walk of the tree that takes the later branch, and within a leaf the later flop, first. A scan link has no logic between one flop's ``QN`` and the next one's ``SI``, so its hold at the fast corner is about 20 ps plus the skew between the two flops. In this order most links share their clock path down to the leaf and few need a hold buffer (71 of 5,162 in the routed top). Setup is then repaired at the slow corner with 20 ps in hand and hold at the slow and fast corners with 15 ps, on placement parasitics. On the global routes setup is repaired again, first a few cells of the failing paths at a time, since a repair that sized every cell of the top together there put 11,771 buffers into it for 15 ends that missed by 11 ps or less. That repair pads hold as well, at ends that miss it on the global routes, and behind the streams' control gates, whose clock wires reach the link's counters across up to 150 um of spine, the global routes put the counters' clock about 100 ps later at the fast corner than extraction does. Its hold buffers are therefore taken out again after each setup repair on the global routes. Slew, load and hold are repaired again too, but on placement parasitics, with every wire over 100 um buffered by cells other than the kit's hold buffers, which as repeaters left a wire 700 ps short, and setup once more on the updated global routes, since the wire-length buffers and hold buffers land on paths that the first repair had closed. Every buffer that these repairs add between a bank port and its tile pin joins the port's strip, so that it stands beside its port buffer and the bit runs straight from strip to tile. The global routes price the tree's wires about 80 ps later at the top's registers than extraction of the routed tree, and more on the top's long branches than on the tiles', so hold repair on them padded the bank outputs and scan links for skew that routing does not give, and design repair on them buffered thousands of nets into the tiles that met every limit. Wires of 120 to 140 um that the router led along M2 and M3 came out with twice the slew of their placement estimates, which sets the length limit. Detailed routing starts only with hold met on placement parasitics and setup no worse than -25 ps on the global routes. Signals use M2 to M7, each with a quarter of its tracks held back in global routing. The finish fills the rows with fill cells of all three flavours, and the GDS takes each tile's layout from the tile's own GDS. It is written without time stamps, so that the same layout gives the same file.
 
 The flow's figures are from its own extraction after the repair on extracted wires, and sign-off's from the closing run on commit db9510c (``runs/closing_run.rst``), which the release run on 3ff8ac3 repeated with the same layouts (``runs/release_1_0.rst``).
 
