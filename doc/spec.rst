@@ -124,7 +124,7 @@ Timing budgets
      - 40% of the period
      - the rule for other ports
 
-The tile's only path from an input to an output runs from ``rst_n`` through the port's reset gate to ``ins_ready`` (Interface, Tile interface), so the two budgets on it are taken from the routed top instead of from a rule. They were measured by flat timing of release 1.1's layouts (commit 6a253e7, run folder ``build/study/flat_r11``, recorded in ``runs/ins_ready_budget.rst``) at the slow corner, with both levels extracted as sign-off extracts them. Each figure is counted from the mean clock arrival at the tile's own registers, which is the reference of the tile's budgets and lies 179 ps after the tile's clock pin. Over the eight tiles, ``rst_n`` arrives 137 to 190 ps after that mean, and an ``ins_ready`` output must leave the tile's output buffer 680 to 719 ps, plus the 38 ps of setup uncertainty, before the next mean arrival. Each budget is the worst figure with the top's 20 ps setup margin added, rounded up to 5 ps. The budgets then leave 1,250 - 38 - 215 - 740 = 257 ps for the tile's own path at the slow corner, less the clock's derate between the two mean-arrival references (about 35 ps), and the tile rebuilt on these budgets keeps +67.2 ps of setup on the path in the flow's timer. A top layout that spends more than these figures must be measured again and the budgets set anew. The top of release 1.2 does: flat timing of its release run reads ``rst_n`` 188 ps after the mean arrival and ``ins_ready[2]`` of ``u_tile1`` needing 749.7 ps outside, 9.7 ps over its budget, while the path keeps +175.1 ps end to end at the slow corner. The budgets were not set anew for release 1.2, because the tile's port drivers, which its layout may now shrink to the kit's smallest hold buffer, move the top's figure with each tile layout (``runs/ins_ready_budget_1_2.rst``).
+The tile's only path from an input to an output runs from ``rst_n`` through the port's reset gate to ``ins_ready`` (Interface, Tile interface), so the two budgets on it are taken from the routed top instead of from a rule. They were measured by flat timing of release 1.1's layouts (commit 6a253e7, run folder ``build/study/flat_r11``, recorded in ``runs/ins_ready_budget.rst``) at the slow corner, with both levels extracted as sign-off extracts them. Each figure is counted from the mean clock arrival at the tile's own registers, which is the reference of the tile's budgets and lies 179 ps after the tile's clock pin. Over the eight tiles, ``rst_n`` arrives 137 to 190 ps after that mean, and an ``ins_ready`` output must leave the tile's output buffer 680 to 719 ps, plus the 38 ps of setup uncertainty, before the next mean arrival. Each budget is the worst figure with the top's 20 ps setup margin added, rounded up to 5 ps. The budgets then leave 1,250 - 38 - 215 - 740 = 257 ps for the tile's own path at the slow corner, less the clock's derate between the two mean-arrival references (about 35 ps), and the tile rebuilt on these budgets keeps +67.2 ps of setup on the path in the flow's timer. A top layout that spends more than these figures must be measured again and the budgets set anew. The top of release 1.3 stays within them: flat timing of its release run reads ``rst_n`` 202.5 ps after the mean arrival (``u_tile6``) and ``ins_ready[3]`` of ``u_tile0`` needing 727.5 ps outside, and the path keeps +204.4 ps end to end at the slow corner. The top's need moves with each layout by more than the margin, because the tile's layout may drive its ports with the kit's smallest hold buffer: the top of release 1.2 needed 749.7 ps, 9.7 ps over the budget (``runs/ins_ready_budget_1_2.rst``).
 
 The resets are asynchronous at the top's pins and reach only two-flop synchronizers, so they have no input delay, a bound of 750 ps (``set_max_delay -ignore_clock_latency``) and no hold check. The control port's crossings between ``clk`` and ``cfg_clk`` are bounded at 1.25 ns in the same way. The held request words and read data are stable for two destination cycles before the synchronized flag that qualifies them arrives. Scan chain 3 holds the configuration side's flip-flops alone, so its ports are timed on ``cfg_clk``.
 
