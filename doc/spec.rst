@@ -279,7 +279,7 @@ Each bank port's pin sits on the die edge straight in front of the tile pin that
 
 The floorplan stage writes these bounds into the floorplan, so that ``make top-check`` can hold the floorplan DEF to its targets with only the tile's abstract. It checks the orientation, rows and order of the tiles, channels of at most 10 um, the pin of every port, that no signal pin or wire is above M7 and only the supply on M8 and M9, and that each root gate's bound lies within 3 um of its tile's clock pin. On a placed top it also checks the root gates' cells, that the strips hold only the bank ports' buffers and taps, and the scan chains (Top placement and scan).
 
-The picture below is the routed top of release 1.2, coloured in the same way (``make top-unit-picture``), with the tiles as blocks and the 34 spare groups framed. Cells in the strips are drawn as the strips' repeaters. A bar above the spine marks each stream's span, from the 10th to the 90th percentile of its named cells in x. Of the 16,950 gates and clock gates that synthesis numbers, 16,258 take their unit from the flops they feed and 692 from the flops that feed them. The streams stand in order along the spine, stream 0 in the west, each with its command link, retire unit, generator and pending buffer side by side, and the registers and the control port stand at the west end beside the sequencer ports.
+The picture below is the routed top of release 1.3, coloured in the same way (``make top-unit-picture``), with the tiles as blocks and the 34 spare groups framed. Cells in the strips are drawn as the strips' repeaters. A bar above the spine marks each stream's span, from the 10th to the 90th percentile of its named cells in x. Of the 16,983 gates and clock gates that synthesis numbers, 16,290 take their unit from the flops they feed and 693 from the flops that feed them. The streams stand in order along the spine, stream 0 in the west, each with its command link, retire unit, generator and pending buffer side by side, and the registers and the control port stand at the west end beside the sequencer ports.
 
 .. image:: images/vlsu_top_units.png
    :alt: routed top with its cells coloured by unit, the tiles as blocks and the spare groups framed
@@ -287,17 +287,17 @@ The picture below is the routed top of release 1.2, coloured in the same way (``
 ==========  =====================================================================================  ======
 colour      unit                                                                                   cells
 ==========  =====================================================================================  ======
-cyan        retire units (``u_streamN.u_retire``)                                                  7,570
-blue        pending buffers (``u_streamN.u_pending``)                                              5,540
-yellow      command links and the streams' control gates (``u_streamN.u_link``,                    2,455
+cyan        retire units (``u_streamN.u_retire``)                                                  7,525
+blue        pending buffers (``u_streamN.u_pending``)                                              5,606
+yellow      command links and the streams' control gates (``u_streamN.u_link``,                    2,440
             ``u_streamN.u_control_gate``)
-green       address generators (``u_streamN.u_generator``)                                         2,411
-purple      tile slices (``u_slice0`` to ``u_slice7``)                                             2,376
-red         steering (``u_streamN.u_steering``)                                                    970
-brown       registers, control port and reset synchronizers (``u_registers``, ``u_control_cfg``,   954
+green       address generators (``u_streamN.u_generator``)                                         2,448
+purple      tile slices (``u_slice0`` to ``u_slice7``)                                             2,381
+red         steering (``u_streamN.u_steering``)                                                    954
+brown       registers, control port and reset synchronizers (``u_registers``, ``u_control_cfg``,   955
             ``u_control_core``, ``u_*_sync``)
-dark grey   repeaters of the bank ports in the strips                                              1,932
-grey        clock tree, repair and port buffers in the spine, ``scan_en`` tree                     6,266
+dark grey   repeaters of the bank ports in the strips                                              2,022
+grey        clock tree, repair and port buffers in the spine, ``scan_en`` tree                     5,042
 magenta     spare cells (``spare_*``), each group framed                                           442
 light grey  tiles (``u_tile0`` to ``u_tile7``)                                                     8
 ==========  =====================================================================================  ======
@@ -535,4 +535,4 @@ Release 1.1 changes the RTL for power, each change from a line of the power brea
 
 Release 1.2 changes the insertion unit alone, with no change at its ports (84c55e1, e1ce5f3 and 0e2c206). The reason was the tile's sign-off ``rtl`` check, which left ``u_insert.pointer`` and ``u_insert.ready_q`` (six compare points) to random runs, because their next state came from a 40-input population count that synthesis builds as an adder tree of another shape. The decision now reads a thermometer of the free entries that saturates at 7, summed from the counts of the groups of four that the prefix tree already builds, and sign-off's ``rtl`` check proves every register (``runs/tile_rtl_proof.rst``). Both levels were laid out again and signed off whole on the changed RTL.
 
-Release 1.3 gates each stream's ``cmd_ready`` with the stream's synchronized reset (f1f9d64, Design review, R13). The reason was a core reset case in which the port showed ready at the reset's third edge and the command taken there was lost. The top's netlist gains one AND gate per stream; the tile is unchanged.
+Release 1.3 gates each stream's ``cmd_ready`` with the stream's synchronized reset (f1f9d64, Design review, R13). The reason was a core reset case in which the port showed ready at the reset's third edge and the command taken there was lost. The top's netlist gains one two-input gate per stream (a NOR of the flop's inverted output and the inverted reset); the tile is unchanged. The top was laid out again and both levels signed off whole on the changed RTL (``runs/release_1_3.rst``).
