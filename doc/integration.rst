@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. This note describes release 1.1, commit 6a253e7. The figures below come from its release run, whose sign-off passed at both levels (tile at stage ``11_eco``, top at ``9_eco``), also under the release bars. Release 1.1 has the function, ports, outline and views of release 1.0 (commit 3ff8ac3), and draws less power idle and with one stream. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
+The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. This note describes release 1.3, commit ff95ecb, and every figure in it comes from that release's release run, whose sign-off passed at both levels (tile at stage ``11_eco``, top at ``9_eco``), also under the release bars. Release 1.3 has the ports, outline, pins and bumps of release 1.2. Its command ports take no command while their stream is in reset (Interface, Resets), and the top was laid out again for that change. The tile's layout is release 1.2's, byte for byte. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
 
 Outline and pins
 ----------------
@@ -50,9 +50,9 @@ Clocks
 ===========================  ==============  ==============  ==============  ====================
 corner                       clk, min        clk, mean       clk, max        cfg_clk, mean
 ===========================  ==============  ==============  ==============  ====================
-slow (SS, 0.63 V, 100 C)     387 ps          406 ps          456 ps          91 ps
-typical (TT, 0.7 V, 25 C)    291 ps          308 ps          352 ps          66 ps
-fast (FF, 0.77 V, 0 C)       235 ps          252 ps          292 ps          53 ps
+slow (SS, 0.63 V, 100 C)     369 ps          409 ps          464 ps          82 ps
+typical (TT, 0.7 V, 25 C)    285 ps          312 ps          359 ps          59 ps
+fast (FF, 0.77 V, 0 C)       236 ps          257 ps          301 ps          47 ps
 ===========================  ==============  ==============  ==============  ====================
 
 The port budgets count from the mean arrival at the block's registers (Specification, Top clock tree and routing). The chip's tree must therefore deliver its clock to the sequencer's and the scratchpad's registers about one mean insertion delay after the edge at the block's pin, and any difference comes out of the outside budgets below. The block's timing holds 38 ps of setup and 8 ps of hold uncertainty, with a 5% derate on cells and nets. The jitter of the chip's clock source and the chip tree's skew between this pin and the registers that the block talks to must fit within that uncertainty.
@@ -111,12 +111,12 @@ corner                       settled before the    settled before the      no ch
                              ``clk`` capture edge  ``cfg_clk`` capture     the last ``clk`` shift
                                                    edge                    edge
 ===========================  ====================  ======================  =====================
-slow (SS, 0.63 V, 100 C)     1.05 ns               0.60 ns                 0.14 ns
-typical (TT, 0.7 V, 25 C)    0.70 ns               0.41 ns                 0.12 ns
-fast (FF, 0.77 V, 0 C)       0.51 ns               0.30 ns                 0.12 ns
+slow (SS, 0.63 V, 100 C)     1.16 ns               0.62 ns                 0.10 ns
+typical (TT, 0.7 V, 25 C)    0.76 ns               0.42 ns                 0.11 ns
+fast (FF, 0.77 V, 0 C)       0.54 ns               0.31 ns                 0.12 ns
 ===========================  ====================  ======================  =====================
 
-The latest setup is at the test enable of a bank port's clock gate inside a tile (``u_tile3/g_port[0].u_bank_port.u_gate.u_cell/SE``), behind the tile's own ``scan_en`` buffers. The hold figure is the ``clk`` insertion delay less the shortest ``scan_en`` path, worst at a command link's register (``u_stream1.u_link.g_entry[3].command_q[30]$_DFF_P_/SE``). Over all corners ``scan_en`` must therefore settle 1.05 ns before the capture edge and change no earlier than 0.14 ns after the last shift edge, both at the block's pins. Outside those times it may change at any point of the shift period.
+The latest setup is at the test enable of a bank port's clock gate inside a tile (``u_tile3/g_port[0].u_bank_port.u_gate.u_cell/SE``), behind the tile's own ``scan_en`` buffers. The hold figure is the ``clk`` insertion delay less the shortest ``scan_en`` path, worst at a retire unit's register at the fast corner (``u_stream2.u_retire.out_last_q$_SDFFE_PP0P_/SE``). Over all corners ``scan_en`` must therefore settle 1.16 ns before the capture edge and change no earlier than 0.12 ns after the last shift edge, both at the block's pins. Outside those times it may change at any point of the shift period.
 
 Views
 -----
@@ -135,9 +135,9 @@ file                                   corner or mode                 use
 ``final.gds``                          the top with the tiles merged  layout
 =====================================  =============================  =======================================
 
-The delivered constraints take the reference of their port delays (the register nearest the mean clock arrival) from the sign-off command's SDC helper, which they source. The files in ``resolved/`` are the same constraints written by OpenSTA (``write_sdc``) from the final netlist and SPEF, one corner a session, with that reference resolved to a named register clock pin, so that they read in any SDC reader. Each is read back in a fresh session and gives the same slack as the delivered constraints at the 100 worst endpoints of every path group, setup and hold (``work/resolved/``). Because the reference is chosen at each corner, the pin may differ between corners. Sign-off extracts its own parasitics, so it reads a few ps less than these files on the delivered SPEF (at the top, setup +87.7 ps in sign-off against +88.1 ps here at the slow corner; hold +16.0 ps in both at the fast corner).
+The delivered constraints take the reference of their port delays (the register nearest the mean clock arrival) from the sign-off command's SDC helper, which they source. The files in ``resolved/`` are the same constraints written by OpenSTA (``write_sdc``) from the final netlist and SPEF, one corner a session, with that reference resolved to a named register clock pin, so that they read in any SDC reader. Each is read back in a fresh session and gives the same slack as the delivered constraints at the 100 worst endpoints of every path group, setup and hold (``work/resolved/``). Because the reference is chosen at each corner, the pin may differ between corners. Sign-off extracts its own parasitics, so its figures differ by a few tenths of a ps from these files on the delivered SPEF (at the top, setup +68.6 ps in sign-off against +68.1 ps here at the slow corner; hold +15.2 ps in both at the fast corner).
 
-The tile's own files stand beside them in ``vlsu_tile/`` and are needed only to time or simulate the block flat. The output arcs of the top's Liberty views leave out the 5% derate, which the block's own timing applies: at ``bank_req_sel[0]`` the slow view gives 612.6 ps where the full timing gives 643.6 ps (``vlsu_top_view_check.txt``). The chip must apply its own derate to these arcs. Input arcs agree with the full timing.
+The tile's own files stand beside them in ``vlsu_tile/`` and are needed only to time or simulate the block flat. The output arcs of the top's Liberty views leave out the 5% derate, which the block's own timing applies: at ``bank_req_sel[0]`` the slow view gives 608.1 ps where the full timing gives 638.9 ps (``vlsu_top_view_check.txt``). The chip must apply its own derate to these arcs. Input arcs agree with the full timing.
 
 Power
 -----
@@ -147,23 +147,23 @@ The power runs are the testbench's idle run (clock running, no streams), its one
 ==============  ========================  ========  =========  =======  =======  =======
 run             level                     internal  switching  leakage  clock    total
 ==============  ========================  ========  =========  =======  =======  =======
-``idle``        ``vlsu_top``, own cells   0.387     0.578      0.050    0.470    1.485
+``idle``        ``vlsu_top``, own cells   0.394     0.556      0.055    0.497    1.502
 ``idle``        each tile, mean           0.005     0.009      0.011    0.003    0.028
-``idle``        block                     0.427     0.649      0.137    0.493    1.707
-``one_stream``  ``vlsu_top``, own cells   1.501     1.206      0.047    1.297    4.051
-``one_stream``  each tile, mean           0.681     0.357      0.010    0.638    1.686
-``one_stream``  block                     6.950     4.058      0.131    6.400    17.539
-``workload``    ``vlsu_top``, own cells   4.661     3.604      0.039    2.697    11.001
-``workload``    each tile, mean           1.931     1.520      0.010    0.990    4.452
-``workload``    block                     20.111    15.767     0.117    10.618   46.614
+``idle``        block                     0.435     0.627      0.143    0.519    1.724
+``one_stream``  ``vlsu_top``, own cells   1.496     1.169      0.053    1.205    3.922
+``one_stream``  each tile, mean           0.681     0.358      0.010    0.638    1.687
+``one_stream``  block                     6.945     4.029      0.136    6.308    17.418
+``workload``    ``vlsu_top``, own cells   4.611     3.574      0.041    2.552    10.778
+``workload``    each tile, mean           1.931     1.524      0.010    0.990    4.455
+``workload``    block                     20.060    15.765     0.119    10.473   46.418
 ==============  ========================  ========  =========  =======  =======  =======
 
-All figures are in mW, at the typical corner, on the final netlists of release 1.2's release run, from the hand-off's power simulation in that run's clone. The eight tiles differ by at most 1.1% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 3.7% of its full-load power in the idle run and 37.6% with one stream (release 1.1: 4.0% and 37.8% of 48.80 mW; release 1.0: 7.0% and 42.4% of 49.51 mW). The spare cells draw leakage alone, 260 nW in all.
+All figures are in mW, at the typical corner, on the final netlists of release 1.3's release run, from the hand-off's power simulation in that run's clone. The eight tiles differ by at most 1.1% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 3.7% of its full-load power in the idle run and 37.5% with one stream (release 1.2: 3.7% and 37.6% of 46.61 mW; release 1.1: 4.0% and 37.8% of 48.80 mW; release 1.0: 7.0% and 42.4% of 49.51 mW). The spare cells draw leakage alone, 260 nW in all.
 
 IR drop
 -------
 
-The static drop of each level comes from its sign-off run at the workload's power, and the two levels' drops are added and scaled to 1.25 times full load. The maps are ``ir/vlsu_top_VDD.png`` and its neighbours in the hand-off folder. The same files of release 1.2's release run are committed in ``doc/images/ir/`` (written by ``scripts/ir_levels.py``): the top's VDD and VSS drop, and the tile's.
+The static drop of each level comes from its sign-off run at the workload's power, and the two levels' drops are added and scaled to 1.25 times full load. The maps are ``ir/vlsu_top_VDD.png`` and its neighbours in the hand-off folder. The same files of release 1.3's release run are committed in ``doc/images/ir/`` (written by ``scripts/ir_levels.py``): the top's VDD and VSS drop, and the tile's.
 
 .. image:: images/ir/vlsu_top_VDD.png
    :alt: static VDD drop of the top at the workload
@@ -180,36 +180,36 @@ The static drop of each level comes from its sign-off run at the workload's powe
 =====  ==============  ===========================  ===============  =====================  =======
 rail   inside a tile   bumps to the tile's pins     the top's worst  both levels at 1.25x   limit
 =====  ==============  ===========================  ===============  =====================  =======
-VDD    1.51 mV         3.87 mV (``u_tile4``)        3.87 mV          0.96%                  3%
-VSS    1.50 mV         3.20 mV (``u_tile4``)        3.50 mV          0.84%                  3%
+VDD    1.51 mV         3.86 mV (``u_tile4``)        3.86 mV          0.96%                  3%
+VSS    1.50 mV         3.20 mV (``u_tile4``)        3.99 mV          0.84%                  3%
 =====  ==============  ===========================  ===============  =====================  =======
 
-The figures come from both sign-offs in release 1.2's release run. In the top's analysis each tile draws the power that the tile's own sign-off measured at the workload, 4.143 mW. Each level also meets its own share: the tile 0.22% and 0.21% of its 0.6%, the top 0.55% and 0.50% of its 1.8% (Specification, Top power grid). The maps above are those of the release run.
+The figures come from both sign-offs in release 1.3's release run. In the top's analysis each tile draws the power that the tile's own sign-off measured at the workload, 4.143 mW. Each level also meets its own share: the tile 0.22% and 0.21% of its 0.6%, the top 0.55% and 0.57% of its 1.8% (Specification, Top power grid). The maps above are those of the release run.
 
 Layout checks
 -------------
 
-Both levels passed sign-off's routing, DRC and LVS checks in release 1.2's release run. The kit has no sign-off decks, so these checks are narrower than the chip's own. The DRC runs the flow's KLayout deck (258 rules) on a draw of windows 10 um across, a fifth of the die's or 36, whichever is more, and does not judge the rules that the kit's own cells break. The LVS holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, supplies included. It extracts no device, so no transistor is compared, and in the top each tile is traced to its pins only.
+Both levels passed sign-off's routing, DRC and LVS checks in release 1.3's release run. The kit has no sign-off decks, so these checks are narrower than the chip's own. The DRC runs the flow's KLayout deck (258 rules) on a draw of windows 10 um across, a fifth of the die's or 36, whichever is more, and does not judge the rules that the kit's own cells break. The LVS holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, supplies included. It extracts no device, so no transistor is compared, and in the top each tile is traced to its pins only.
 
 ===========================================  ==================  ===================
 figure                                       ``vlsu_tile``       ``vlsu_top``
 ===========================================  ==================  ===================
 DRC windows checked, sign-off's draw          36 of 88            162 of 810
-DRC windows checked, five draws              80 of 88            365 of 810
+DRC windows checked, five draws              80 of 88            363 of 810
 DRC markers judged                           0                   0
-DRC markers in the cells' rules, not judged  16,313 in 12 rules  136,068 in 19 rules
-nets open, LVS                               0 of 26,280         0 of 34,483
+DRC markers in the cells' rules, not judged  16,313 in 12 rules  139,142 in 17 rules
+nets open, LVS                               0 of 26,280         0 of 33,543
 shorts, LVS                                  0                   0
 ports without their label                    0 of 358            0 of 2,346
 router violations                            0                   0
 ===========================================  ==================  ===================
 
-Most of the unjudged markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing. The release run drew four more sets of windows for each level (``make drc-seeds``), which found no judged marker. The five draws left 8 of the tile's windows and 445 of the top's unchecked. The chip's DRC and LVS must therefore run over the whole block with the merged tiles, and its LVS must compare the devices.
+Most of the unjudged markers are via enclosures (V2 to V7) and M1, M4 and M5 spacing. Four more sets of windows were drawn for each level (``make drc-seeds``), for the tile in release 1.2's release run on the same GDS and for the top in release 1.3's, and found no judged marker. The five draws left 8 of the tile's windows and 447 of the top's unchecked. The chip's DRC and LVS must therefore run over the whole block with the merged tiles, and its LVS must compare the devices.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.2 both levels carry spare cells in their base layers, so that a small change of logic or timing after the base masks can be made in the metal and via layers alone, on all 128 tiles of a chip at once. This section describes release 1.2's layouts.
+From release 1.2 both levels carry spare cells in their base layers, so that a small change of logic or timing after the base masks can be made in the metal and via layers alone, on all 128 tiles of a chip at once. This section describes release 1.3's layouts.
 
 Every group holds thirteen RVT cells (1.82 um2): ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``INVx1``, ``INVx3``, ``BUFx2``, ``BUFx4f``, two ``DFFHQNx1``, an ``ICGx1`` and a ``TIELOx1``. Every input of a group is on its tie cell, the clock gate's clock pin too, so a group draws only leakage and loads no clock. The clock gate drives the clock of the group's two flops alone. Every output is open. Spare cells are named ``spare_NN_kind`` (``spare_03_nand2``), are in no scan chain and on no functional net, and are fixed in place.
 
@@ -222,15 +222,15 @@ level          groups  where                                          reach
 
 The reach is the largest distance, along x plus y, from any standard cell to the nearest spare of each kind. The block carries 260 nW of spare leakage in all. The project's own spare-cell check holds each routed level to the table (Specification, Spare cells).
 
-A metal-only change runs on a copy of a level's routed database (``make tile-change`` or ``make top-change`` with a change file that asks for cells by function and names their connections). Each new cell takes the nearest unused spare of its function within the reach, no cell moves, only the changed nets are routed again, and the changed level is extracted and timed at both corners. A change that uses a spare flop joins its group's clock gate to the nearest leaf of the clock tree. A change that the spares cannot make (a kind that no group holds, or more cells than lie within the reach) stops before the database is touched. Each change has its own sign-off configuration, whose frozen table keeps the base layers of the start database, and whose equivalence check holds the changed netlist to the changed RTL. Two dry runs show the stage working on copies of release 1.2's routed databases (made on the release candidate's build, whose databases, DEF, netlists and GDS are those of the release run byte for byte): a change of logic in the tile (the completion tag gates opened only in the first cycle of a reset, with a spare flop, its clock gate and three gates) and a change of timing at the top (a spare buffer taking 24 loads off one driver). They are tests, and no release carries them. Release 1.2 carries no change of this kind.
+A metal-only change runs on a copy of a level's routed database (``make tile-change`` or ``make top-change`` with a change file that asks for cells by function and names their connections). Each new cell takes the nearest unused spare of its function within the reach, no cell moves, only the changed nets are routed again, and the changed level is extracted and timed at both corners. A change that uses a spare flop joins its group's clock gate to the nearest leaf of the clock tree. A change that the spares cannot make (a kind that no group holds, or more cells than lie within the reach) stops before the database is touched. Each change has its own sign-off configuration, whose frozen table keeps the base layers of the start database, and whose equivalence check holds the changed netlist to the changed RTL. Two dry runs show the stage working on copies of release 1.2's routed databases: a change of logic in the tile (the completion tag gates opened only in the first cycle of a reset, with a spare flop, its clock gate and three gates), on the tile that release 1.3 keeps unchanged, and a change of timing at the top (a spare buffer taking 24 loads off one driver), which was not run again on release 1.3's top. They are tests, and no release carries them. Release 1.3 carries no change of this kind: its top was laid out again.
 
 Open
 ----
 
 Two mutants of the top survive sign-off's draw. One holds stream 1's control clock gate open: the block's own assertion on that gate fires on it, but sign-off's mutant check reads the RTL without assertions, and no test at the block's ports is known to see it. The other cuts a term of a tile's free-entry count, so that an admitted request can be written into two window entries. The block's assertions and the project's unit tests catch it, but at the ports the copy is granted together with its original and the bank sees one request.
 
-Hold has a small margin at the fast corner: +16.0 ps at worst in the top's sign-off, 8 ps of uncertainty included, and the same in flat timing of both levels.
+Hold has a small margin at the fast corner: +15.2 ps at worst in the top's sign-off, 8 ps of uncertainty included, and +15.1 ps in flat timing of both levels.
 
-The top spends 9.7 ps more of the tile's one flop-less path (``rst_n`` through the reset gate to ``ins_ready``) than the tile's output budget gives it. The path keeps +175.1 ps end to end at the slow corner, and the top's own sign-off times it through the tile's views.
+The tile's one flop-less path (``rst_n`` through the reset gate to ``ins_ready``) keeps +204.4 ps end to end at the slow corner, and this top spends 727.5 ps of the tile's 740 ps output budget on it. The tile's port drivers have no fixed drive, so that figure moves with each layout of either level (Specification, Timing budgets).
 
 Neither sign-off mode times the change of ``scan_en``. The layout constraints time it over the shift period, and the figures under Scan come from the hand-off's own script.

@@ -95,3 +95,7 @@ vlsu_top_layout_1_3_first,2026-12-26,vlsu_top,final (GDS) and sign-off without d
 vlsu_top_candidate_1_3,2026-12-26,vlsu_top,final (GDS) and sign-off without drc,0.068644,0,0.015231,,,4739.1,30958,,2f06d8e,"first setup repair on the global routes with a few cells at a time, hold buffers kept out of the wire-length repair; sign-off with --record: 28 checks passed (drc not run), mutants 93.3/100 with survivors 6 and 18 as in release 1.2, power 43.081 mW with the tiles; flat timing +91.9 / +15.1 ps; rst_n 202.5 and ins_ready 727.5 ps against the tile's 215 and 740 ps budgets"
 vlsu_tile_candidate_1_3,2026-12-26,vlsu_tile,whole sign-off on the release 1.2 layout rebuilt,0.077674,0,0.025056,,0,3828.3,26238,54.20,2f06d8e,"tile GDS equal to release 1.2's (sha256 cd6022c295d7); SIGNOFF PASS vlsu_tile, 27 passed, figures equal to runs/signoff.csv"
 pre_release_1_3,2026-12-26,both,make pre-release,,,,,,,,,bcd4eaf,"release 1.3 candidate: four-state reset, unit tests, locked bench of both levels, scan shift; 5 of 5 in 345 s at 12 jobs a step"
+ci_release_1_3,2026-12-26,both,landing checks,,,,,,,,,7957858,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, 991 s, beside the release 1.3 run's own checks and DRC draws"
+vlsu_top_release_1_3,2026-12-26,vlsu_top,make signoff on a clean clone,0.068644,0,0.015231,,0,4739.1,29815,,ff95ecb,"release run: SIGNOFF PASS vlsu_top, 30 passed, levels and record among them; under the release bars SIGNOFF PASS, release true; mutants 93.3/100; 5 DRC draws cover 363 of 810 windows, no judged marker"
+vlsu_tile_release_1_3,2026-12-26,vlsu_tile,make signoff on a clean clone,0.077674,0,0.025056,,0,3828.3,26238,54.20,ff95ecb,"release run: SIGNOFF PASS vlsu_tile, 28 passed, record among them; under the release bars SIGNOFF PASS, release true; GDS equal to release 1.2's"
+both_release_1_3,2026-12-26,both,make signoff and make handoff,,,,,,,,,ff95ecb,"9 of 9 steps in 7,303 s; flat +91.9 / +15.1 ps; power 46.418, 17.418 (37.5%), 1.724 mW (3.7%), release 1.1 targets met; drop at 1.25x 0.96 / 0.84%; handoff 137 files"
