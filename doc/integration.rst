@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. This note describes release 1.3, commit ff95ecb, and every figure in it comes from that release's release run, whose sign-off passed at both levels (tile at stage ``11_eco``, top at ``9_eco``), also under the release bars. Release 1.3 has the ports, outline, pins and bumps of release 1.2. Its command ports take no command while their stream is in reset (Interface, Resets), and the top was laid out again for that change. The tile's layout is release 1.2's, byte for byte. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
+The strided-load bank scheduler is delivered as one hard block, ``vlsu_top``, with its eight tiles (``vlsu_tile``) inside. It sits between a vector core's sequencer, on its west edge, and the 64 banks of the core's scratchpad, on its north and south edges. The chip sees only the top's pins, its bumps and its views. This note describes release 1.3, commit ff95ecb, and its figures come from that release's release run unless they name an earlier one, whose sign-off passed at both levels (tile at stage ``11_eco``, top at ``9_eco``), also under the release bars. Release 1.3 has the ports, outline, pins and bumps of release 1.2. Its command ports take no command while their stream is in reset (Interface, Resets), and the top was laid out again for that change. The tile's layout is release 1.2's, byte for byte. The hand-off folder (``make handoff``) holds the files named here, with a manifest of their checksums.
 
 Outline and pins
 ----------------
@@ -158,7 +158,7 @@ run             level                     internal  switching  leakage  clock   
 ``workload``    block                     20.060    15.765     0.119    10.473   46.418
 ==============  ========================  ========  =========  =======  =======  =======
 
-All figures are in mW, at the typical corner, on the final netlists of release 1.3's release run, from the hand-off's power simulation in that run's clone. The eight tiles differ by at most 1.1% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 3.7% of its full-load power in the idle run and 37.5% with one stream (release 1.2: 3.7% and 37.6% of 46.61 mW; release 1.1: 4.0% and 37.8% of 48.80 mW; release 1.0: 7.0% and 42.4% of 49.51 mW). The spare cells draw leakage alone, 260 nW in all.
+All figures are in mW, at the typical corner, on the final netlists of release 1.3's release run, from the hand-off's power simulation in that run's clone. The eight tiles differ by at most 1.1% in each run, and ``summary.txt`` and the reports in ``power/`` of the hand-off folder give each of them. The block draws 3.7% of its full-load power in the idle run and 37.5% with one stream (release 1.2: 3.7% and 37.6% of 46.61 mW; release 1.1: 4.0% and 37.8% of 48.80 mW; release 1.0: 7.0% and 42.4% of 49.51 mW). The spare cells draw leakage alone.
 
 IR drop
 -------
@@ -220,7 +220,7 @@ level          groups  where                                          reach
 ``vlsu_top``   34      18 along the spine, 8 in each strip            31.6 um
 =============  ======  =============================================  ============
 
-The reach is the largest distance, along x plus y, from any standard cell to the nearest spare of each kind. The block carries 260 nW of spare leakage in all. The project's own spare-cell check holds each routed level to the table (Specification, Spare cells).
+The reach is the largest distance, along x plus y, from any standard cell to the nearest spare of each kind. The project's own spare-cell check holds each routed level to the table (Specification, Spare cells).
 
 A metal-only change runs on a copy of a level's routed database (``make tile-change`` or ``make top-change`` with a change file that asks for cells by function and names their connections). Each new cell takes the nearest unused spare of its function within the reach, no cell moves, only the changed nets are routed again, and the changed level is extracted and timed at both corners. A change that uses a spare flop joins its group's clock gate to the nearest leaf of the clock tree. A change that the spares cannot make (a kind that no group holds, or more cells than lie within the reach) stops before the database is touched. Each change has its own sign-off configuration, whose frozen table keeps the base layers of the start database, and whose equivalence check holds the changed netlist to the changed RTL. Two dry runs show the stage working on copies of release 1.2's routed databases: a change of logic in the tile (the completion tag gates opened only in the first cycle of a reset, with a spare flop, its clock gate and three gates), on the tile that release 1.3 keeps unchanged, and a change of timing at the top (a spare buffer taking 24 loads off one driver), which was not run again on release 1.3's top. They are tests, and no release carries them. Release 1.3 carries no change of this kind: its top was laid out again.
 

@@ -65,13 +65,13 @@ Power at the typical corner, with the final netlists of both levels and their pa
 | one unit-stride stream | 21.012 mW | 18.425 mW | 17.539 mW | 17.418 mW | 37.5% |
 | idle | 3.490 mW | 1.931 mW | 1.707 mW | 1.724 mW | 3.7% |
 
-The spares draw leakage alone (260 nW for the block) and no clock power. The tiles draw 4.44 to 4.47 mW each at full load (release 1.2: 4.44 to 4.46 mW), and the top's own cells 10.78 mW (release 1.2: 11.00 mW). Power by unit of release 1.2 is in `runs/reports/power_breakdown_1_2.txt` (`make power-breakdown`, not run on release 1.3), and the changes of release 1.1 with their tests in `runs/power_changes_1_1.rst`.
+The spares draw leakage alone and no clock power (260 nW for the block on release 1.2's netlists, `runs/power_1_2.rst`; release 1.3 carries the same spare cells, and their leakage was not taken again). The tiles draw 4.44 to 4.47 mW each at full load (release 1.2: 4.44 to 4.46 mW), and the top's own cells 10.78 mW (release 1.2: 11.00 mW). Power by unit of release 1.2 is in `runs/reports/power_breakdown_1_2.txt` (`make power-breakdown`, not run on release 1.3), and the changes of release 1.1 with their tests in `runs/power_changes_1_1.rst`.
 
 ![tile by unit](doc/images/vlsu_tile_units.png)
 
 The routed tile of releases 1.2 and 1.3 with each cell coloured by its unit and the twelve spare groups framed (`make tile-unit-picture`); the top is drawn the same way in `doc/images/vlsu_top_units.png`, and both are described under Tile floorplan and Top floorplan in the specification.
 
-The tile's `rst_n` to `ins_ready` path keeps its port reset gate, and its budgets (215 and 740 ps) come from what a routed top spent on it (Specification, Timing budgets). On release 1.3's layouts the path keeps +204.4 ps end to end at the slow corner in flat timing, and the top needs 727.5 ps outside the tile after `ins_ready[3]` of `u_tile0` and `rst_n` 202.5 ps after the tile's mean register arrival, both within the budgets (release 1.2's top needed 749.7 ps, see Open). The top's global route stage repairs setup first on a few cells of the failing paths and keeps the kit's hold buffers out of its wire-length repair (`runs/candidate_1_3.rst`): with the flow of release 1.2 the changed top came to 40,209 cells, because a 11 ps miss on the tiles' scan inputs set off a sizing of the whole top. The repair stage extracts as sign-off does, and the layout times the inputs' hold a few picoseconds early at both levels, so that sign-off's one-corner reading of the port budgets keeps the margins (`runs/tile_hold_signoff.rst`, `runs/candidate_1_2.rst`).
+The tile's `rst_n` to `ins_ready` path keeps its port reset gate, and its budgets (215 and 740 ps) come from what a routed top spent on it (Specification, Timing budgets). On release 1.3's layouts the path keeps +204.4 ps end to end at the slow corner in flat timing, and the top needs 727.5 ps outside the tile after `ins_ready[3]` of `u_tile0` and `rst_n` 202.5 ps after the tile's mean register arrival, both within the budgets (release 1.2's top needed 749.7 ps, see Open). The top's global route stage repairs setup first on a few cells of the failing paths and keeps the kit's hold buffers out of its wire-length repair (`runs/candidate_1_3.rst`): with the flow of release 1.2 the changed top came to 40,209 cells, because an 11 ps miss on the tiles' scan inputs set off a sizing of the whole top. The repair stage extracts as sign-off does, and the layout times the inputs' hold a few picoseconds early at both levels, so that sign-off's one-corner reading of the port budgets keeps the margins (`runs/tile_hold_signoff.rst`, `runs/candidate_1_2.rst`).
 
 The two dry runs of the metal-only change stage ran on copies of release 1.2's routed databases (made on that release's candidate build); the tile's database is release 1.3's too, and the top's dry run was not repeated on release 1.3's top. They are tests and never part of a release (`make eco-dry-runs`, records `runs/eco_tile_tag_gate.rst` and `runs/eco_top_fanout_buffer.rst`, refusals `runs/eco_refusals.rst`): a change of logic in the tile that takes a spare flop with its clock gate and three spare gates, signed off whole with `SIGNOFF PASS vlsu_tile_tag_gate` (28 passed, `frozen` and `equiv` among them), and a change of timing at the top, a spare buffer taking 24 loads off one driver, signed off whole with `SIGNOFF PASS vlsu_top_fanout_buffer` (30 passed, `frozen` with the logic and clock tree kept). Excerpts of both are in `runs/reports/candidate_1_2.txt`.
 
