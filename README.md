@@ -81,7 +81,7 @@ The two dry runs of the metal-only change stage ran on copies of release 1.2's r
 
 Closed:
 
-- Specification, interface and design review table in `doc/` (rows R1 to R12 and S1 to S5), and the integration notes (`doc/integration.rst`).
+- Specification, interface and design review table in `doc/` (rows R1 to R13 and S1 to S5), and the integration notes (`doc/integration.rst`).
 - Protocol models in Murphi (`make model`): the messages from steering to the retire link, and the tile's admission, grant, release and reorder cycle. Each naive rule that the plan's faults describe is shown failing.
 - Transaction-level reference model (`model/`), RTL of both levels, and a self-checking testbench of twelve runs that passes on the RTL, with coverage of 100% and mutants of both levels above their bars. The testbench and the reference model stand in the locked files, unchanged since release 1.0. Unit tests of the tile, the top and one stream, and side-by-side tests of the stream and of the insertion unit against their surviving mutants (`make unit`).
 - Constraints by mode and level, synthesis, and the equivalence proof of the placed tile's netlist.
