@@ -4,7 +4,7 @@ Release run of release 1.3
 Release 1.3 gates each stream's ``cmd_ready`` with the stream's synchronized reset, so that no command is taken in a cycle in which the stream is in reset (Design review, R13), and lays the top out again with its global route stage narrowed (``runs/candidate_1_3.rst``). Its layouts were built once, on a clean clone of ff95ecb, the release commit, with ``build/`` linked to an empty folder and the lock beside the clone. ``make pre-release`` passed on bcd4eaf first, in the candidate's build (5 of 5 in 345 s); ff95ecb adds only its record.
 
 - ``make signoff TILE_THREADS=8 TOP_THREADS=8 THREADS=8 SIGNOFF_JOBS=6``: both levels from synthesis to GDS, the whole sign-off of each (``record`` among its checks, against ``runs/signoff.csv`` of ff95ecb), the project's own checks, scan shift, the four-state reset check, flat timing and the GDS repeat.
-- ``make build/handoff/power/summary.txt HANDOFF_POWER_JOBS=3``, started once the top's layout was done, and ``make handoff`` after ``make signoff``.
+- ``make build/handoff/power/summary.txt HANDOFF_POWER_JOBS=3``, started once the top's layout was done, and ``make -j3 handoff`` once the top's sign-off had passed, beside the own checks.
 - ``signoff run signoff/LEVEL.toml --release --out build/signoff-release/LEVEL`` for each level beside the run: the tile's from the end of the layouts (``-j 4``), the top's once ``make signoff`` had signed off the tile (``-j 5``).
 - The top's DRC on four more draws (seeds 101 to 104), each as the target's own command (``nice -n 10 signoff run signoff/vlsu_top.toml --only drc --seed N -j 2 --out build/drc-seeds/vlsu_top-N``), two at a time beside the run, and the table by ``scripts/drc_draws.py`` with the target's arguments. The tile's GDS is release 1.2's byte for byte, so its draws were not repeated.
 
@@ -29,19 +29,7 @@ Result of make signoff
   SIGNOFF PASS vlsu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
   SIGNOFF PASS vlsu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-  signoff: tile-routed passed in 140 s
-  signoff: top-routed passed in 291 s
-  signoff: signoff-tile passed in 1474 s
-  signoff: scan-shift passed in 26 s
-  signoff: xcheck passed in 3 s
-  signoff: flat-timing passed in 196 s
-  signoff: gds-repeat passed in 29 s
-  signoff: signoff-top passed in 3256 s
-  signoff: own-checks on 15 jobs, 15 processors, no other step running
-  signoff: own-checks passed in 2433 s
-  signoff: 9 passed, 0 failed
-  SIGNOFF PASS vlsu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-  SIGNOFF PASS vlsu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faultsTEXT
+Every step passed, in 7,303 s. The own checks' line says that no other step of ``make signoff`` ran beside them. The top's two last DRC draws, the landing checks' dry run on a clean clone of 7957858 and ``make handoff`` did. The own power check's figures equal those of the hand-off's power simulation, which ran beside the sign-offs on the same netlists.
 
 Sign-off
 --------
@@ -53,7 +41,7 @@ Sign-off
   SIGNOFF PASS vlsu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   figures: ... synth_cells=22386 cell_area_um2=4739.1 wire_length_um=3.583e+05 power_mw=43.081 setup_slack_ns=0.068644 hold_slack_ns=0.015231
   PASS  levels       1 of 1 items passed
-  PASS  record
+  PASS  record       18 of 18 items passed
 
 Under the release bars, on the same build::
 
