@@ -99,3 +99,4 @@ ci_release_1_3,2026-12-26,both,landing checks,,,,,,,,,7957858,".ci/run on a clea
 vlsu_top_release_1_3,2026-12-26,vlsu_top,make signoff on a clean clone,0.068644,0,0.015231,,0,4739.1,29815,,ff95ecb,"release run: SIGNOFF PASS vlsu_top, 30 passed, levels and record among them; under the release bars SIGNOFF PASS, release true; mutants 93.3/100; 5 DRC draws cover 363 of 810 windows, no judged marker"
 vlsu_tile_release_1_3,2026-12-26,vlsu_tile,make signoff on a clean clone,0.077674,0,0.025056,,0,3828.3,26238,54.20,ff95ecb,"release run: SIGNOFF PASS vlsu_tile, 28 passed, record among them; under the release bars SIGNOFF PASS, release true; GDS equal to release 1.2's"
 both_release_1_3,2026-12-26,both,make signoff and make handoff,,,,,,,,,ff95ecb,"9 of 9 steps in 7,303 s; flat +91.9 / +15.1 ps; power 46.418, 17.418 (37.5%), 1.724 mW (3.7%), release 1.1 targets met; drop at 1.25x 0.96 / 0.84%; handoff 137 files"
+ci_release_1_3_docs,2026-12-26,both,landing checks,,,,,,,,,394b8f4,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, 963 s, on the machine alone"

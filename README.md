@@ -25,7 +25,7 @@ Release 1.0's figures came from that command on a clean clone of 3ff8ac3. Releas
 
 ## Targets and results
 
-The figures below are release 1.3's, from its release run (`runs/release_1_3.rst`, excerpts in `runs/reports/release_1_3.txt`), with release 1.2's beside them. Each names the check that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The tile's layout in release 1.3 is release 1.2's byte for byte, so its figures repeat. The commits after ff95ecb add records, pictures and documents, and change no input of the layouts or of the sign-offs. The landing checks passed on a clean clone of 7957858 (9 passed, 0 failed, 991 s, beside the release run's own checks).
+The figures below are release 1.3's, from its release run (`runs/release_1_3.rst`, excerpts in `runs/reports/release_1_3.txt`), with release 1.2's beside them. Each names the check that made it, and `runs/runs.csv` with the records beside it gives each run's commit. The tile's layout in release 1.3 is release 1.2's byte for byte, so its figures repeat. The commits after ff95ecb add records, pictures and documents, and change no input of the layouts or of the sign-offs. The landing checks passed on a clean clone of 394b8f4 (9 passed, 0 failed, 963 s), and before that on 7957858 beside the release run's own checks (991 s).
 
 | target | limit | release 1.3 | release 1.2 | check |
 |---|---|---|---|---|
